@@ -1,0 +1,176 @@
+Lestes-ORX design review
+========================
+
+The plan was reviewed against the requirements before design work, by reading
+it and working concrete cases through it. A second reading of the plan added
+the cases S1 to S5. Each row gives the failing case, its severity, what the
+plan does about it and the bench run or flow step that covers it. Bench runs
+are named by their ``+test=`` argument.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - After a switch the delay line still holds the outgoing chain. With a
+       64-sample blank into a chain whose delay is 150, the first 86 or more
+       pairs mix the new observation with the old chain's reference.
+     - serious
+     - The reference side switches at index S = n_s + 16, and a window that
+       holds any word before S is not valid, so no pair adapts or is captured
+       until every window word is the new chain's.
+     - ``switch`` (delay 2 to 250 with a 64-sample blank)
+   * - R2
+     - A reset of one side corrupts a two-clock memory. With the FIFO empty at
+       pointer 137, rst_obs_n alone clears the write pointer and the core sees
+       119 entries and replays them.
+     - serious
+     - A reset of any stream domain restarts both stream memories through a
+       level handshake, and both pointer sets leave the restart at zero. A
+       write side drops samples while in reset or waiting.
+     - ``reset_obs``, ``reset_ref``, ``reset_transfer``
+   * - R3
+     - rst_ref_n alone loses the chain select, and the next swap saves taps
+       trained on the wrong chain.
+     - serious
+     - The core holds the chain number as a level, and the reference side
+       takes it again after each of its resets.
+     - ``reset_ref``
+   * - R4
+     - State RAM contents are unknown after reset and after scan, a core reset
+       in the middle of a write-back leaves a torn copy, and gated registers
+       miss the synchronous reset.
+     - serious
+     - Sixteen valid bits in reset flip-flops, each set after the last word of
+       its copy. An invalid copy loads cold defaults. The synchronized reset
+       is ORed into every clock gate enable.
+     - ``reset_core`` (reset in the middle of a swap), four-state reset
+       simulation
+   * - R5
+     - A coarse step needs two reference samples in one pair when the delay
+       shrinks and none when it grows.
+     - serious
+     - Five-entry read-ahead window moving by 0, 1 or 2, at most one coarse
+       step in 16 pairs, phase and window change on the same pair.
+     - ``track`` (dithering across an integer delay, against the model)
+   * - R6
+     - An early-late error on the equalizer input takes its sign from the
+       path phase.
+     - serious
+     - The error is formed with the centre tap, which carries the path's gain
+       and phase (see also S1).
+     - ``track`` (path phases of 0, 90, 180 and 270 degrees)
+   * - R7
+     - The write-back starts before the LMS and tracker pipelines drain.
+     - serious
+     - The swap waits for the datapath to report that no update is in flight
+       before it writes back, within 32 core cycles.
+     - ``swap`` (state at every switch against the model), swap-length
+       assertion
+   * - R8
+     - SRAM clock offsets of 0.7 ns against the domain mean can exceed 1.0 ns
+       on a path to a late register, and the shallow clk_ref and clk_obs trees
+       have no early level.
+     - serious
+     - 0.5 ns planned, measured per path and held to 0.4 to 0.8 ns, and a
+       0.5 ns root delay stage on the clk_ref and clk_obs register trees.
+     - skew schedule script after clock tree synthesis (not built yet)
+   * - R9
+     - SRAM data-pin hold exceeds the clock advance and costs about 400 delay
+       cells.
+     - minor
+     - 7,000 um2 of the 8% hold budget reserved, with a 30 ps hold margin on
+       SRAM inputs at the fast corner.
+     - hold-buffer share script on the routed database (not built yet)
+   * - R10
+     - Scan ports constrained only in shift leave func endpoints
+       unconstrained after stitching.
+     - minor
+     - Scan ports carry delays in both modes.
+     - early sign-off in both modes, the flow's unconstrained-endpoint check
+   * - R11
+     - A throughput figure counted over the cycles in which a pair was taken
+       cannot fall below 1.0.
+     - minor
+     - The figure counts the cycles in which both memories held a sample
+       outside blanking, and the bench checks that every accepted
+       observation sample is aligned exactly once.
+     - ``workload``
+   * - R12
+     - Choosing EQ_TAPS by cell count could add a tap only to reach a size.
+     - not adopted
+     - The requirements name the tap count as the sizing parameter and accept
+       2 to 4, so the choice adds no logic outside the function.
+     - cell count at the first synthesis, recorded in the README
+   * - R13
+     - The block takes the whole 3% IR-drop budget, and the chip's TopMetal2
+       drop adds to it.
+     - not adopted
+     - The 3% is the chip's budget for this block, and the block is flat. The
+       integration notes give the feed-point assumption and the measured drop.
+     - sign-off IR drop with feed points at the assumed TopMetal2 crossings
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - With the error formed on the equalizer output, the tracker's sign
+       reverses once the LMS has converged (for three taps and a path
+       0.25 sample beyond the centre, -0.48 cold and +0.021 converged), so
+       the delay creeps until an end tap is the main tap.
+     - serious
+     - The error correlates the observation with the centre tap times the
+       early-late difference of the filter output,
+       Re{d(n-1) conj(w_c (x(n-c) - x(n-c-2)))}, whose mean stays near -2t
+       after convergence.
+     - ``track`` (long run after convergence; delay stays at the centre)
+   * - S2
+     - A gap in one stream's valid, written as nothing, shifts the pairing of
+       every chain by the gap's length, undetected.
+     - serious
+     - Both write sides write on every clock cycle and store a reserved code
+       for an invalid sample, and a window holding it is not valid. A FIFO
+       overflow restarts the streams and marks every delay stale.
+     - ``workload`` (valid gaps on both streams)
+   * - S3
+     - Nothing acquires the delay after power-up or after a restart: with a
+       true delay of 90 and a cold default of 40, the LMS finds no
+       correlation and the chain never locks.
+     - serious
+     - Still open. The cold delay is a register (COLD_DELAY) that the host
+       sets, and a host write to the loop RAM can preload any chain's delay.
+       An on-chip sweep of the integer delay is not built.
+     - listed as open in the sign-off pending list
+   * - S4
+     - The DPD estimator cannot tell which chain a captured block belongs to,
+       and a bank can mix two chains across a switch.
+     - serious
+     - A partly filled bank is discarded at each switch, and every block
+       starts with a header word holding the chain, a sequence number, the
+       first pair's index and the delay.
+     - ``switch``, ``capture_stall``
+   * - S5
+     - The last-good copy is never written or restored, so a bad dwell is
+       reloaded as valid.
+     - serious
+     - A residual-power test at the end of each dwell decides whether both
+       copies are written. Reload takes copy 0 after a good dwell, else the
+       last-good copy, else cold defaults.
+     - ``swap`` (a muted dwell reloads the last-good state)

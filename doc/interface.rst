@@ -1,0 +1,164 @@
+Lestes-ORX interface
+====================
+
+This document gives what is seen at the ports and in the registers of
+``lestes_orx``, fully enough to verify the block from. The arithmetic and the
+switch sequence are in the Lestes-ORX specification, sections Datapath and
+Chain state and the switch.
+
+Ports
+-----
+
+I and Q samples are 16-bit two's complement, I in bits 15:0 and Q in bits
+31:16 of each 32-bit word. ``ref_data[32k+31:32k]`` is chain k.
+
+==============  ===  ====  ========  =====  =====================================================
+Port            Dir  Bits  Clock     Edge   Function
+==============  ===  ====  ========  =====  =====================================================
+clk_core        in   1               north  core clock, 137.5 MHz
+clk_ref         in   1               north  DFE sample clock, 122.88 MHz
+clk_obs         in   1               north  feedback ADC clock, 122.88 MHz
+clk_cfg         in   1               west   host clock, 25 MHz
+rst_core_n      in   1     async     west   core reset, active low
+rst_ref_n       in   1     async     west   reference-side reset, active low
+rst_obs_n       in   1     async     west   observation-side reset, active low
+rst_cfg_n       in   1     async     west   host-side reset, active low
+ref_data        in   256   clk_ref   north  reference samples, chain 0 to 7
+ref_valid       in   8     clk_ref   north  one valid a chain
+obs_data        in   32    clk_obs   north  observation sample
+obs_valid       in   1     clk_obs   north  observation valid
+cap_data        out  64    clk_core  north  capture word
+cap_valid       out  1     clk_core  north  capture word valid
+cap_ready       in   1     clk_core  north  capture sink ready
+cfg_req         in   1     clk_cfg   west   register request
+cfg_we          in   1     clk_cfg   west   1 for a write
+cfg_addr        in   8     clk_cfg   west   word address
+cfg_wdata       in   32    clk_cfg   west   write data
+cfg_ack         out  1     clk_cfg   west   register acknowledge
+cfg_rdata       out  32    clk_cfg   west   read data, valid while cfg_ack is high
+sw_chain        out  3     clk_core  west   chain to switch the receiver to
+sw_settle       out  1     clk_core  west   high while the receiver settles (blanking)
+scan_en         in   1     static    west   scan shift enable
+test_mode       in   1     static    west   test mode (clock gates open)
+scan_in         in   8     chain's   west   scan chain inputs
+scan_out        out  8     chain's   west   scan chain outputs
+==============  ===  ====  ========  =====  =====================================================
+
+Reference and observation
+    Samples are taken on every rising edge of their clock. A sample with its
+    valid low is stored as invalid and never adapts or is captured. While the
+    side's reset or a stream restart is in progress, samples are dropped.
+
+Capture
+    ``cap_data`` moves on a rising edge of clk_core at which ``cap_valid``
+    and ``cap_ready`` are both high. ``cap_valid`` never falls without a
+    transfer, and ``cap_data`` holds while ``cap_valid`` is high and
+    ``cap_ready`` low. Each block is one header word followed by 256 pair
+    words. ``cap_ready`` may stay low for any time: the aligner does not stall,
+    and pairs that find both banks busy are dropped and counted in CAP_DROPS.
+
+    ======  =========================================================
+    Bits    Header word
+    ======  =========================================================
+    63:56   0xA5
+    55:51   0
+    50:48   chain
+    47:40   block sequence number, counting delivered blocks from 0, mod 256
+    39:24   pair index of the block's first pair, mod 2^16
+    23:0    delay P used for the block's first pair
+    ======  =========================================================
+
+    ======  =========================================================
+    Bits    Pair word
+    ======  =========================================================
+    63:32   observation d(n)
+    31:0    aligned reference y(n), the equalizer output
+    ======  =========================================================
+
+Register port
+    A four-phase handshake on clk_cfg. The host raises ``cfg_req`` with
+    ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds them until
+    ``cfg_ack`` is high. The block raises ``cfg_ack`` when the access is done,
+    with ``cfg_rdata`` valid for a read (0 for a write). The host then drops
+    ``cfg_req``, and the block drops ``cfg_ack``. A new request may start once
+    ``cfg_ack`` is low. An access takes about 12 cycles of clk_cfg. Reads of an
+    unused address return 0 and writes to it are ignored.
+
+RF switch
+    ``sw_chain`` changes at the first pair of a switch and ``sw_settle`` is
+    high from that pair until the blank ends. Both are 0 after the core reset
+    until the aligner is enabled.
+
+Scan
+    ``scan_out`` is 0 in the RTL. The chains are stitched in the layout.
+
+Registers
+---------
+
+Word addresses. RW registers read back what was written. All reset to the
+value shown on ``rst_core_n``.
+
+=======  ============  ====  ========  ===========================================================
+Address  Name          Type  Reset     Fields
+=======  ============  ====  ========  ===========================================================
+0x00     ID            RO    4C4F5201  block identifier
+0x01     CTRL          RW    0         0 enable, 1 LMS enable, 2 tracker enable, 3 capture enable
+0x02     CHAIN_MASK    RW    01        7:0 chains in the rotation
+0x03     DWELL         RW    4096      19:0 pairs in a dwell after the blank
+0x04     BLANK         RW    64        9:0 blanking pairs, clamped to 64 to 512
+0x05     STEP          RW    000C040C  4:0 MU, 12:8 KP, 20:16 KI, 27:24 GOOD_SHIFT
+0x06     COLD_DELAY    RW    0A00      13:0 cold-default delay, 8.6 (40.0 samples)
+0x07     SWITCH        W     0         write 1 to bit 0: switch at the next pair
+0x08     STATUS        RO    0         2:0 chain, 3 in dwell, 4 blanking, 5 swap busy,
+                                       6 restart busy, 15:8 stale, 23:16 good
+0x09     VALID         RW    0         15:0 valid bits, bit 2*chain+copy
+0x0A     CAP_DROPS     RO    0         pairs dropped with both banks busy; write clears
+0x0B     STAT_PAIRS    RO    0         pairs formed outside blanking since the last clear
+0x0C     STAT_CYCLES   RO    0         core cycles in which both memories held a sample and
+                                       the sequencer was not blanking; a write to 0x0B or
+                                       0x0C clears both
+0x0D     DELAY         RO    0         23:0 delay P of the active chain
+0x10     COEF_ADDR     RW    0         5:0 phase
+0x11     COEF_LO       RW    0         9:0 c0, 25:16 c1
+0x12     COEF_HI       RW    0         9:0 c2, 25:16 c3
+0x13     COEF_CMD      W     0         write 1: write COEF_LO/HI at COEF_ADDR; 2: read into them
+0x14     STATE_ADDR    RW    0         5:0 RAM address, 8 loop RAM (0 tap RAM)
+0x15     STATE_LO      RW    0         31:0 of the word
+0x16     STATE_HI      RW    0         63:32 of the word
+0x17     STATE_CMD     W     0         write 1: write the word; 2: read it into STATE_LO/HI
+=======  ============  ====  ========  ===========================================================
+
+Tap RAM address is ``{copy, chain[2:0], tap[1:0]}`` and loop RAM address
+``{copy, chain[2:0], word[1:0]}``. Words 2 and 3 of the loop RAM are unused.
+
+Where requests meet
+-------------------
+
+Host access and swap
+    A STATE_CMD that meets a swap waits until the swap is done, then runs. The
+    acknowledge comes after the access, so the host sees a longer access and
+    never a torn word. A host write changes no valid bit. A write to the copy
+    that the running swap is loading is seen by the next load only.
+
+Host write and coefficient fetch
+    The fetch for the active phase has priority on the coefficient RAM, and a
+    host COEF_CMD waits for a free cycle. A write to the active phase takes
+    effect from the next pair after its acknowledge. For a bit-exact result
+    the host loads the table while CTRL.enable is 0.
+
+Switch during a swap or a capture
+    A SWITCH write during a swap or blank is kept and served at the end of the
+    blank (see the specification, Switch sequence). A switch during a capture
+    discards the partly filled bank and never a full one that waits for the
+    reader.
+
+Capture with both banks busy
+    Pairs are dropped and counted, and the next block starts at the first
+    adapting pair after a bank is free.
+
+First cycle after a reset
+    The reference and observation ports drop samples until the restart ends
+    (STATUS bit 6 reads 0). The register port acknowledges nothing while
+    either of its resets is low, and a request raised in the first clk_cfg
+    cycle after both are high is served. ``cap_valid`` is 0 from the core
+    reset until a new block is ready.

@@ -1,0 +1,427 @@
+Lestes-ORX specification
+========================
+
+Lestes-ORX aligns the shared observation path of an eight-chain small-cell
+transceiver in IHP SG13G2. One feedback receiver is switched across the eight
+transmit chains. In each dwell the block takes the active chain's reference
+from the DFE, delays it by a whole number of samples in a delay RAM and by a
+fraction of a sample in a four-tap filter, passes it through a short complex
+equalizer that carries the chain's gain, and subtracts the result from the
+observation. An LMS update and an early-late delay tracker keep the taps and
+the delay locked during the dwell. At each switch the outgoing chain's state is
+saved and the next chain's state is restored, so tracking resumes warm.
+Aligned reference and observation pairs are captured for the chip's DPD
+estimator.
+
+The block is one flat level, ``lestes_orx``, with seven SRAM macros and about
+31,000 standard cells. The port and register behaviour is given in the
+interface document (Lestes-ORX interface). This document gives the function,
+the arithmetic, the clocking and the physical plan. The Python reference model
+(``model/``) implements the arithmetic of this document bit for bit.
+
+Number formats
+--------------
+
+Every sample is a complex pair of 16-bit two's complement numbers, I in bits
+15:0 and Q in bits 31:16 of a 32-bit word. The value -32768 in the I half is
+the reserved code that marks an invalid sample, so a valid input sample whose I
+or Q is -32768 is stored as -32767 (symmetric clipping at the write side).
+
+The following operators are used below, on integers:
+
+``sat_N(v)``
+    clamps ``v`` to the N-bit two's complement range.
+``v >>> s``
+    arithmetic shift right, which rounds towards minus infinity.
+``rnd_s(v)``
+    ``(v + 2^(s-1)) >>> s``, rounding half up.
+
+A complex product ``a*b`` is ``(aI*bI - aQ*bQ) + j(aI*bQ + aQ*bI)`` and
+``a*conj(b)`` is ``(aI*bI + aQ*bQ) + j(aQ*bI - aI*bQ)``. Every operation is
+done on I and Q separately unless a complex product is named.
+
+Streams and the time base
+-------------------------
+
+Both stream memories are written on every cycle of their write clock, whether
+the input valid is high or not. An invalid cycle writes the reserved code. So
+the observation FIFO holds one entry per ``clk_obs`` cycle and the reference
+delay line one entry per ``clk_ref`` cycle, and a gap in either valid shifts
+nothing.
+
+Observation sample ``n`` is the n-th word written to the observation FIFO since
+the last stream restart (see Resets), and reference sample ``n`` is the n-th
+word written to the delay line since the same restart. Both counts start at 0.
+The core reads every observation sample exactly once, in order. Observation
+sample ``n`` forms pair ``n``. Pairs are counted in every cycle of the
+observation clock, valid or not, and the pair index is the time base of
+everything below.
+
+The reference word that enters the fractional filter as tap ``j`` of pair ``n``
+is reference sample ``n - D(n) - j``, where ``D(n)`` is the integer part of the
+delay used for that pair. ``D`` lies in 2 to 250, so the read stays 2 to 253
+entries behind the write index of a 256-entry memory.
+
+Both clocks run at 122.88 MHz, so the two counts stay in step while the clocks
+run. A restart clears both counts together, but the two write sides leave the
+restart on their own clock edges, so with truly asynchronous clocks the two
+counts may start up to two samples apart. Every saved delay is then marked
+stale (status bit, see the interface document). It is still used, and the
+tracker corrects a step of up to about one sample.
+
+Datapath
+--------
+
+The datapath is parameterized by ``EQ_TAPS`` (K), 2 to 4. The centre tap is
+``c = (K - 1) / 2`` rounded down, so 0, 1 and 1 for K of 2, 3 and 4.
+
+Delay
+    The delay state ``P`` is a 24-bit unsigned number in samples with 16
+    fractional bits. ``D = P[23:16]`` and the filter phase is
+    ``phase = P[15:10]``.
+
+Fractional-delay filter
+    The coefficient RAM holds, at address ``phase``, four signed 10-bit
+    coefficients ``c0`` to ``c3`` with 8 fractional bits, ``c0`` in bits 9:0,
+    ``c1`` in 25:16, ``c2`` in 41:32 and ``c3`` in 57:48. For pair ``n``,
+    with ``r(m)`` the reference sample m::
+
+        x(n) = sat_16(rnd_8(sum over j of c_j * r(n - D(n) - j)))
+
+    on I and Q alike, where ``c_j`` is read at ``phase(n)``. ``x(n)`` is valid
+    when all four reference words are valid and belong to the current chain
+    (see Switch sequence).
+
+Equalizer
+    Each tap has a 32-bit signed accumulator pair ``A_k = AI_k + j AQ_k`` in
+    units of 2^-30. The 12-bit tap is ``w_k = A_k >>> 20`` on I and Q, so 1.0
+    is 1024. For pair ``n``::
+
+        y(n) = sat_16(rnd_10(sum over k = 0 .. K-1 of w_k * x(n - k)))
+
+    as a complex product, rounded and saturated on I and Q.
+
+Residual
+    ``e(n) = sat_16(d(n) - y(n))``, where ``d(n)`` is observation sample n.
+
+LMS update
+    The counter ``p`` is cleared when a chain's state is loaded and counts
+    adapting pairs (see below). An adapting pair ``n`` updates tap
+    ``k = p(n) mod K``, where ``p(n)`` counts the adapting pairs before it,
+    when the LMS is enabled::
+
+        A_k = sat_32(A_k + ((e(n) * conj(x(n - k))) >>> MU))
+
+    on I and Q, where MU (0 to 31) is the step size shift of the register
+    file.
+
+Delay tracker
+    For each adapting pair, with the 12-bit centre tap ``w_c``::
+
+        z(n) = sat_18((w_c * (x(n - c) - x(n - c - 2))) >>> 10)    complex
+        t(n) = d(n - 1)I * z(n)I + d(n - 1)Q * z(n)Q               real, 35 bits
+        S    = S + t(n)                                             40 bits
+
+    After every 16th adapting pair (counted from the chain's load) the loop
+    filter runs once and clears S. The tracker enable gates the loop
+    update, not the sum::
+
+        u     = S >>> 20
+        I     = sat_24(I + (u >>> KI))
+        step  = clamp(-4096, 4096, (u >>> KP) + I)
+        P     = clamp(2 * 2^16, 250 * 2^16 + 65535, P - step)
+
+    A late observation makes ``t`` negative and so grows ``P``. The error uses
+    the centre tap, which carries the path's gain and phase, so its sign holds
+    for any path phase and stays right after the LMS has converged. KP and KI
+    (0 to 31) come from the register file. The step clamp keeps the integer
+    delay from moving more than once in 16 pairs.
+
+Pipeline latencies
+    The taps that form ``y(n)`` hold every LMS update from pairs up to
+    ``n - 7`` and none later. The delay ``P`` that forms ``x(n)`` holds every
+    loop update made at pairs up to ``n - 16`` and none later (an update is
+    made at the 16th adapting pair that it sums). These two figures are part
+    of the function: the model uses them, and the RTL delays its updates to
+    meet them exactly.
+
+Adapting pairs
+    Pair ``n`` adapts when the sequencer is in a dwell and not blanking, and
+    ``d(n)``, ``d(n-1)`` and ``x(n - m)`` for m = 0 to ``max(K - 1, c + 2)``
+    are all valid. Only adapting pairs update the LMS and the tracker, and only
+    adapting pairs are captured. Every pair formed outside blanking is an
+    aligned sample, and one is formed in every core cycle in which both stream
+    memories hold a sample.
+
+Chain state and the switch
+--------------------------
+
+A chain's state is its K tap accumulators, its delay ``P`` and its loop
+integrator ``I``. Two copies are kept for each chain in the tap and loop RAMs:
+copy 0, the active copy, and copy 1, the last-good copy. Sixteen valid bits
+(chain by copy) and eight good bits (one a chain) are flip-flops cleared by the
+core reset, so RAM contents that are unknown after power-up or scan are never
+used.
+
+Dwell quality
+    During a dwell the block sums ``|e|^2 >>> 8`` and ``|d|^2 >>> 8`` over the
+    adapting pairs (each sum 40 bits, saturating). The dwell is good when it
+    had at least 256 adapting pairs and ``Se * 2^GOOD_SHIFT < Sd``, where
+    GOOD_SHIFT (0 to 15) is in the register file, 4 after reset (the residual
+    is then 12 dB below the observation).
+
+Write-back
+    A good dwell writes both copies and sets both valid bits and the chain's
+    good bit. A dwell that is not good writes copy 0 only, sets its valid bit
+    and clears the good bit. Each valid bit is set only after the last word of
+    its copy is written, so a reset in the middle of a write-back leaves the
+    copy invalid.
+
+Reload
+    The incoming chain loads copy 0 when it is valid and the chain's good bit
+    is set, else copy 1 when it is valid, else the cold defaults: centre tap
+    ``A_c = 2^30`` (1.0), other taps 0, ``P = COLD_DELAY << 10`` and ``I = 0``.
+    COLD_DELAY is an 8.6 number in the register file.
+
+Switch sequence
+    A switch starts at the pair ``n_s`` at which the dwell counter expires, at
+    the first pair after a host switch request, or when the aligner is
+    enabled. In that order:
+
+    1. Pairs from ``n_s`` on do not adapt. ``sw_chain`` takes the next chain
+       and ``sw_settle`` rises.
+    2. The core sends the next chain and the switch index ``S = n_s + 16`` to
+       the reference side, which selects the new chain for reference samples
+       from S on. Reference words before S belong to the old chain and are not
+       valid for the new one.
+    3. The LMS and tracker pipelines drain, the outgoing state is written back
+       and the incoming state is read. The whole swap takes at most 32 core
+       cycles from ``n_s``, inside the blank.
+    4. Blanking ends at pair ``n_s + BLANK``, where BLANK is 64 to 512.
+       ``sw_settle`` falls. Pairs adapt again from the first one whose windows
+       hold only new-chain words, which is ``S + D + 3 + max(K - 1, c + 2)``
+       when that is later than the blank.
+
+    The dwell counter counts DWELL pairs from the end of the blank. Chains are
+    visited in rising order among those set in CHAIN_MASK, wrapping. A host
+    switch request made during a swap or a blank is kept and served at the
+    first pair after the blank ends.
+
+Capture
+-------
+
+Adapting pairs are written into two 256-word banks in turn while capture is
+enabled. Word ``i`` is ``{d(n), y(n)}``. A bank that fills is handed to the
+reader, which sends a header word and then the 256 pairs on the capture port.
+A bank that is only partly filled at a switch is discarded, so every block
+comes from one dwell of one chain. While both banks are busy, adapting pairs
+are dropped and counted. The header carries the chain, a block sequence number
+and the delay at the block's first pair (see the interface document).
+
+Clocks, resets and modes
+------------------------
+
+=========  ===================  ===============  ==========================================
+Clock      Period               Source           What it runs
+=========  ===================  ===============  ==========================================
+clk_core   7.272 ns (137.5 MHz) system PLL       datapath, swap, capture, register file
+clk_ref    8.138 ns (122.88)    DFE              reference select, delay-line write side
+clk_obs    8.138 ns (122.88)    feedback ADC     observation FIFO write side
+clk_cfg    40 ns (25 MHz)       host             register port handshake
+=========  ===================  ===============  ==========================================
+
+The four clocks are asynchronous to each other. Each domain has an active-low
+reset port, which goes through a two-stage reset synchronizer in its own
+domain. Every register uses the synchronized reset as a synchronous reset, and
+the synchronized reset is ORed into every clock gate enable so that gated
+registers see it.
+
+Stream restart
+    A reset of the core, reference or observation domain restarts both stream
+    memories together. A write side that leaves reset raises a restart request
+    and writes nothing. The core then holds both write sides clear, waits until
+    both have acknowledged, clears its read pointers and the pair count, and
+    releases them. Each write side starts at index 0 on its first clock edge
+    after it sees the release. While a write side is in reset or waiting, its
+    input samples are dropped. An observation FIFO that fills, which can
+    happen only while the core side is held, restarts the streams as well.
+    After a restart every saved delay is stale.
+
+Resets alone
+    ``rst_core_n`` clears the register file, the sequencer, the valid and good
+    bits, the capture banks and the core sides of both stream memories, and
+    restarts the streams. ``rst_ref_n`` and ``rst_obs_n`` clear their write
+    side and restart the streams. The reference side takes the current chain
+    again from the core's level after its reset. ``rst_cfg_n`` clears the host
+    side of the register port. A request that the core had already taken
+    completes in the register file, and its acknowledge is dropped.
+
+Minimum reset length
+    Each reset must be held low for at least 4 cycles of its own clock, and
+    for at least 160 ns (4 cycles of clk_cfg) when it is released together with
+    another reset. The restart handshake is level based, so a reset of that
+    length is seen by every other domain however it falls against a transfer.
+
+Modes
+    In ``func`` the clocks run at the periods above with ``scan_en`` and
+    ``test_mode`` at 0. In ``shift`` both are 1 and all four clocks run at
+    40 ns. Scan uses eight chains, each inside one domain: chains 0 to 4 for
+    clk_core, 5 for clk_ref, 6 for clk_obs and 7 for clk_cfg. No chain ends on
+    the first stage of a synchronizer.
+
+Memories
+--------
+
+=================  ================================  =========  =========  ===========================================
+Role               Macro                             Port A     Port B     Contents
+=================  ================================  =========  =========  ===========================================
+observation FIFO   RM_IHPSG13_2P_256x32_c2_bm_bist   write obs  read core  observation samples
+reference delay    RM_IHPSG13_2P_256x32_c2_bm_bist   write ref  read core  selected reference
+tap state          RM_IHPSG13_1P_64x64_c2_bm_bist    core                  {copy, chain, tap}: {AQ, AI}
+loop state         RM_IHPSG13_1P_64x64_c2_bm_bist    core                  {copy, chain, word}
+coefficients       RM_IHPSG13_1P_64x64_c2_bm_bist    core                  phase: four 10-bit coefficients
+capture 0, 1       RM_IHPSG13_1P_256x64_c2_bm_bist   core                  one aligned pair per word
+=================  ================================  =========  =========  ===========================================
+
+Loop word 0 of a copy is ``{16'b0, I[23:0], P[23:0]}`` and word 1 holds the
+dwell's adapting-pair count and quality result. The slow-corner clock-to-output
+of these macros is 5.2 to 5.4 ns of the 7.27 ns period, so every read lands
+in a register at the macro's pins with no logic in between. BIST inputs are
+tied inactive, ``A_DLY`` and ``B_DLY`` are tied to 1 and bit masks are all
+ones.
+
+LMS loop timing
+---------------
+
+The loop from a tap register back to itself takes seven of the eight cycles
+allowed, and the accumulate-and-saturate takes one:
+
+=====  ========================================================
+Cycle  Stage
+=====  ========================================================
+1, 2   equalizer multiply (partial products, then final add)
+3      sum over taps and rounding
+4      residual and saturation
+5, 6   update multiply e conj(x), then final add and the shift
+7      accumulate and saturate into the tap register
+=====  ========================================================
+
+The pipeline moves one step for each pair, so cycles here are pair steps, and
+the spare eighth is kept for a copy of the tap registers beside the
+multipliers.
+
+Ports and budgets
+-----------------
+
+Every input is driven by ``sg13g2_buf_4``, clocks included, and every output
+sees 20 fF. Budgets count from the mean clock arrival at the registers. Where
+the requirements give one figure for an interface, it is the maximum and the
+minimum is 0, so hold is checked with data changing at the clock edge.
+
+=======================================  ========  =====  ======================
+Ports                                    Clock     Edge   Delay min / max (ns)
+=======================================  ========  =====  ======================
+ref_data, ref_valid                      clk_ref   north  0.3 / 3.7 in
+obs_data, obs_valid                      clk_obs   north  0.0 / 4.1 in
+cap_data, cap_valid (out), cap_ready     clk_core  north  0.0 / 3.3
+cfg_req, cfg_we, cfg_addr, cfg_wdata     clk_cfg   west   0.0 / 16.0 in
+cfg_ack, cfg_rdata                       clk_cfg   west   0.0 / 16.0 out
+sw_chain, sw_settle                      clk_core  west   0.0 / 2.9 out
+rst_*_n                                  none      west   max delay 7.0
+scan_in, scan_out                        chain's   west   0.0 / 2.0 func, 10.0 shift
+=======================================  ========  =====  ======================
+
+The slow-corner budgets follow from the 220 ps setup uncertainty:
+
+========================  =============================================
+Path                      Time left for logic and wire
+========================  =============================================
+ref pin to select reg     8.138 - 3.7 - 0.22 = 4.2 ns
+obs pin to input reg      8.138 - 4.1 - 0.22 = 3.8 ns
+register to cap pin       7.272 - 3.3 - 0.22 = 3.75 ns
+register to sw pin        7.272 - 2.9 - 0.22 = 4.15 ns
+SRAM read to its register 7.272 - 0.22 + 0.5 - 5.4 x 1.05 = 1.9 ns
+========================  =============================================
+
+Crossings between the clocks are bounded in both modes by
+``set_max_delay -ignore_clock_latency`` of 7.0 ns with ``set_false_path
+-hold``. There are no clock groups and no blanket false paths.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with the north edge long. Utilization is the
+standard-cell area after scan insertion plus the macro area, over the core
+area, at the floorplan, and starts at 52%. The macros take 530,400 um2
+(two 2P 256x32 of 703 x 137 um, three 1P 64x64 of 784 x 64 um and two 1P
+256x64 of 784 x 119 um), so with about 560,000 um2 of cells the core is near
+2,050 x 1,025 um. The figure measured at the first synthesis fixes the die
+outline at RTL freeze.
+
+Every SRAM has its pins on one long edge in Metal2 and blocks Metal1 to
+Metal4, so the macros stand in two back-to-back spines with 80 um between the
+macros of a row for vertical routing::
+
+   north edge:  obs pins | clk_obs clk_core clk_ref | ref chain 0 ... chain 7 | cap pins
+   +----------------------------------------------------------------------------------+
+   | north channel, 150 um: obs input and write | ref select and write | capture out  |
+   |        both FIFOs' read registers (clk_core), pointer synchronizers              |
+   |   [ OBS FIFO 703x137, pins N ]  [ REF DELAY 703x137, pins N ]                    |
+   |   [ COEF 784x64, pins S ]       [ TAP 784x64, pins S ]                           |
+   w   fd_filter under COEF, equalizer and tap registers under TAP, residual,         |
+   e   lms_update, delay_tracker, sequencer and cfg_regs toward the west               |
+   s   [ LOOP 784x64, pins N ]                                                        |
+   t   [ CAP 0 784x119, pins S ]      [ CAP 1 784x119, pins S ]                        |
+   | south channel, 100 um: capture writer and reader, read-out path up the east side |
+   +----------------------------------------------------------------------------------+
+
+The reference pins sit directly above the delay RAM, whose pins face them, so
+the 264-bit bus runs over about 700 um into one select beside the write pins.
+The north channel is kept at low cell density for that routing. The east and
+south edges carry no pins.
+
+Signals route on Metal1 to Metal5. Power uses Metal1 follow-pins, Metal5
+horizontal straps that also cross the SRAMs' Metal4 supply pins, and
+TopMetal1 vertical straps that are the block's power pins. Nothing is drawn on
+TopMetal2, which belongs to the chip. The IR-drop limit of 3% per rail is the
+chip's grid budget for this block, measured from feed points where the chip's
+TopMetal2 straps, taken as every 150 um, cross our TopMetal1 straps. The block
+is flat, so the whole budget is this level's, and the integration notes give
+the measured drop so that the chip can add its own grid's share.
+
+Clock tree and skew schedule
+----------------------------
+
+Insertion delay is at most 2.7 ns in every domain at the slow corner, so the
+DFE bus needs no retiming stage. Skew within a domain is at most 0.6 ns at
+both corners, apart from scheduled offsets of at most 1.0 ns. The clk_core pin
+sits in the middle of the north edge, so the trunk runs down the gap between
+the two 2P macros.
+
+Every SRAM clock pin is scheduled 0.5 ns ahead of the registers on its own
+paths. An offset is measured per path against those registers, and each
+achieved offset must lie between 0.4 and 0.8 ns, so that a register late in
+the 0.6 ns skew window still keeps the path under 1.0 ns. The advance gains
+0.5 ns on each read path and pays most of the macros' address hold (0.85 ns
+slow, 0.34 ns fast). Data-pin hold is longer (1.05 ns slow, 0.41 ns fast), so
+about 400 delay cells (7,000 um2) are reserved for the driven data pins, with
+a 30 ps hold margin on SRAM inputs at the fast corner. Only SRAM pins move.
+Registers stay on the balanced tree, because a late register pushes hold onto
+its neighbours, the scan chains and the FIFO pointers.
+
+The register trees are built with the SRAM pins left out, and each SRAM pin is
+then joined to the tree level nearest its offset, with a buffer to trim it.
+The clk_ref and clk_obs domains hold only about 100 registers each, so their
+trees are too shallow to offer an early level. Each gets a fixed delay stage
+of about 0.5 ns at its root, and the write clock of its 2P macro is taken
+ahead of that stage. The skew schedule, a hand-off view, lists each offset
+with its paths, planned and achieved. Hold buffers must stay under 8% of the
+standard-cell area, about 45,000 um2.
+
+Sizing
+------
+
+EQ_TAPS, planned 3 and allowed 2 to 4, is the sizing parameter. It is set at
+the first synthesis to the value whose placed cell count comes nearest 31,000,
+and rates and swap time do not depend on it. The tap RAM is full at
+EQ_TAPS = 4 (two copies of eight chains of four taps).
