@@ -1,0 +1,98 @@
+# Lestes-ORX implementation, from RTL through detailed placement
+
+include tools/tools.mk
+
+EQ_TAPS ?= 2
+RTL ?= $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+FLOW_COMMON = flow/libraries.tcl tools/stage.tcl tools/tools.mk $(CONSTRAINTS)
+
+.PHONY: synth floorplan place picture early flow-check flow-check-bad clean FORCE
+.DELETE_ON_ERROR:
+
+synth: build/synth/lestes_orx.v
+floorplan: build/floorplan/lestes_orx.def
+place: build/place/lestes_orx.def
+picture: build/picture/lestes_orx.png
+
+# A stage runs again when the content of its inputs or its command line changes. Dates
+# do not count, because a fresh checkout gives every file a new one.
+define input_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Runs one layout step, keeping its log and printing its end on a failure.
+define layout_step
+	$(call run_stage,$(1),$(2)) > $(3) 2>&1 || { tail -25 $(3); exit 1; }
+endef
+
+# synthesis
+build/synth/inputs.sha256: $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
+	$(call input_stamp,$(SYNTHESIZE) $(EQ_TAPS) $(RTL))
+
+build/synth/lestes_orx.v: build/synth/inputs.sha256
+	@test -n "$(RTL)" || { echo "synth: no RTL sources"; exit 1; }
+	$(SYNTHESIZE) $@ constraints/func.sdc $(EQ_TAPS) $(RTL) > build/synth/synth.log 2>&1 \
+	  || { tail -25 build/synth/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) build/synth/synth.log
+
+# floorplan: outline and macros, scan flops, pins, power grid
+build/floorplan/1_floorplan.sha256: flow/floorplan.tcl build/synth/lestes_orx.v $(FLOW_COMMON) FORCE
+	$(call input_stamp,$(LAYOUT))
+
+build/floorplan/1_floorplan.odb: build/floorplan/1_floorplan.sha256
+	$(call layout_step,flow/floorplan.tcl,,build/floorplan/1_floorplan.log)
+	@grep -E "^floorplan:" build/floorplan/1_floorplan.log
+
+build/floorplan/2_scan.sha256: flow/scan_swap.tcl build/floorplan/1_floorplan.odb $(FLOW_COMMON) FORCE
+	$(call input_stamp,$(LAYOUT))
+
+build/floorplan/2_scan.odb: build/floorplan/2_scan.sha256
+	$(call layout_step,flow/scan_swap.tcl,,build/floorplan/2_scan.log)
+
+build/floorplan/3_pins.sha256: flow/pins.tcl build/floorplan/2_scan.odb $(FLOW_COMMON) FORCE
+	$(call input_stamp,$(LAYOUT))
+
+build/floorplan/3_pins.odb: build/floorplan/3_pins.sha256
+	$(call layout_step,flow/pins.tcl,,build/floorplan/3_pins.log)
+
+build/floorplan/4_pdn.sha256: flow/pdn.tcl build/floorplan/3_pins.odb $(FLOW_COMMON) FORCE
+	$(call input_stamp,$(LAYOUT))
+
+build/floorplan/lestes_orx.def: build/floorplan/4_pdn.sha256
+	$(call layout_step,flow/pdn.tcl,power_grid,build/floorplan/4_pdn.log)
+
+# placement: global placement, scan stitching, repair, detailed placement
+build/place/inputs.sha256: flow/place.tcl flow/scan_stitch.tcl build/floorplan/lestes_orx.def $(FLOW_COMMON) FORCE
+	$(call input_stamp,$(LAYOUT))
+
+build/place/lestes_orx.def: build/place/inputs.sha256
+	$(call layout_step,flow/place.tcl,placement clocked timed,build/place/place.log)
+	@grep -E "^(place|scan chain)" build/place/place.log
+
+# picture of the placed layout
+build/picture/inputs.sha256: flow/picture.tcl build/place/lestes_orx.def FORCE
+	$(call input_stamp,openroad)
+
+build/picture/lestes_orx.png: build/picture/inputs.sha256
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > build/picture/picture.log 2>&1 \
+	  || { tail -25 build/picture/picture.log; exit 1; }
+
+# sign-off's early checks of the constraints on the placed design
+early: build/place/lestes_orx.def
+	signoff run signoff/lestes_orx.toml --early build/place/lestes_orx.def --out build/signoff-early
+
+# floorplan and scan targets on the placed design
+flow-check: build/floorplan/lestes_orx.def build/place/lestes_orx.def
+	python3 scripts/check_floorplan.py --floorplan build/floorplan/lestes_orx.def --placed build/place/lestes_orx.def
+
+# The checker must reject a layout that breaks every rule it holds.
+flow-check-bad:
+	python3 scripts/check_floorplan.py --expect-failures tests/cases/floorplan_bad/expected.txt \
+	  --flow tests/cases/floorplan_bad/flow \
+	  --floorplan tests/cases/floorplan_bad/lestes_orx.def --placed tests/cases/floorplan_bad/lestes_orx.def
+
+clean:
+	rm -rf build/synth build/floorplan build/place build/picture build/signoff-early

@@ -1,0 +1,13 @@
+# Picture of the placed layout, drawn from its DEF
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+  read_lef $kit/sg13g2_sram/lef/$master.lef
+}
+read_def build/place/lestes_orx.def
+
+# cells and macros only, without the grid
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Layers/TopMetal1 false} -display_option {Layers/Metal5 false} build/picture/lestes_orx.png

@@ -1,0 +1,76 @@
+# Placement: global placement, scan stitching, repair and detailed placement
+
+source flow/libraries.tcl
+read_db build/floorplan/lestes_orx.odb
+read_sdc constraints/func.sdc
+set_wire_rc -signal -layers {Metal2 Metal3}
+set_wire_rc -clock -layers {Metal4 Metal5}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+file mkdir build/place/reports
+
+# global placement
+global_placement -timing_driven -routability_driven -density 0.60
+write_db build/place/1_global.odb
+
+# The detailed placer empties a partial blockage as if it were a full one, so the
+# channels' density limit serves global placement alone.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density > 0.0 && $density < 100.0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# scan chains by location and the scan_en tree
+source flow/scan_stitch.tcl
+write_db build/place/2_stitched.odb
+
+# slew, capacitance, fanout and long wires
+estimate_parasitics -placement
+repair_design
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name build/place/reports/check_placement.rpt
+
+# Every endpoint must be constrained before the tree is built on this placement.
+with_output_to_variable setup_findings { check_setup -verbose }
+if {[string trim $setup_findings] ne ""} {
+  puts $setup_findings
+  error "place: constraints leave endpoints untimed"
+}
+
+# slow corner timing, ideal clocks
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
+  > build/place/reports/setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > build/place/reports/hold.rpt
+report_checks -path_delay max -group_path_count 1 -format end > build/place/reports/slack_by_group.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > build/place/reports/electrical.rpt
+foreach clock {clk_core clk_ref clk_obs clk_cfg} {
+  set setup [lindex [find_timing_paths -path_group $clock -path_delay max] 0]
+  set hold [lindex [find_timing_paths -path_group $clock -path_delay min] 0]
+  puts [format "place: %s worst setup slack %.3f ns, hold %.3f ns" $clock \
+    [get_property $setup slack] [get_property $hold slack]]
+}
+puts [format "place: total negative setup slack %.3f ns" [total_negative_slack -max]]
+
+# cells and area after placement
+set cells 0
+set cell_area 0.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  incr cells
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set core [$block getCoreArea]
+puts [format "place: %d cells, %.0f um2 of cells, core %.2f x %.2f um" $cells $cell_area \
+  [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+
+write_db build/place/lestes_orx.odb
+write_def build/place/lestes_orx.def
+write_verilog build/place/lestes_orx.v
