@@ -106,7 +106,7 @@ Address  Name          Type  Reset     Fields
 0x02     CHAIN_MASK    RW    01        7:0 chains in the rotation
 0x03     DWELL         RW    4096      19:0 pairs in a dwell after the blank
 0x04     BLANK         RW    64        9:0 blanking pairs, clamped to 64 to 512
-0x05     STEP          RW    000C040C  4:0 MU, 12:8 KP, 20:16 KI, 27:24 GOOD_SHIFT
+0x05     STEP          RW    040C040C  4:0 MU, 12:8 KP, 20:16 KI, 27:24 GOOD_SHIFT
 0x06     COLD_DELAY    RW    0A00      13:0 cold-default delay, 8.6 (40.0 samples)
 0x07     SWITCH        W     0         write 1 to bit 0: switch at the next pair
 0x08     STATUS        RO    0         2:0 chain, 3 in dwell, 4 blanking, 5 swap busy,
@@ -129,7 +129,17 @@ Address  Name          Type  Reset     Fields
 =======  ============  ====  ========  ===========================================================
 
 Tap RAM address is ``{copy, chain[2:0], tap[1:0]}`` and loop RAM address
-``{copy, chain[2:0], word[1:0]}``. Words 2 and 3 of the loop RAM are unused.
+``{copy, chain[2:0], word[1:0]}``. Loop word 0 is ``{16'b0, I[23:0], P[23:0]}``
+and loop word 1 is ``{31'b0, good, 12'b0, adapted[19:0]}``, the dwell's result
+and its count of adapting pairs. Words 2 and 3 are unused.
+
+The aligner starts on the lowest chain in CHAIN_MASK when CTRL.enable rises,
+and CHAIN_MASK of 0 keeps the current chain. Clearing CTRL.enable ends the
+dwell without a write-back, once a running swap has finished. A SWITCH write
+while the aligner is disabled is ignored. A VALID write waits for a running
+swap, as STATE_CMD does. A stream restart that the core reset did not cause
+sets every stale bit, and a chain's bit clears when its state is next written
+back. Clearing CTRL bit 3, or a restart, discards a partly filled bank.
 
 Where requests meet
 -------------------

@@ -126,10 +126,15 @@ Delay tracker
     filter runs once and clears S. The tracker enable gates the loop
     update, not the sum::
 
-        u     = S >>> 20
-        I     = sat_24(I + (u >>> KI))
-        step  = clamp(-4096, 4096, (u >>> KP) + I)
+        u     = rnd_20(S)
+        I     = sat_24(I + rnd_KI(u))
+        step  = clamp(-4096, 4096, rnd_KP(u) + I)
         P     = clamp(2 * 2^16, 250 * 2^16 + 65535, P - step)
+
+    where ``rnd_0(v)`` is ``v``. The loop shifts round rather than floor,
+    because a floored shift turns every small negative ``u`` into -1 and the
+    integrator then walks the delay away at one end of the step clamp (seen
+    in the model as a drift of 170 samples in 110,000 pairs).
 
     A late observation makes ``t`` negative and so grows ``P``. The error uses
     the centre tap, which carries the path's gain and phase, so its sign holds
@@ -286,7 +291,9 @@ capture 0, 1       RM_IHPSG13_1P_256x64_c2_bm_bist   core                  one a
 Loop word 0 of a copy is ``{16'b0, I[23:0], P[23:0]}`` and word 1 holds the
 dwell's adapting-pair count and quality result. The slow-corner clock-to-output
 of these macros is 5.2 to 5.4 ns of the 7.27 ns period, so every read lands
-in a register at the macro's pins with no logic in between. BIST inputs are
+in a register at the macro's pins with no logic in between. Those landing
+registers have no reset, because a reset would put a gate in front of them,
+and nothing reads them before a read has loaded them. BIST inputs are
 tied inactive, ``A_DLY`` and ``B_DLY`` are tied to 1 and bit masks are all
 ones.
 
