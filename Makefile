@@ -2,12 +2,12 @@
 
 include tools/tools.mk
 
-EQ_TAPS ?= 2
+EQ_TAPS ?= 3
 RTL ?= $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 FLOW_COMMON = flow/libraries.tcl tools/stage.tcl tools/tools.mk $(CONSTRAINTS)
 
-.PHONY: synth floorplan place picture early flow-check flow-check-bad clean FORCE
+.PHONY: synth floorplan place picture early flow-check flow-check-bad ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: build/synth/lestes_orx.v
@@ -96,3 +96,15 @@ flow-check-bad:
 
 clean:
 	rm -rf build/synth build/floorplan build/place build/picture build/signoff-early
+
+# Continuous integration: the bench checks, then the flow through placement with its own
+# checks, the equivalence proof of the placed netlist and the early sign-off run.
+ci:
+	signoff run signoff/lestes_orx.toml --only lock,design,bench -j 8 --out build/signoff-ci
+	$(MAKE) place flow-check flow-check-bad
+	$(MAKE) equiv
+	$(MAKE) early
+
+# later stages and the project's own checks
+-include make/route.mk
+-include make/checks.mk

@@ -80,6 +80,9 @@ module delay_tracker (
   logic signed [39:0]  sum_next;
 
   logic signed [19:0]  u;
+  logic signed [40:0]  sum_round;
+  logic signed [20:0]  u_round_ki;
+  logic signed [20:0]  u_round_kp;
   logic signed [24:0]  integ_wide;
   logic signed [23:0]  integ_new;
   logic signed [23:0]  integ_q7;
@@ -230,6 +233,12 @@ module delay_tracker (
   // T6: error sum over 16 adapting pairs
   assign sum_next = sum + 40'(t_q5);
 
+  // The loop shifts round half up. A floored shift gives -1 for every small negative
+  // error and walks the integrator, and with it the delay, to one end of the range.
+  assign sum_round = 41'(sum_next) + 41'sd524288;
+  assign u_round_ki = (ki == 5'd0) ? 21'(u) : ((21'(u) + (21'sd1 <<< (ki - 5'd1))) >>> ki);
+  assign u_round_kp = (kp == 5'd0) ? 21'(u) : ((21'(u) + (21'sd1 <<< (kp - 5'd1))) >>> kp);
+
   always_ff @(posedge clk) begin
     if (rst || load) begin
       sum <= '0;
@@ -237,7 +246,7 @@ module delay_tracker (
     end else if (stage[5]) begin
       if (last[5]) begin
         sum <= '0;
-        u <= sum_next[39:20];
+        u <= sum_round[39:20];
       end else begin
         sum <= sum_next;
       end
@@ -245,7 +254,7 @@ module delay_tracker (
   end
 
   // T7: integrator
-  assign integ_wide = 25'(integ) + 25'(u >>> ki);
+  assign integ_wide = 25'(integ) + 25'(u_round_ki);
 
   always_comb begin
     if (integ_wide > 25'sd8388607) begin
@@ -263,7 +272,7 @@ module delay_tracker (
       u_kp_q7 <= '0;
     end else if (loop6) begin
       integ_q7 <= integ_new;
-      u_kp_q7 <= u >>> kp;
+      u_kp_q7 <= u_round_kp[19:0];
     end
   end
 

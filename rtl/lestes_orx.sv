@@ -2,7 +2,7 @@
 `default_nettype none
 
 module lestes_orx #(
-  parameter int EQ_TAPS = 2
+  parameter int EQ_TAPS = 3
 ) (
   input  logic         clk_core,
   input  logic         clk_ref,
