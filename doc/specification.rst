@@ -59,8 +59,12 @@ everything below.
 
 The reference word that enters the fractional filter as tap ``j`` of pair ``n``
 is reference sample ``n - D(n) - j``, where ``D(n)`` is the integer part of the
-delay used for that pair. ``D`` lies in 2 to 250, so the read stays 2 to 253
-entries behind the write index of a 256-entry memory.
+delay used for that pair. ``D`` lies in 2 to 246. When pair ``n`` is formed the
+synchronized write count of the delay line is ``n + 1`` or ``n + 2``, so the
+deepest word (``n - 249`` at the largest delay) stays at most 251 entries
+behind it, which keeps it clear of the entry that the write side is
+overwriting. A window word more than 253 entries behind the synchronized count
+is not valid.
 
 Both clocks run at 122.88 MHz, so the two counts stay in step while the clocks
 run. A restart clears both counts together, but the two write sides leave the
@@ -129,7 +133,7 @@ Delay tracker
         u     = rnd_20(S)
         I     = sat_24(I + rnd_KI(u))
         step  = clamp(-4096, 4096, rnd_KP(u) + I)
-        P     = clamp(2 * 2^16, 250 * 2^16 + 65535, P - step)
+        P     = clamp(2 * 2^16, 246 * 2^16 + 65535, P - step)
 
     where ``rnd_0(v)`` is ``v``. The loop shifts round rather than floor,
     because a floored shift turns every small negative ``u`` into -1 and the
@@ -206,6 +210,12 @@ Switch sequence
        ``sw_settle`` falls. Pairs adapt again from the first one whose windows
        hold only new-chain words, which is ``S + D + 3 + max(K - 1, c + 2)``
        when that is later than the blank.
+
+    A request applies to the first pair formed after the core sees it. Each
+    write side holds an accepted sample in its input register for one clock
+    before writing it, so when the sample clocks stop, the last sample taken
+    at the port forms its pair only after they run again, and a request made
+    meanwhile applies from that sample's pair.
 
     The dwell counter counts DWELL pairs from the end of the blank. Chains are
     visited in rising order among those set in CHAIN_MASK, wrapping. A host

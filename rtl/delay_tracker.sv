@@ -36,7 +36,7 @@ module delay_tracker (
 
   localparam logic signed [25:0] STEP_LIMIT = 26'sd4096;
   localparam logic signed [25:0] DELAY_MIN = 26'sd131072;
-  localparam logic signed [25:0] DELAY_MAX = 26'sd16449535;
+  localparam logic signed [25:0] DELAY_MAX = 26'sd16187391;
 
   logic [3:0]          pair_count;
   logic [5:1]          stage;

@@ -277,6 +277,7 @@ module lestes_orx #(
     .rst(rst_core),
     .test_mode(test_mode),
     .swap_start(swap_start),
+    .pair_strobe(pair_strobe),
     .writeback(writeback),
     .out_chain(out_chain),
     .in_chain(sw_chain),

@@ -13,6 +13,7 @@ module state_store #(
   input  logic                 rst,
   input  logic                 test_mode,
   input  logic                 swap_start,
+  input  logic                 pair_strobe,
   input  logic                 writeback,
   input  logic [2:0]           out_chain,
   input  logic [2:0]           in_chain,
@@ -394,14 +395,15 @@ module state_store #(
     end
   end
 
-  // Swap length check. The count starts in the first cycle in which pair n_s
-  // can be formed and must not pass 32 while the swap is busy.
+  // Swap length check. The count starts when pair n_s is formed, which can be
+  // later than the start while the sample clocks are stopped, and must not pass
+  // 32 while the swap is busy.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || swap_start) begin
       swap_age <= '0;
-    end else if (swap_start) begin
+    end else if (swap_busy && swap_age == '0 && pair_strobe) begin
       swap_age <= 6'd1;
-    end else if (swap_busy && swap_age != '1) begin
+    end else if (swap_busy && swap_age != '0 && swap_age != '1) begin
       swap_age <= swap_age + 6'd1;
     end
   end

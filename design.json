@@ -1,0 +1,125 @@
+{
+ "top": "lestes_orx",
+ "files": [
+  "rtl/aligner.sv",
+  "rtl/capture.sv",
+  "rtl/cfg_port.sv",
+  "rtl/cfg_regs.sv",
+  "rtl/clock_gate.sv",
+  "rtl/coef_store.sv",
+  "rtl/delay_tracker.sv",
+  "rtl/equalizer.sv",
+  "rtl/fd_filter.sv",
+  "rtl/lestes_orx.sv",
+  "rtl/lms_update.sv",
+  "rtl/obs_fifo.sv",
+  "rtl/ref_delay_line.sv",
+  "rtl/ref_select.sv",
+  "rtl/ref_window.sv",
+  "rtl/reset_sync.sv",
+  "rtl/residual.sv",
+  "rtl/restart_control.sv",
+  "rtl/sample_encode.sv",
+  "rtl/sequencer.sv",
+  "rtl/sram_1p_256x64.sv",
+  "rtl/sram_1p_64x64.sv",
+  "rtl/sram_2p_256x32.sv",
+  "rtl/stat_counter.sv",
+  "rtl/state_store.sv",
+  "rtl/stream_restart.sv",
+  "rtl/sync_2ff.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_core",
+   "period_ns": 7.272,
+   "target_ns": 7.272
+  },
+  {
+   "port": "clk_ref",
+   "period_ns": 8.138,
+   "target_ns": 8.138
+  },
+  {
+   "port": "clk_obs",
+   "period_ns": 8.138,
+   "target_ns": 8.138
+  },
+  {
+   "port": "clk_cfg",
+   "period_ns": 40.0,
+   "target_ns": 40.0
+  }
+ ],
+ "reset": {
+  "port": "rst_core_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "rst_ref_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rst_obs_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rst_cfg_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "lestes_orx_tb",
+  "files": [
+   "tb/lestes_orx_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 4,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=workload +seed=1",
+   "+test=switch +seed=1",
+   "+test=swap +seed=1",
+   "+test=track +seed=1",
+   "+test=capture_stall +seed=1",
+   "+test=meet +seed=1",
+   "+test=reset_core +seed=1",
+   "+test=reset_ref +seed=1",
+   "+test=reset_obs +seed=1",
+   "+test=reset_cfg +seed=1",
+   "+test=reset_all +seed=2",
+   "+test=reset_transfer +seed=1"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/lestes_model.py",
+ "macros": [
+  "RM_IHPSG13_2P_256x32_c2_bm_bist",
+  "RM_IHPSG13_1P_64x64_c2_bm_bist",
+  "RM_IHPSG13_1P_256x64_c2_bm_bist"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": null,
+  "sdc": [
+   "constraints/func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_aligned_per_valid_cycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

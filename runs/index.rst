@@ -1,0 +1,27 @@
+Lestes-ORX runs
+===============
+
+One row for each run of the flow that decided something. Slack is the slow
+corner's worst setup slack of clk_core in ns (func mode, 5% derate, 220 ps
+uncertainty), with ideal clocks before the clock tree. Hold is the worst hold
+slack over all clocks. Area is the standard-cell area in um2.
+
+=====  ==========  =======  ===================  ======  =====  ======  ========  =====  ========
+Run    Date        EQ_TAPS  Stage reached        WNS     TNS    Hold    Overflow  DRC    Area
+=====  ==========  =======  ===================  ======  =====  ======  ========  =====  ========
+01     2026-12-23  2, 3, 4  synthesis            see 01  --     --      --        --     see 01
+02     2026-12-23  2        detailed placement   +0.354  0.000  -0.715  --        --     759,842
+03     2026-12-23  2, 3     model only           --      --     --      --        --     --
+04     2026-12-23  3        detailed placement   +0.615  0.000  -0.724  --        --     834,972
+=====  ==========  =======  ===================  ======  =====  ======  ========  =====  ========
+
+Hold before the clock tree is not meaningful (ideal clocks into SRAM pins), and
+is listed only to show it is repaired later.
+
+Records
+-------
+
+.. toctree::
+
+   01_first_synthesis
+   03_tracker_rounding
