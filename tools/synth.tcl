@@ -36,7 +36,8 @@ link_design lestes_orx
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# The inner stages guide the equivalence proof and leave the netlist as it is.
+synthesize -stages [file dirname $netlist]/stages
 report_design_area
 report_cell_usage -flat
 report_checks -path_count 1
