@@ -95,16 +95,17 @@ flow-check-bad:
 	  --floorplan tests/cases/floorplan_bad/lestes_orx.def --placed tests/cases/floorplan_bad/lestes_orx.def
 
 clean:
-	rm -rf build/synth build/floorplan build/place build/picture build/signoff-early
+	rm -rf build/synth build/floorplan build/place build/picture build/signoff-early build/checks
 
 # Continuous integration: the bench checks, then the flow through placement with its own
 # checks, the equivalence proof of the placed netlist and the early sign-off run.
 ci:
 	signoff run signoff/lestes_orx.toml --only lock,design,bench -j 8 --out build/signoff-ci
 	$(MAKE) place flow-check flow-check-bad
-	$(MAKE) equiv
+	$(MAKE) equiv equiv-bad
+	$(MAKE) scan-sim scan-sim-bad reset-sim reset-sim-bad
 	$(MAKE) early
 
 # later stages and the project's own checks
 -include make/route.mk
--include make/checks.mk
+include make/checks.mk
