@@ -146,8 +146,9 @@ Second reading
        every chain by the gap's length, undetected.
      - serious
      - Both write sides write on every clock cycle and store a reserved code
-       for an invalid sample, and a window holding it is not valid. A FIFO
-       overflow restarts the streams and marks every delay stale.
+       for an invalid sample, and a window holding it is not valid. The
+       observation FIFO cannot overflow, since the core reads faster than it
+       is written and a core reset holds the write side in the restart.
      - ``workload`` (valid gaps on both streams)
    * - S3
      - Nothing acquires the delay after power-up or after a restart: with a

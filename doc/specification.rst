@@ -205,7 +205,9 @@ Switch sequence
        valid for the new one.
     3. The LMS and tracker pipelines drain, the outgoing state is written back
        and the incoming state is read. The whole swap takes at most 32 core
-       cycles from ``n_s``, inside the blank.
+       cycles from ``n_s``, inside the blank, while the sample clocks run.
+       The drain moves one step per pair, so a swap whose sample clocks stop
+       waits for them, and a host state access waits with it.
     4. Blanking ends at pair ``n_s + BLANK``, where BLANK is 64 to 512.
        ``sw_settle`` falls. Pairs adapt again from the first one whose windows
        hold only new-chain words, which is ``S + D + 3 + max(K - 1, c + 2)``
@@ -258,8 +260,9 @@ Stream restart
     both have acknowledged, clears its read pointers and the pair count, and
     releases them. Each write side starts at index 0 on its first clock edge
     after it sees the release. While a write side is in reset or waiting, its
-    input samples are dropped. An observation FIFO that fills, which can
-    happen only while the core side is held, restarts the streams as well.
+    input samples are dropped. The observation FIFO cannot fill, because the
+    core reads every sample at 137.5 MHz against 122.88 MHz of writes, and
+    while the core side is in reset the write side is held in the restart.
     After a restart every saved delay is stale.
 
 Resets alone

@@ -281,7 +281,7 @@ class Block:
         self.chain_mask = 0x01
         self.dwell = 4096
         self.blank = 64
-        self.step = 0x000C040C
+        self.step = 0x040C040C
         self.cold_delay = 0x0A00
         self.coef_addr = 0
         self.coef_lo = 0

@@ -40,6 +40,7 @@ LENIENT = 0x12
 STRICT = 0x13
 FREE = 0x14
 WAIT_SETTLE = 0x15
+DELAY_NEAR = 0x16
 END = 0xFF
 
 # Actions that the bench runs itself
@@ -80,6 +81,9 @@ ENABLE_FIXED = 0xB
 # MU 2, KP 0, KI 6 and GOOD_SHIFT 4, tuned on these tables for a lock in about 1,000 pairs
 STEP_TUNED = 0x04060002
 SAMPLE_DELAY = 1 << 16
+# The swap drains the pipelines with the pairs that follow n_s, so the streams
+# are never paused while one runs.
+SWAP_PAIRS = 40
 
 REFERENCES, OBSERVATIONS = stimulus.tables()
 COEFFICIENTS = stimulus.lagrange_table()
@@ -104,6 +108,7 @@ class Case:
         self.ops = []
         self.expected = []
         self.n = start
+        self.pair_next = start - 1
         self.strict = True
         self.full_blocks = full_blocks
         self.delivered = 0
@@ -214,26 +219,38 @@ class Case:
         self.collect()
 
     def run(self, stop):
+        """Run the streams to a pause before sample stop.
+
+        The write sides hold the last sample taken (stop - 1) in their input
+        registers while the clocks are stopped, so the model stops one pair
+        earlier and every host operation made during the pause lands before
+        pair stop - 1.
+        """
         assert stop > self.n, (self.name, stop, self.n)
         if self.free_accesses is not None:
             # A register access takes about 12 host cycles, some 60 samples.
             earliest = self.free_from + 80 * self.free_accesses + 100
             assert stop >= earliest, (self.name, "pause at %d comes before %d" % (stop, earliest))
             self.free_accesses = None
-        for n in range(self.n, stop):
+        for n in range(self.pair_next, stop - 1):
             self.block.pair(n)
+        for switch in self.block.switches:
+            assert not switch["pair"] <= stop - 2 < switch["pair"] + SWAP_PAIRS, \
+                (self.name, "pause at %d falls in the swap from pair %d" % (stop, switch["pair"]))
         self.n = stop
+        self.pair_next = stop - 1
         self.op(RUN, stop)
         self.collect()
 
     def run_to_switch(self):
         """Advance the model just past the next switch (for actions timed to it)."""
         count = len(self.block.switches)
-        n = self.n
+        n = self.pair_next
         while len(self.block.switches) == count:
             self.block.pair(n)
             n += 1
-        self.n = n
+        self.pair_next = n
+        self.n = n + 1
         self.collect()
         return self.block.switches[-1]
 
@@ -268,6 +285,7 @@ class Case:
         """Pause and renumber after an action that runs the streams for an unknown time."""
         assert n > self.n
         self.n = n
+        self.pair_next = n - 1
         self.free_accesses = None
         self.op(SYNC, n)
 
@@ -280,6 +298,13 @@ class Case:
 
     def stat_check(self):
         self.op(STAT_CHECK, self.block.stat_pairs)
+
+    def delay_near(self, chain, tolerance):
+        """The active delay must sit within tolerance of the chain's true delay."""
+        delay = self.block.aligner.delay
+        assert self.block.chain == chain and abs(delay - true_delay(chain)) <= tolerance, \
+            (self.name, "chain %d at %.4f" % (self.block.chain, delay / SAMPLE_DELAY))
+        self.op(DELAY_NEAR, tolerance, 0, true_delay(chain))
 
     def call(self, action, argument=0, address=0):
         if self.free_accesses is not None:
@@ -349,6 +374,8 @@ def true_delay(chain):
 
 def case_workload():
     case = Case("workload")
+    gaps = []
+    case.full_blocks = lambda bank: any(bank["first"] - 300 <= g <= bank["first"] + 600 for g in gaps)
     case.configure(mask=0x62, dwell=1200)
     case.load_coefficients()
     case.preload(5, 1, true_delay(5) + 3000, converged_taps(5, 0.9))
@@ -359,10 +386,16 @@ def case_workload():
     case.write(CTRL, ENABLE_ALL)
     case.write(STAT_PAIRS, 0)
     start = case.n
+    # Valid gaps inside dwells, on one stream and on both at once
     case.gap("ref", start + 700, 3)
     case.gap("obs", start + 2100, 2)
     case.gap("ref", start + 4000, 1)
     case.gap("obs", start + 4001, 1)
+    case.gap("ref", start + 5500, 6)
+    case.gap("obs", start + 5500, 6)
+    case.gap("ref", start + 6700, 2)
+    case.gap("obs", start + 6703, 9)
+    gaps.extend(start + offset for offset in (700, 2100, 4000, 5500, 6700))
     for stop in range(start + 1500, start + 8000, 1500):
         case.run(stop)
         case.status()
@@ -386,14 +419,14 @@ def case_switch():
     case.ready(1)
     case.write(CTRL, ENABLE_ALL)
     start = case.n
-    # Chains 1 to 7, then chain 0 after chain 7: delay 2 to 250 with a 64-pair blank
+    # Chains 1 to 7, then chain 0 after chain 7: delay 2 to 245 with a 64-pair blank
     case.run(start + 6 * 424 + 100)
     case.write(CHAIN_MASK, 0xFF)
     case.write(DWELL, 700)
     case.run(start + 7 * 424 + 100)
     case.write(DWELL, 360)
     case.write(BLANK, 512)
-    case.run(start + 7 * 424 + 764 + 2 * 872 + 50)
+    case.run(start + 7 * 424 + 764 + 2 * 872 - 50)
     case.status()
     case.capture_wait()
     case.check_saved()
@@ -434,6 +467,12 @@ def case_swap():
         case.run(switch_pair - 30)
         outgoing = case.block.chain
         switch = timed_state_read(case, (outgoing << 2) | 1)
+        if index == 4:
+            # The muted dwell left copy 0 of chain 2 far from copy 1, so the
+            # first block of this dwell, compared word by word, shows which
+            # copy was loaded.
+            copies = [[case.block.tap_ram[(copy << 5) | (2 << 2) | k] for k in range(3)] for copy in (0, 1)]
+            assert switch["source"] == "copy1" and copies[0] != copies[1], switch
         case.run(switch_pair + 520)
         case.check_saved([switch["from"]])
         case.status()
@@ -448,7 +487,7 @@ def case_swap():
 
 def case_track():
     case = Case("track")
-    case.full_blocks = lambda bank: bank["chain"] == 1
+    case.full_blocks = lambda bank: bank["chain"] == 1 and bank["first"] < long_start + 512
     case.configure(mask=0x1E, dwell=1500)
     case.load_coefficients()
     case.valid_from(1000)
@@ -456,6 +495,7 @@ def case_track():
     case.write(CTRL, ENABLE_ALL)
     start = case.n
     period = 1564
+    long_start = start + 6 * period
     for index in range(1, 5):
         case.run(start + index * period - 20)
         if case.block.aligner.delay_stable():
@@ -464,6 +504,13 @@ def case_track():
     case.write(DWELL, 1500)
     case.run(start + 5 * period + 100)
     case.status()
+    # Chain 1 then dwells for 40,000 pairs, long after its LMS has converged
+    case.write(DWELL, 40000)
+    for stop in range(long_start + 2000, long_start + 40000, 5000):
+        case.run(stop)
+        case.delay_near(1, SAMPLE_DELAY // 16)
+        if case.block.aligner.delay_stable():
+            case.read(DELAY)
     case.capture_wait()
     case.check_saved()
     case.finish()
@@ -505,6 +552,7 @@ def case_capture_stall():
     case.run(start + 2428)
     case.read(CAP_DROPS)
     case.ready(2)
+    case.capture_wait()
     case.run(start + 3128)
     case.capture_wait()
     case.check_saved()
@@ -598,7 +646,7 @@ def resync(case, at):
     case.run(at)
     case.write(SWITCH, 1)
     case.block.disturbed = True
-    case.run(at + 1)
+    case.run(at + SWAP_PAIRS + 1)
     case.strict_again()
 
 
@@ -718,10 +766,9 @@ def case_reset_all():
     case.run(case.n + 300)
     for address, value in ((0x00, 0x4C4F5201), (CTRL, 0), (CHAIN_MASK, 0x01), (DWELL, 4096),
                            (BLANK, 64), (COLD_DELAY, 0x0A00), (VALID, 0), (CAP_DROPS, 0),
-                           (COEF_ADDR, 0), (STATE_ADDR, 0), (0x07, 0), (0x0F, 0), (0xFF, 0)):
+                           (STEP, 0x040C040C), (COEF_ADDR, 0), (STATE_ADDR, 0), (0x07, 0),
+                           (0x0F, 0), (0xFF, 0)):
         case.read(address, expected=value)
-    # GOOD_SHIFT is left out: its reset value differs between the two documents
-    case.read(STEP, 0x001F1F1F, expected=0x000C040C)
     case.read(STATUS, 0x00FF007F, expected=0)
     case.configure(mask=0x20, dwell=2000, step=STEP_TUNED)
     case.preload(5, 1, true_delay(5), converged_taps(5))

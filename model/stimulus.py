@@ -9,7 +9,7 @@ NOISE_DB = -40.0
 
 # True delay P (samples, as the aligner's delay register) and path gain of each chain.
 CHANNELS = [
-    (250.30, 0.80, -20.0),
+    (245.30, 0.80, -20.0),
     (39.994, 0.70, 0.0),
     (39.60, 0.80, 90.0),
     (40.45, 0.90, 180.0),

@@ -32,6 +32,7 @@ module lestes_orx_tb;
   localparam byte OP_STRICT = 8'h13;
   localparam byte OP_FREE = 8'h14;
   localparam byte OP_WAIT_SETTLE = 8'h15;
+  localparam byte OP_DELAY_NEAR = 8'h16;
   localparam byte OP_END = 8'hFF;
 
   localparam int CALL_RESET_CORE = 1;
@@ -48,6 +49,7 @@ module lestes_orx_tb;
   localparam logic [7:0] REG_STATUS = 8'h08;
   localparam logic [7:0] REG_STAT_PAIRS = 8'h0B;
   localparam logic [7:0] REG_STAT_CYCLES = 8'h0C;
+  localparam logic [7:0] REG_DELAY = 8'h0D;
   localparam logic [7:0] REG_COEF_ADDR = 8'h10;
   localparam logic [7:0] REG_STATE_ADDR = 8'h14;
   localparam logic [7:0] REG_STATE_LO = 8'h15;
@@ -156,9 +158,11 @@ module lestes_orx_tb;
   //
   // clk_ref and clk_obs are one waveform, so both write sides leave a restart
   // on the same edge. The streams can be paused between samples, which lets
-  // the host act at an exact pair index: the pair formed from the next sample
-  // is the first one after the access.
+  // the host act at an exact pair index. The last sample taken before a pause
+  // waits in the input registers, so its pair is the first one formed after
+  // an access made during the pause.
   bit stream_go = 1'b0;
+  bit streams_paused = 1'b1;
   bit index_known = 1'b0;
   int next_index = 0;
   int last_index = -1;
@@ -173,6 +177,10 @@ module lestes_orx_tb;
   logic [2:0] rf_chain = '0;
   logic [31:0] obs_ring [0:RING-1];
   int obs_ring_index [0:RING-1];
+  int obs_ring_number [0:RING-1];
+  logic [2:0] obs_ring_chain [0:RING-1];
+  int obs_ring_dwell [0:RING-1];
+  int switch_count = 0;
 
   function automatic bit in_gap(input int stream, input int index);
     for (int i = 0; i < gap_start[stream].size(); i++)
@@ -225,17 +233,23 @@ module lestes_orx_tb;
     wait (stream_go);
     #(STREAM_HALF);
     clk_stream = 1'b1;
+    streams_paused = 1'b0;
     last_index = next_index;
     sample_count++;
     obs_ring[sample_count % RING] = stored(obs_data, obs_valid);
     obs_ring_index[sample_count % RING] = sample_count;
+    obs_ring_number[sample_count % RING] = last_index;
+    obs_ring_chain[sample_count % RING] = rf_chain;
+    obs_ring_dwell[sample_count % RING] = switch_count;
     rf_chain = sw_chain;
     #(STREAM_HALF);
     clk_stream = 1'b0;
     next_index++;
     drive_samples();
-    if (next_index == stop_at)
+    if (next_index == stop_at) begin
       stream_go = 1'b0;
+      streams_paused = 1'b1;
+    end
   end
 
   task automatic drain();
@@ -348,9 +362,12 @@ module lestes_orx_tb;
   // Capture checker
   //
   // In strict mode every block is compared with the next one that the model
-  // expects. In lenient mode (after a reset that the model cannot follow) a
-  // block is checked for its form, its sequence number and for observation
-  // words that follow the driven samples in order without repeats.
+  // expects, and its first pair must be the sample at which the model starts
+  // it. In lenient mode (after a reset that the model cannot follow) a block
+  // is checked for its form, its sequence number and for observation words
+  // that follow the driven samples in order without repeats. In both modes
+  // every pair must come from a sample taken on the header's chain, and in
+  // strict mode from the same dwell as the block's first pair.
   int ready_mode = 0;
   bit strict = 1'b1;
   int expected_pointer = 0;
@@ -370,10 +387,20 @@ module lestes_orx_tb;
   bit block_bad = 1'b0;
   int core_reset_cycles = 0;
   int idle_cycles = 0;
+  int first_sample = -1;
+  int block_dwell = 0;
 
   function automatic int find_sample(input logic [31:0] word, input int previous);
     for (int index = previous + 1; index <= sample_count; index++)
       if (obs_ring_index[index % RING] == index && obs_ring[index % RING] == word)
+        return index;
+    return -1;
+  endfunction
+
+  // Latest sample that the bench numbered as number, or -1
+  function automatic int find_number(input int number);
+    for (int index = sample_count; index > sample_count - RING && index > 0; index--)
+      if (obs_ring_index[index % RING] == index && obs_ring_number[index % RING] == number)
         return index;
     return -1;
   endfunction
@@ -386,6 +413,7 @@ module lestes_orx_tb;
     header = word;
     block_word = 0;
     block_bad = 1'b0;
+    first_sample = -1;
     last_pair_index = sample_count - 3 * RING / 4;
     if (word[63:56] !== 8'hA5 || word[55:51] !== 5'b0) begin
       fail($sformatf("capture header %016h has a wrong tag", word));
@@ -403,6 +431,14 @@ module lestes_orx_tb;
       expected_full = expected_header[63:56] == 8'hB1;
       expected_pointer++;
       running_signature = '0;
+      first_sample = find_number(expected_header[47:24]);
+      if (first_sample < 0) begin
+        fail($sformatf("block %0d: sample %0d, where the model starts it, is not among the recent samples",
+                       strict_blocks, expected_header[47:24]));
+        block_bad = 1'b1;
+      end else begin
+        last_pair_index = first_sample - 1;
+      end
       if (word[50:48] !== expected_header[50:48])
         fail($sformatf("block %0d: chain %0d, expected %0d", strict_blocks, word[50:48], expected_header[50:48]));
       if (word[23:0] !== expected_header[23:0])
@@ -423,6 +459,25 @@ module lestes_orx_tb;
     if (index < 0 && !block_bad) begin
       fail($sformatf("block word %0d: observation %08h was not driven after the previous pair", block_word, word[63:32]));
       block_bad = 1'b1;
+    end
+    if (index >= 0 && !block_bad) begin
+      if (block_word == 0 && first_sample >= 0 && index != first_sample) begin
+        fail($sformatf("block %0d: first pair is sample %0d, the model pairs it with sample %0d",
+                       strict_blocks, obs_ring_number[index % RING], obs_ring_number[first_sample % RING]));
+        block_bad = 1'b1;
+      end
+      if (block_word == 0)
+        block_dwell = obs_ring_dwell[index % RING];
+      if (obs_ring_chain[index % RING] !== header[50:48]) begin
+        fail($sformatf("block word %0d: sample %0d was taken on chain %0d, the header gives chain %0d",
+                       block_word, obs_ring_number[index % RING], obs_ring_chain[index % RING], header[50:48]));
+        block_bad = 1'b1;
+      end
+      if (strict && obs_ring_dwell[index % RING] != block_dwell) begin
+        fail($sformatf("block %0d word %0d: sample %0d is from another dwell than the block's first pair",
+                       strict_blocks, block_word, obs_ring_number[index % RING]));
+        block_bad = 1'b1;
+      end
     end
     if (index >= 0)
       last_pair_index = index;
@@ -491,42 +546,95 @@ module lestes_orx_tb;
   end
 
   // Switch monitor
+  //
+  // Every sw_settle edge is seen at the port some samples after the pair that
+  // caused it, and that lag is the same for every edge of a run within one
+  // sample, because the core and stream clocks are asynchronous. An edge seen
+  // while the stream clocks are paused gives no lag: a switch that starts
+  // during a pause raises sw_settle before the sample of its first pair n_s
+  // is written. Such a blank is checked through the lag of its fall, and one
+  // that starts while the streams run is also measured from edge to edge.
   int rise_index [$];
   int rise_chain [$];
+  bit rise_paused [$];
+  int fall_index [$];
+  bit fall_paused [$];
   int blank_length [$];
   int blank_expected [$];
+  int pair_expected [$];
   bit settle_seen = 1'b0;
   int switches_checked = 0;
+  int lag_low = 0;
+  int lag_high = -1;
+
+  task automatic check_lag(input int record, input string edge_name, input int pair, input int lag);
+    if (lag_low <= lag_high && (lag > lag_low + 1 || lag < lag_high - 1))
+      fail($sformatf("switch %0d: sw_settle %s %0d samples after pair %0d, other edges of this run %0d to %0d",
+                     record, edge_name, lag, pair, lag_low, lag_high));
+    if (lag_low > lag_high) begin
+      lag_low = lag;
+      lag_high = lag;
+    end else if (lag < lag_low) begin
+      lag_low = lag;
+    end else if (lag > lag_high) begin
+      lag_high = lag;
+    end
+  endtask
 
   task automatic check_blank(input int record);
-    if (blank_expected[record] >= 0 && blank_length[record] >= 0 &&
-        (blank_length[record] < blank_expected[record] - 2 || blank_length[record] > blank_expected[record] + 2))
-      fail($sformatf("switch %0d: blank of %0d samples, expected %0d", record, blank_length[record], blank_expected[record]));
+    int pair;
+    int blank;
+    pair = pair_expected[record];
+    blank = blank_expected[record];
+    if (pair < 0 || fall_index[record] < 0)
+      return;
+    if (!rise_paused[record]) begin
+      if (blank_length[record] < blank - 1 || blank_length[record] > blank + 1)
+        fail($sformatf("switch %0d: blank of %0d samples, expected %0d", record, blank_length[record], blank));
+      check_lag(record, "rose", pair - 1, rise_index[record] - (pair - 1));
+    end
+    if (!fall_paused[record])
+      check_lag(record, "fell", pair + blank - 1, fall_index[record] - (pair + blank - 1));
+  endtask
+
+  task automatic settle_fell(input int record);
+    fall_index[record] = last_index;
+    fall_paused[record] = streams_paused;
+    blank_length[record] = last_index - rise_index[record];
+    if (rise_paused[record])
+      $display("switch %0d to chain %0d: sw_settle high from sample %0d, during a pause, for %0d samples",
+               record, rise_chain[record], rise_index[record], blank_length[record]);
+    else
+      $display("switch %0d to chain %0d: sw_settle high from sample %0d for %0d samples",
+               record, rise_chain[record], rise_index[record], blank_length[record]);
+    check_blank(record);
   endtask
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
-      if (settle_seen)
+      if (settle_seen) begin
         blank_length[$] = -2;
+        fall_index[$] = -2;
+      end
       settle_seen = 1'b0;
     end else if (!check_outputs) begin
       settle_seen = 1'b0;
     end else if (sw_settle === 1'b1 && (!settle_seen || sw_chain !== rise_chain[$])) begin
-      if (settle_seen) begin
-        blank_length[$] = last_index - rise_index[$];
-        check_blank(blank_length.size() - 1);
-      end
+      if (settle_seen)
+        settle_fell(rise_index.size() - 1);
       settle_seen = 1'b1;
+      switch_count++;
       rise_index.push_back(last_index);
       rise_chain.push_back(sw_chain);
+      rise_paused.push_back(streams_paused);
+      fall_index.push_back(-1);
+      fall_paused.push_back(1'b0);
       blank_length.push_back(-1);
       blank_expected.push_back(-1);
+      pair_expected.push_back(-1);
     end else if (sw_settle === 1'b0 && settle_seen) begin
       settle_seen = 1'b0;
-      blank_length[$] = last_index - rise_index[$];
-      $display("switch %0d to chain %0d: sw_settle high from sample %0d for %0d samples",
-               blank_length.size() - 1, rise_chain[$], rise_index[$], blank_length[$]);
-      check_blank(blank_length.size() - 1);
+      settle_fell(rise_index.size() - 1);
     end
   end
 
@@ -549,6 +657,7 @@ module lestes_orx_tb;
     if (rise_chain[record] != field[14:12])
       fail($sformatf("switch %0d: sw_chain %0d, expected %0d", record, rise_chain[record], field[14:12]));
     blank_expected[record] = field[9:0];
+    pair_expected[record] = pair;
     check_blank(record);
   endtask
 
@@ -844,6 +953,7 @@ module lestes_orx_tb;
     logic [31:0] value;
     logic [31:0] mask;
     longint difference;
+    longint tolerance;
     int guard;
     pc = 0;
     mask = '1;
@@ -853,6 +963,7 @@ module lestes_orx_tb;
       code = op[63:56];
       address = op[48:40];
       data = op[31:0];
+      tolerance = longint'(data);
       case (code)
         OP_RUN: begin
           run_to(data);
@@ -881,10 +992,10 @@ module lestes_orx_tb;
           pc++;
           state_read(address, word);
           difference = longint'(low_half(word)) - longint'(low_half(want));
-          if (difference > data || -difference > data)
+          if (difference > tolerance || -difference > tolerance)
             fail($sformatf("tap word %03h reads %016h, model %016h", address, word, want));
           difference = longint'(high_half(word)) - longint'(high_half(want));
-          if (difference > data || -difference > data)
+          if (difference > tolerance || -difference > tolerance)
             fail($sformatf("tap word %03h reads %016h, model %016h", address, word, want));
         end
         OP_LOOP_NEAR: begin
@@ -892,8 +1003,16 @@ module lestes_orx_tb;
           pc++;
           state_read(address, word);
           difference = longint'(word[23:0]) - longint'(want[23:0]);
-          if (difference > data || -difference > data)
+          if (difference > tolerance || -difference > tolerance)
             fail($sformatf("loop word %03h reads %016h, model %016h", address, word, want));
+        end
+        OP_DELAY_NEAR: begin
+          want = ops[pc];
+          pc++;
+          reg_read(REG_DELAY, value);
+          difference = longint'(value[23:0]) - longint'(want[23:0]);
+          if (difference > tolerance || -difference > tolerance)
+            fail($sformatf("DELAY reads %06h, more than %0d from the true delay %06h", value[23:0], data, want[23:0]));
         end
         OP_READY: begin
           ready_mode = data;
@@ -966,6 +1085,8 @@ module lestes_orx_tb;
           for (int record = 0; record < blank_length.size(); record++)
             if (blank_length[record] == -1)
               fail($sformatf("switch %0d: sw_settle never fell", record));
+          if (rise_index.size() != switches_checked)
+            fail($sformatf("sw_settle rose for %0d switches, the model makes %0d", rise_index.size(), switches_checked));
           $display("%0d blocks checked against the model, %0d checked for form, %0d switches",
                    strict_blocks, lenient_blocks, rise_index.size());
           finish_run();
