@@ -1,0 +1,123 @@
+# Routed ECO: repair of the last slew, capacitance, setup and hold misses on extracted wires
+
+source flow/corners.tcl
+source flow/timing_summary.tcl
+source flow/clock_paths.tcl
+read_db build/final/lestes_orx.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source tools/layout_settings.tcl
+set_wire_rc -signal -layers {Metal2 Metal3}
+set_wire_rc -clock -layers {Metal4 Metal5}
+file mkdir build/eco/reports
+set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# timing on the routed wires
+extract_parasitics -for_timing -ext_model_file $rules
+timing_summary "eco before"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > build/eco/reports/electrical_before.rpt
+
+# Pins and places of every net, to find the nets that the repairs touch
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+remove_fillers
+set pins_before [net_pins]
+global_route -start_incremental
+
+# The SRAM clock trims were chosen on estimated wires, so each is chosen again on the
+# extracted ones, before the repairs and after them. The new routes of the trim and clock
+# nets move the offsets by up to 60 ps, so the aim keeps 80 ps inside the window.
+proc trim_again {} {
+  foreach entry [sram_clock_pins] {
+    lassign $entry inst_name side clock
+    set pin_name $inst_name/${side}_CLK
+    set registers [concat {*}[dict values [port_registers $inst_name $side $clock]]]
+    set aim [aim_for $registers slow 0.5 0.4 0.8 0.08]
+    set instances {}
+    set net [[[[ord::get_db_block] findInst $inst_name] findITerm ${side}_CLK] getNet]
+    while 1 {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match sram_clock_trim_* [$driver getName]]} break
+      set instances [linsert $instances 0 [get_cells [$driver getName]]]
+      set net [[$driver findITerm A] getNet]
+    }
+    if {[llength $instances] == 0} {
+      error "eco: $pin_name has no trim cell"
+    }
+    lassign [sweep_trim $pin_name $aim $instances {}] miss cells
+    puts [format "eco: %s behind %s, %+.3f ns from its aim" $pin_name [join $cells " and "] $miss]
+  }
+}
+trim_again
+
+# repairs, with the same hold margins as after the tree
+repair_design
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+set sram_pins [lmap entry [sram_clock_pins] { lassign $entry inst_name side; get_pins $inst_name/${side}_CLK }]
+set_clock_uncertainty -hold 0.12 $sram_pins
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+unset_clock_uncertainty -hold $sram_pins
+set_case_analysis 0 [get_ports scan_en]
+trim_again
+detailed_placement
+
+# The detailed router keeps standing wires, so the touched nets lose theirs and are
+# routed again.
+set touched 0
+dict for {name entries} [net_pins] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries} continue
+  set net [[ord::get_db_block] findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+puts "eco: $touched nets routed again"
+global_route -end_incremental
+detailed_route -output_drc build/eco/reports/drc.rpt -bottom_routing_layer Metal1 \
+  -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+
+# fill and supplies
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose -report_file_name build/eco/reports/check_placement.rpt
+check_antennas -report_file build/eco/reports/antenna.rpt
+
+write_db build/eco/lestes_orx.odb
+write_def build/eco/lestes_orx.def
+write_verilog build/eco/lestes_orx.v
+
+# timing after the ECO
+extract_parasitics -for_timing -ext_model_file $rules
+timing_summary eco
+foreach scene {slow fast} {
+  report_checks -scene $scene -path_delay max -group_path_count 5 -digits 3 > build/eco/reports/setup_$scene.rpt
+  report_checks -scene $scene -path_delay min -group_path_count 5 -digits 3 > build/eco/reports/hold_$scene.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > build/eco/reports/electrical.rpt
+puts [format "eco: %.0f um2 of standard cells" [cell_area]]

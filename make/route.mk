@@ -1,0 +1,105 @@
+# Clock trees, routing, the GDS, and the checks of the clock schedule and hold buffers
+
+ROUTE_COMMON = flow/corners.tcl flow/timing_summary.tcl tools/layout_settings.tcl $(FLOW_COMMON)
+CLOCK_REPORT_BAD = tests/cases/clock_report_bad
+
+.PHONY: cts route gds final clock-report clock-report-bad hold-share eco picture-routed clean-route
+
+cts: build/cts/lestes_orx.def
+route: build/final/lestes_orx.def
+gds: build/final/lestes_orx.gds
+final: build/final/lestes_orx.gds build/final/skew_schedule.rst build/final/hold_share.txt build/picture/lestes_orx_routed.png
+clock-report: build/final/skew_schedule.rst
+hold-share: build/final/hold_share.txt
+eco: build/eco/lestes_orx.def
+picture-routed: build/picture/lestes_orx_routed.png
+
+# register trees, then the SRAM clock pins joined ahead of them
+build/cts/1_tree.sha256: flow/cts.tcl flow/clock_paths.tcl build/place/lestes_orx.def $(ROUTE_COMMON) FORCE
+	$(call input_stamp,$(LAYOUT))
+
+build/cts/1_tree.odb: build/cts/1_tree.sha256
+	@mkdir -p build/cts/reports
+	$(call layout_step,flow/cts.tcl,placement,build/cts/tree.log)
+	@grep -E "^cts" build/cts/tree.log
+
+# timing repair on the built trees
+build/cts/inputs.sha256: flow/cts_repair.tcl flow/clock_paths.tcl build/cts/1_tree.odb $(ROUTE_COMMON) FORCE
+	$(call input_stamp,$(LAYOUT))
+
+build/cts/lestes_orx.def: build/cts/inputs.sha256
+	$(call layout_step,flow/cts_repair.tcl,placement clocked timed,build/cts/cts.log)
+	@grep -E "^cts" build/cts/cts.log
+
+# global and detailed route, fill, and the final database, DEF and netlist
+build/final/inputs.sha256: flow/route.tcl build/cts/lestes_orx.def $(ROUTE_COMMON) FORCE
+	$(call input_stamp,$(LAYOUT))
+
+build/final/lestes_orx.def: private TOOL_THREADS = 8
+build/final/lestes_orx.def: build/final/inputs.sha256
+	@mkdir -p build/route
+	$(call layout_step,flow/route.tcl,placement routed route_violations antennas clocked,build/route/route.log)
+	@grep -E "^(global route|route)" build/route/route.log
+
+# ECO on the routed database for the last slew, capacitance, setup and hold misses
+build/eco/inputs.sha256: flow/eco.tcl flow/clock_paths.tcl build/final/lestes_orx.def $(ROUTE_COMMON) FORCE
+	$(call input_stamp,$(LAYOUT))
+
+build/eco/lestes_orx.def: private TOOL_THREADS = 8
+build/eco/lestes_orx.def: build/eco/inputs.sha256
+	@mkdir -p build/eco
+	$(call layout_step,flow/eco.tcl,placement routed route_violations antennas clocked,build/eco/eco.log)
+	@grep -E "^eco" build/eco/eco.log
+
+# GDS of the database after the ECO, with the kit's cell and SRAM layouts
+build/final/gds.sha256: scripts/gds.py build/eco/lestes_orx.def FORCE
+	$(call input_stamp,$(PYTHON_EXE))
+
+build/final/lestes_orx.gds: build/final/gds.sha256
+	$(PYTHON_EXE) scripts/gds.py --def build/eco/lestes_orx.def --top lestes_orx --out $@ \
+	  > build/final/gds.log 2>&1 || { tail -25 build/final/gds.log; exit 1; }
+	@grep -E "^gds" build/final/gds.log
+
+# insertion delay, skew and SRAM offsets at both corners, and the skew schedule
+clock_report = CLOCK_REPORT_DB=$(1) CLOCK_REPORT_OUT=$(2) CLOCK_REPORT_LIMITS=$(3) \
+  $(call run_stage,scripts/clock_report.tcl,)
+
+build/final/clock_report.sha256: scripts/clock_report.tcl flow/clock_paths.tcl build/eco/lestes_orx.def $(ROUTE_COMMON) FORCE
+	$(call input_stamp,$(LAYOUT))
+
+build/final/skew_schedule.rst: build/final/clock_report.sha256
+	$(call clock_report,build/eco/lestes_orx.odb,$@,) > build/final/clock_report.log 2>&1 \
+	  || { grep -E "^clock report" build/final/clock_report.log; tail -5 build/final/clock_report.log; exit 1; }
+	@grep -E "^clock report" build/final/clock_report.log
+
+# The report must fail on limits that the layout cannot meet, with the misses it names.
+clock-report-bad: build/eco/lestes_orx.def
+	@mkdir -p build/route_scratch
+	@if $(call clock_report,build/eco/lestes_orx.odb,build/route_scratch/skew_schedule_bad.rst,$(CLOCK_REPORT_BAD)/limits.tcl) \
+	    > build/route_scratch/clock_report_bad.log 2>&1; then \
+	  echo "clock-report-bad: the report passed on $(CLOCK_REPORT_BAD)/limits.tcl"; exit 1; fi
+	@grep -E "^clock report: MISS" build/route_scratch/clock_report_bad.log | sed 's/ [-0-9.]* to [-0-9.]* ns / /; s/ [0-9.]* ns over / over /' \
+	  | sort > build/route_scratch/clock_report_bad.found
+	@sort $(CLOCK_REPORT_BAD)/expected.txt | diff - build/route_scratch/clock_report_bad.found \
+	  || { echo "clock-report-bad: misses differ from $(CLOCK_REPORT_BAD)/expected.txt"; exit 1; }
+	@echo "clock-report-bad: failed as expected"
+
+# hold-buffer share of the standard-cell area
+build/final/hold_share.sha256: scripts/hold_share.tcl build/eco/lestes_orx.def flow/corners.tcl FORCE
+	$(call input_stamp,$(LAYOUT))
+
+build/final/hold_share.txt: build/final/hold_share.sha256
+	HOLD_SHARE_DB=build/eco/lestes_orx.odb HOLD_SHARE_OUT=$@ $(call run_stage,scripts/hold_share.tcl,) \
+	  > build/final/hold_share.log 2>&1 || { tail -5 build/final/hold_share.log; exit 1; }
+	@cat $@
+
+# picture of the routed layout
+build/picture/routed.sha256: flow/picture_routed.tcl build/eco/lestes_orx.def FORCE
+	$(call input_stamp,openroad)
+
+build/picture/lestes_orx_routed.png: build/picture/routed.sha256
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture_routed.tcl > build/picture/picture_routed.log 2>&1 \
+	  || { tail -25 build/picture/picture_routed.log; exit 1; }
+
+clean-route:
+	rm -rf build/cts build/route build/final build/eco build/picture/lestes_orx_routed.png build/picture/routed.sha256
