@@ -7,7 +7,7 @@ RTL ?= $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 FLOW_COMMON = flow/libraries.tcl tools/stage.tcl tools/tools.mk $(CONSTRAINTS)
 
-.PHONY: synth floorplan place picture early flow-check flow-check-bad ci clean FORCE
+.PHONY: synth floorplan place picture early flow-check flow-check-bad ci feed-points signoff clean FORCE
 .DELETE_ON_ERROR:
 
 synth: build/synth/lestes_orx.v
@@ -97,10 +97,21 @@ flow-check-bad:
 clean:
 	rm -rf build/synth build/floorplan build/place build/picture build/signoff-early build/checks
 
+# Supply feed points of the chip's TopMetal2 grid, from the routed DEF. The result is
+# committed, because the sign-off configuration includes it.
+feed-points: build/eco/lestes_orx.def
+	python3 scripts/feed_points.py --def build/eco/lestes_orx.def --out signoff/lestes_orx.feed.toml
+
+# Sign-off from a clean checkout: every stage to GDS, the project's own checks, then the
+# sign-off command on the whole block.
+signoff: final feed-points
+	$(MAKE) clock-report hold-share equiv scan-sim reset-sim
+	signoff run signoff/lestes_orx.toml -j 10 --out build/signoff/lestes_orx
+
 # Continuous integration: the bench checks, then the flow through placement with its own
 # checks, the equivalence proof of the placed netlist and the early sign-off run.
 ci:
-	signoff run signoff/lestes_orx.toml --only lock,design,bench -j 8 --out build/signoff-ci
+	signoff run signoff/lestes_orx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
 	$(MAKE) place flow-check flow-check-bad
 	$(MAKE) equiv equiv-bad
 	$(MAKE) scan-sim scan-sim-bad reset-sim reset-sim-bad

@@ -1,10 +1,15 @@
 # Lestes-ORX sign-off configuration; the limits are the specification's
-include = "signoff/lestes_orx.limits.toml"
+include = ["signoff/lestes_orx.limits.toml", "signoff/lestes_orx.feed.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/lestes_orx.v"
-def = "build/place/lestes_orx.def"
+def = "build/eco/lestes_orx.def"
+gds = "build/final/lestes_orx.gds"
+
+# The extra rules of the kit's deck run at a release, as they do for every block of this size.
+[decks]
+extra_rules = false
 
 # modes
 [[mode]]
