@@ -400,9 +400,12 @@ the 264-bit bus runs over about 700 um into one select beside the write pins.
 The north channel is kept at low cell density for that routing. The east and
 south edges carry no pins.
 
-Signals route on Metal1 to Metal5. Power uses Metal1 follow-pins, Metal5
-horizontal straps that also cross the SRAMs' Metal4 supply pins, and
-TopMetal1 vertical straps that are the block's power pins. Nothing is drawn on
+Signals route on Metal1 to Metal5. Power uses Metal1 follow-pins, TopMetal1
+vertical straps (4 um wide at a 50 um pitch) that are the block's power pins,
+and Metal5 horizontal straps over the SRAMs that cross their Metal4 supply
+pins. Metal5 runs in the same direction as the rails, so straps of it over the
+cell rows would not feed them, and the rails take stacked vias up to
+TopMetal1 instead. Nothing is drawn on
 TopMetal2, which belongs to the chip. The IR-drop limit of 3% per rail is the
 chip's grid budget for this block, measured from feed points where the chip's
 TopMetal2 straps, taken as every 150 um, cross our TopMetal1 straps. The block

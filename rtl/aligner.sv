@@ -63,6 +63,7 @@ module aligner #(
   logic [23:0] delay_x;
   logic [23:0] delay_x_next;
   logic [15:0] pair_count_next;
+  logic        quiet_now;
   logic [15:0] next_newest;
   logic        mature;
 
@@ -495,9 +496,19 @@ module aligner #(
     end
   end
 
-  // state outputs are final once no adapting pair is left in flight
+  // State outputs are final once no adapting pair is left in flight. quiet is
+  // registered because it crosses the die to the state store; one cycle late is
+  // safe, since no adapting pair can enter once the switch has started.
   assign front_allow = |f_allow;
-  assign quiet = !(formed && adapt_allow) && !front_allow && !residual_busy && !lms_busy && !tracker_busy;
+  assign quiet_now = !(formed && adapt_allow) && !front_allow && !residual_busy && !lms_busy && !tracker_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quiet <= 1'b0;
+    end else begin
+      quiet <= quiet_now;
+    end
+  end
 
 endmodule
 

@@ -72,6 +72,7 @@ module state_store #(
   logic        same_chain;
   logic        good_q;
   logic        good_test;
+  logic        good_test_q;
   logic [54:0] err_scaled;
 
   logic        tap_en;
@@ -137,6 +138,16 @@ module state_store #(
   // dwell quality
   assign err_scaled = {15'd0, dwell_err_sum} << good_shift;
   assign good_test = (dwell_adapted >= 20'd256) && (err_scaled < {15'd0, dwell_obs_sum});
+
+  // The quality compare is registered ahead of its use. quiet comes a cycle after the
+  // last sum update, so the registered result is already final when the drain ends.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      good_test_q <= 1'b0;
+    end else begin
+      good_test_q <= good_test;
+    end
+  end
 
   // outgoing tap word
   always_comb begin
@@ -253,7 +264,7 @@ module state_store #(
 
         DRAIN: begin
           if (quiet) begin
-            good_q <= good_test;
+            good_q <= good_test_q;
             word <= '0;
             copy <= 1'b0;
             state <= writeback_q ? WRITE : FINISH;
