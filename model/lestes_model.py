@@ -269,6 +269,10 @@ class Block:
         """Core reset: RAM contents and the bench's records survive."""
         self.reset_registers()
 
+    def stream_restart(self):
+        """A restart that the core reset did not cause marks every saved delay stale."""
+        self.stale = 0xFF
+
     def valid_chains(self):
         chains = 0
         for chain in range(8):
@@ -449,8 +453,9 @@ class Block:
                 if k < self.eq_taps:
                     self.tap_ram[base | k] = pack_accumulator(state.taps[k]) if known else None
             self.loop_ram[base] = pack_loop(state.delay, state.integrator) if known else None
-            self.loop_ram[base | 1] = None
+            self.loop_ram[base | 1] = (good << 32) | a.dwell_adapted if known else None
             self.valid |= 1 << (2 * chain + copy)
+        self.stale &= ~(1 << chain)
         if good:
             self.good |= 1 << chain
         else:

@@ -53,6 +53,8 @@ CALL_SWEEP_CFG = 6
 CALL_SWEEP_STREAM = 7
 CALL_SWEEP_CORE = 8
 CALL_ACCESS_TIMED = 9
+CALL_HOLD_RESET = 10
+CALL_RELEASE_RESET = 11
 
 # Registers
 CTRL = 0x01
@@ -193,8 +195,9 @@ class Case:
                 if all(self.block.tap_ram.get(w) is not None for w in words):
                     for w in words:
                         self.state_check(w)
-                if self.block.loop_ram.get(base) is not None:
-                    self.state_check(LOOP_WORD | base)
+                for word in (0, 1):
+                    if self.block.loop_ram.get(base | word) is not None:
+                        self.state_check(LOOP_WORD | base | word)
 
     # Stimulus side
 
@@ -218,13 +221,14 @@ class Case:
         self.op(READY, mode)
         self.collect()
 
-    def run(self, stop):
+    def run(self, stop, swap_pause=False):
         """Run the streams to a pause before sample stop.
 
         The write sides hold the last sample taken (stop - 1) in their input
         registers while the clocks are stopped, so the model stops one pair
         earlier and every host operation made during the pause lands before
-        pair stop - 1.
+        pair stop - 1. With swap_pause the streams may stop just after the
+        first pair of a switch, where the swap has to wait for them.
         """
         assert stop > self.n, (self.name, stop, self.n)
         if self.free_accesses is not None:
@@ -235,6 +239,8 @@ class Case:
         for n in range(self.pair_next, stop - 1):
             self.block.pair(n)
         for switch in self.block.switches:
+            if swap_pause and switch["pair"] == stop - 2:
+                continue
             assert not switch["pair"] <= stop - 2 < switch["pair"] + SWAP_PAIRS, \
                 (self.name, "pause at %d falls in the swap from pair %d" % (stop, switch["pair"]))
         self.n = stop
@@ -504,13 +510,16 @@ def case_track():
     case.write(DWELL, 1500)
     case.run(start + 5 * period + 100)
     case.status()
-    # Chain 1 then dwells for 40,000 pairs, long after its LMS has converged
+    # Chain 1 then dwells for 40,000 pairs, long after its LMS has converged.
+    # The throughput counters run over about 38,000 of its pairs.
     case.write(DWELL, 40000)
+    case.write(STAT_PAIRS, 0)
     for stop in range(long_start + 2000, long_start + 40000, 5000):
         case.run(stop)
         case.delay_near(1, SAMPLE_DELAY // 16)
         if case.block.aligner.delay_stable():
             case.read(DELAY)
+    case.stat_check()
     case.capture_wait()
     case.check_saved()
     case.finish()
@@ -571,8 +580,29 @@ def case_meet():
     case.ready(1)
     case.write(CTRL, 0xB)
     start = case.n
-    # Coefficient writes and reads while the fetch for phase 0 runs
     case.run(start + 200)
+    # COEF_CMD values 0 and 3 start no access, after a write and after a read
+    spare = 50
+    assert spare not in used_phases(*delays)
+    case.write(COEF_ADDR, spare)
+    case.write(COEF_LO, 0x01230045)
+    case.write(COEF_HI, 0x00670389)
+    case.write(COEF_CMD, 1)
+    case.write(COEF_LO, 0x02AA0155)
+    case.write(COEF_HI, 0x01110333)
+    case.write(COEF_CMD, 0)
+    case.write(COEF_CMD, 3)
+    case.read(COEF_LO)
+    case.read(COEF_HI)
+    case.write(COEF_CMD, 2)
+    case.read(COEF_LO)
+    case.read(COEF_HI)
+    case.write(COEF_LO, 0x00CC0033)
+    case.write(COEF_CMD, 0)
+    case.write(COEF_CMD, 3)
+    case.read(COEF_LO)
+    case.read(COEF_HI)
+    # Coefficient writes and reads while the fetch for phase 0 runs
     case.free()
     idle = 33
     word = coef_word(COEFFICIENTS[idle])
@@ -688,7 +718,7 @@ def case_reset_core():
     return case
 
 
-def stream_reset_case(name, action):
+def stream_reset_case(name, action, reference_side):
     case = Case(name)
     reset_prologue(case, 0x60, dwell=1800)
     case.write(CTRL, ENABLE_FIXED)
@@ -698,6 +728,7 @@ def stream_reset_case(name, action):
     case.lenient()
     case.free()
     case.call(action)
+    case.block.stream_restart()
     case.sync(start + 1400)
     case.run(start + 1600)
     case.read(STATUS, 0x40, expected=0)
@@ -719,18 +750,33 @@ def stream_reset_case(name, action):
             case.op(TAP_NEAR, 1 << 25, base | k, pack_accumulator(saved.taps[k]))
         case.op(LOOP_NEAR, 0, LOOP_WORD | base, pack_loop(saved.delay, saved.integrator))
     case.read(STATUS, 1 << 21, expected=1 << 21)
+    # The write-back cleared the stale bit of chain 5 alone
+    case.read(STATUS, 0xFF00)
     case.capture_wait()
     case.check_saved([6])
+    # A coefficient read while the side's reset is held and the restart waits for it
+    case.lenient()
+    case.free()
+    case.call(CALL_HOLD_RESET, reference_side)
+    case.read(STATUS, 0x40, expected=0x40)
+    case.write(COEF_ADDR, (true_delay(6) >> 10) & 63)
+    case.write(COEF_CMD, 2)
+    case.read(COEF_LO)
+    case.read(COEF_HI)
+    case.call(CALL_RELEASE_RESET)
+    case.block.stream_restart()
+    case.sync(start + 6000)
+    case.read(STATUS, 0xFF00)
     case.finish()
     return case
 
 
 def case_reset_ref():
-    return stream_reset_case("reset_ref", CALL_RESET_REF)
+    return stream_reset_case("reset_ref", CALL_RESET_REF, 1)
 
 
 def case_reset_obs():
-    return stream_reset_case("reset_obs", CALL_RESET_OBS)
+    return stream_reset_case("reset_obs", CALL_RESET_OBS, 0)
 
 
 def case_reset_cfg():
@@ -745,6 +791,22 @@ def case_reset_cfg():
     case.read(0x00)
     case.read(DWELL)
     case.run(start + 2 * 964 + 300)
+    case.status()
+    # Chain 6 comes back with zero taps and the LMS off, so e(n) = d(n) on
+    # every adapting pair and the two quality sums are equal. At GOOD_SHIFT 0
+    # that dwell is not good.
+    case.write(STEP, STEP_TUNED & ~(15 << 24))
+    case.preload(6, 1, true_delay(6), [(0, 0)] * 3)
+    case.write(VALID, case.block.valid & ~(1 << 12))
+    case.write(CTRL, 0x9)
+    # The streams stop right after the first pair of the switch out of chain
+    # 6, with its last adapting pairs still in the pipeline. The write-back
+    # must wait for them.
+    case.run(start + 4 * 964 + 1, swap_pause=True)
+    assert case.block.switches[-1]["pair"] == case.n - 2
+    case.run(start + 4 * 964 + 100)
+    into, out = case.block.switches[-2:]
+    assert into["to"] == 6 and into["source"] == "copy1" and out["from"] == 6 and not out["good"], out
     case.status()
     case.capture_wait()
     case.check_saved()

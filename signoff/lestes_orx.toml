@@ -87,3 +87,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and chains stitched after global placement"
+
+# Clock-domain crossings. Each reset port enters through its own reset synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ref_n", "rst_obs_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each released through a two-stage reset synchronizer in its own domain"
+
+# Held data, sampled only after its request has crossed through a synchronizer.
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.switch_index", "u_sequencer.sw_chain"]
+to = ["u_ref_delay.u_select.pending_index", "u_ref_delay.u_select.pending_chain"]
+reason = "chain and switch index are held from the switch until the acknowledge, and the reference side takes them when select_req arrives through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.command_we", "u_cfg_port.command_addr", "u_cfg_port.command_wdata", "u_cfg_port.read_hold"]
+reason = "the four-phase register port holds command and read data stable while the request or acknowledge crosses through its synchronizer"
+
+# Gray-coded counts and level handshakes, each bit into its own two-stage synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.command_req", "u_cfg_port.core_state", "u_obs_fifo.u_restart.ack", "u_obs_fifo.u_restart.request", "u_obs_fifo.u_restart.write_count_gray", "u_ref_delay.u_restart.ack", "u_ref_delay.u_restart.request", "u_ref_delay.u_restart.write_count_gray", "u_ref_delay.u_select.select_ack", "u_restart.hold", "u_sequencer.select_req", "u_sequencer.sw_chain"]
+reason = "write counts are Gray-coded so one bit moves at a time; requests, acknowledges and the restart hold are levels of a four-phase handshake; the chain level is read only while the reference side waits in a restart, when it does not change"

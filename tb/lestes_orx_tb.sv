@@ -44,6 +44,8 @@ module lestes_orx_tb;
   localparam int CALL_SWEEP_STREAM = 7;
   localparam int CALL_SWEEP_CORE = 8;
   localparam int CALL_ACCESS_TIMED = 9;
+  localparam int CALL_HOLD_RESET = 10;
+  localparam int CALL_RELEASE_RESET = 11;
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_STATUS = 8'h08;
@@ -714,6 +716,25 @@ module lestes_orx_tb;
     stream_restarted();
   endtask
 
+  // A stream reset held low across other operations, released by a later call
+  task automatic hold_reset(input bit reference_side);
+    run_free();
+    @(negedge clk_stream);
+    if (reference_side)
+      rst_ref_n = 1'b0;
+    else
+      rst_obs_n = 1'b0;
+    repeat (16) @(negedge clk_stream);
+  endtask
+
+  task automatic release_reset();
+    @(negedge clk_stream);
+    rst_ref_n = 1'b1;
+    rst_obs_n = 1'b1;
+    stream_restarted();
+    wait_restart();
+  endtask
+
   task automatic call_reset_core(input int delay_cycles);
     int guard;
     guard = 0;
@@ -883,6 +904,12 @@ module lestes_orx_tb;
       CALL_ACCESS_TIMED: begin
         access_timed(address, data);
       end
+      CALL_HOLD_RESET: begin
+        hold_reset(data[0]);
+      end
+      CALL_RELEASE_RESET: begin
+        release_reset();
+      end
       default: begin
         fail($sformatf("unknown action %0d", action));
       end
@@ -919,6 +946,8 @@ module lestes_orx_tb;
     $display("FIGURE aligned_per_valid_cycle %0.4f", ratio);
     if (ratio < 0.999)
       fail($sformatf("aligned samples per valid cycle %0.4f is below 1.0", ratio));
+    if (pairs > cycles)
+      fail($sformatf("STAT_PAIRS %0d is above STAT_CYCLES %0d", pairs, cycles));
   endtask
 
   task automatic sync_index(input int index);
