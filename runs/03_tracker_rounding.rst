@@ -31,5 +31,7 @@ At three taps the delay settles on the true value and stays there once the
 LMS has converged, which is the behaviour case S1 of the review asks for. At
 two taps the centre tap is tap 0, so the early-late pair is not symmetric
 about the main tap, and the delay settles up to 1.2 samples off with a
-residual near 0 dB. EQ_TAPS is therefore 3. The script was a scratch run of
-the model; the bench's ``track`` run holds the same behaviour.
+residual near 0 dB. EQ_TAPS is therefore 3. The table comes from a scratch
+script around the model, which is not kept. The bench's ``track`` run now
+holds the same behaviour on the RTL: after 40,000 pairs of one dwell the DELAY
+register must equal the model's and lie within 1/16 sample of the true delay.

@@ -13,9 +13,12 @@ Run    Date        EQ_TAPS  Stage reached        WNS     TNS    Hold    Overflow
 02     2026-12-23  2        detailed placement   +0.354  0.000  -0.715  --        --     759,842
 03     2026-12-23  2, 3     model only           --      --     --      --        --     --
 04     2026-12-23  3        detailed placement   +0.615  0.000  -0.724  --        --     834,972
+05     2026-12-23  3        ECO, GDS, sign-off   -0.223  -0.69  +0.066  0         0      857,179
 =====  ==========  =======  ===================  ======  =====  ======  ========  =====  ========
 
-Hold before the clock tree is not meaningful (ideal clocks into SRAM pins), and
+From run 05 on, the figures are sign-off's, on extracted parasitics, and the
+overflow is global route's count of tracks beyond real capacity. Hold before
+the clock tree is not meaningful (ideal clocks into SRAM pins), and
 is listed only to show it is repaired later.
 
 Records
@@ -25,3 +28,4 @@ Records
 
    01_first_synthesis
    03_tracker_rounding
+   05_first_signoff
