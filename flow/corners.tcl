@@ -18,3 +18,25 @@ foreach master $sram_masters {
 
 # Repairs take no clock gate, hold-only latch or scan flop of their own.
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdf* sg13g2_dfrbp_2}
+
+# Parasitics of the routed wires at both corners. The kit's extraction rules are nominal,
+# so the slow corner takes their capacitance times 1.12 and the fast corner times 0.88,
+# as sign-off does, while resistance stays nominal. The factor goes into each SPEF file's
+# capacitance unit.
+proc extract_corners {folder} {
+  file mkdir $folder
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $folder/nominal.spef
+  set channel [open $folder/nominal.spef]
+  set text [read $channel]
+  close $channel
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" scaled]} {
+      error "extract corners: $folder/nominal.spef has no capacitance unit of 1 PF"
+    }
+    set channel [open $folder/$corner.spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $corner $folder/$corner.spef
+  }
+}

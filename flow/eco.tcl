@@ -11,7 +11,6 @@ source tools/layout_settings.tcl
 set_wire_rc -signal -layers {Metal2 Metal3}
 set_wire_rc -clock -layers {Metal4 Metal5}
 file mkdir build/eco/reports
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.5
@@ -20,7 +19,7 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # timing on the routed wires
-extract_parasitics -for_timing -ext_model_file $rules
+extract_corners build/eco/parasitics_before
 timing_summary "eco before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > build/eco/reports/electrical_before.rpt
 
@@ -74,9 +73,39 @@ proc trim_again {} {
 }
 trim_again
 
-# repairs, with the same hold margins as after the tree
-repair_design
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+# Repairs, with the same hold margins as after the tree. The rerouted nets come out a little
+# longer than their estimates, so the slew and capacitance limits keep 5% in hand.
+repair_design -cap_margin 5 -slew_margin 5
+
+# The kit has one size of o21ai, a221oi and several other gates, so behind a long wire
+# repair_design cannot always bring an SRAM input under the views' 0.595 ns slew limit.
+# Each SRAM input still over 0.54 ns gets a buffer beside its pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sram_input_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [string match *_CLK $name]} continue
+    set pin [get_pins [$inst getName]/$name]
+    if {[get_property $pin slew_max] < 0.54} continue
+    set box [$iterm getBBox]
+    set x [expr {[$box xCenter] / double($dbu)}]
+    if {[$box yCenter] - [$macro_box yMin] < [$macro_box yMax] - [$box yCenter]} {
+      set y [expr {[$macro_box yMin] / double($dbu) - 6.0}]
+    } else {
+      set y [expr {[$macro_box yMax] / double($dbu) + 6.0}]
+    }
+    insert_buffer -load_pins [list [get_full_name $pin]] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+      -buffer_name sram_input -net_name sram_input
+    incr sram_input_buffers
+  }
+}
+puts "eco: $sram_input_buffers SRAM inputs buffered for slew"
+
+repair_timing -setup -setup_margin 0.02 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 set sram_pins [lmap entry [sram_clock_pins] { lassign $entry inst_name side; get_pins $inst_name/${side}_CLK }]
 set_clock_uncertainty -hold 0.12 $sram_pins
@@ -113,7 +142,7 @@ write_def build/eco/lestes_orx.def
 write_verilog build/eco/lestes_orx.v
 
 # timing after the ECO
-extract_parasitics -for_timing -ext_model_file $rules
+extract_corners build/eco/parasitics
 timing_summary eco
 foreach scene {slow fast} {
   report_checks -scene $scene -path_delay max -group_path_count 5 -digits 3 > build/eco/reports/setup_$scene.rpt

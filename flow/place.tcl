@@ -25,9 +25,46 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 source flow/scan_stitch.tcl
 write_db build/place/2_stitched.odb
 
-# slew, capacitance, fanout and long wires
+# Every port that switches meets a buffer first, scan ports and resets included, placed
+# at its pin. buffer_ports leaves out the clock ports, whose root buffers come with the
+# trees, and scan_en and test_mode, which are constant in every mode.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
+# buffer_ports passes over some of the reset inputs (rst_core_n, rst_ref_n and rst_obs_n),
+# so every other port that still meets logic gets its buffer from insert_buffer.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[$bterm getName] in {clk_core clk_ref clk_obs clk_cfg scan_en test_mode}} continue
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(input|output)[0-9]+$} [[$iterm getInst] getName]]} {
+      lappend port_buffers [list $bterm [$iterm getInst]]
+      set buffered 1
+    }
+  }
+  if {$buffered} continue
+  set pin [$bterm getBBox]
+  set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+    -location [list [expr {[$pin xCenter] / double($dbu)}] [expr {[$pin yCenter] / double($dbu)}]] \
+    -buffer_name port_buffer -net_name port_net]
+  lappend port_buffers [list $bterm [sta::sta_to_db_inst $buffer]]
+}
+
+# The timing repairs after the tree would take the buffers off the reset ports again, so
+# every port buffer is kept as placed.
+set_dont_touch [get_cells [lmap entry $port_buffers { [lindex $entry 1] getName }]]
+
+# Slew, capacitance, fanout and long wires. Placement estimates fall short of the extracted
+# wires at the slow corner, so the limits keep a margin here. Slews over 1 ns come from weak
+# gates on long wires, which cost setup time once routed and left an SRAM data pin over its
+# 0.595 ns limit behind a gate that no sizing could mend, so this repair holds every net
+# to 1 ns.
+set_max_transition 1.0 [current_design]
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin 15 -slew_margin 10
 
 # detailed placement
 detailed_placement
@@ -70,6 +107,17 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 puts [format "place: %d cells, %.0f um2 of cells, core %.2f x %.2f um" $cells $cell_area \
   [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+
+# distance of each port buffer from its pin
+set farthest 0.0
+foreach entry $port_buffers {
+  lassign $entry bterm inst
+  set pin [$bterm getBBox]
+  set box [$inst getBBox]
+  set distance [expr {(abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])) / double($dbu)}]
+  set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "place: %d port buffers, the farthest %.1f um from its pin" [llength $port_buffers] $farthest]
 
 write_db build/place/lestes_orx.odb
 write_def build/place/lestes_orx.def

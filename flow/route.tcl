@@ -58,7 +58,7 @@ write_def build/final/lestes_orx.def
 write_verilog build/final/lestes_orx.v
 
 # timing on extracted wires at both corners
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+extract_corners build/route/parasitics
 timing_summary route
 foreach scene {slow fast} {
   report_checks -scene $scene -path_delay max -group_path_count 5 -digits 3 > build/route/reports/setup_$scene.rpt
