@@ -82,14 +82,14 @@ Review of the plan
      - serious
      - 0.5 ns planned, measured per path and held to 0.4 to 0.8 ns, and a
        0.5 ns root delay stage on the clk_ref and clk_obs register trees.
-     - skew schedule script after clock tree synthesis (not built yet)
+     - ``make clock-report`` at both corners on the routed layout (run 06), and its bad case ``make clock-report-bad``
    * - R9
      - SRAM data-pin hold exceeds the clock advance and costs about 400 delay
        cells.
      - minor
      - 7,000 um2 of the 8% hold budget reserved, with a 30 ps hold margin on
        SRAM inputs at the fast corner.
-     - hold-buffer share script on the routed database (not built yet)
+     - ``make hold-share`` on the routed layout (run 06: 0.79% of cell area)
    * - R10
      - Scan ports constrained only in shift leave func endpoints
        unconstrained after stitching.

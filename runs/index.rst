@@ -14,6 +14,7 @@ Run    Date        EQ_TAPS  Stage reached        WNS     TNS    Hold    Overflow
 03     2026-12-23  2, 3     model only           --      --     --      --        --     --
 04     2026-12-23  3        detailed placement   +0.615  0.000  -0.724  --        --     834,972
 05     2026-12-23  3        ECO, GDS, sign-off   -0.223  -0.69  +0.066  0         0      857,179
+06     2026-12-23  3        ECO, GDS, sign-off   +0.322  0.000  +0.090  0         0      863,526
 =====  ==========  =======  ===================  ======  =====  ======  ========  =====  ========
 
 From run 05 on, the figures are sign-off's, on extracted parasitics, and the
@@ -28,4 +29,7 @@ Records
 
    01_first_synthesis
    03_tracker_rounding
+   04_placement
    05_first_signoff
+   06_signoff_pass
+   06_skew_schedule
