@@ -104,7 +104,7 @@ feed-points: build/eco/lestes_orx.def
 
 # Sign-off from a clean checkout: every stage to GDS, the project's own checks, then the
 # sign-off command on the whole block.
-signoff: final feed-points
+signoff: final feed-points views
 	$(MAKE) clock-report hold-share equiv scan-sim reset-sim
 	signoff run signoff/lestes_orx.toml -j 10 --out build/signoff/lestes_orx
 

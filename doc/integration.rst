@@ -10,27 +10,34 @@ specification.
 Views
 -----
 
-``make`` builds every view from the repository. The views come from the last
-routed database of the flow, so they carry the same figures as the README's
-table.
+``make views`` writes the hand-off set into ``build/views/`` from the routed
+and ECO'd database, and ``make signoff`` builds it too. The timing models are
+written one corner a session, each with only its own corner's Liberty and
+parasitics loaded, from the functional SDC without the ``set_driving_cell``
+line. A session with several corners loaded would give the fast view the slow
+corner's clock-to-output and hide hold misses at the chip level.
 
-==========================  ===================================  ==============================
-View                        Built file                           Made by
-==========================  ===================================  ==============================
-gate-level netlist          ``build/final/lestes_orx.v``         routing stage
-routed database, DEF        ``build/final/lestes_orx.odb/.def``  routing stage
-parasitics                  ``build/final/lestes_orx.spef``      routing stage
-GDS                         ``build/final/lestes_orx.gds``       ``make gds``
-constraints, by mode        ``constraints/func.sdc``,            committed
-                            ``constraints/shift.sdc``
-skew schedule               ``build/final/skew_schedule.csv``    ``make clock-report``
-==========================  ===================================  ==============================
+============================  ==========================================
+View                          File in build/views/
+============================  ==========================================
+GDS                           ``lestes_orx.gds``
+abstract                      ``lestes_orx.lef``
+timing models, slow and fast  ``lestes_orx_slow.lib``, ``lestes_orx_fast.lib``
+netlist                       ``lestes_orx.v``
+parasitics                    ``lestes_orx_slow.spef``, ``lestes_orx_fast.spef``
+routed DEF                    ``lestes_orx.def``
+constraints, by mode          ``constraints/func.sdc``, ``shift.sdc``, ``common.sdc``
+skew schedule                 ``skew_schedule.rst``, ``skew_schedule.csv``
+============================  ==========================================
 
-The abstract (LEF) and the timing models at the slow and fast corners are not
-built yet. They will be written one corner a session, from an SDC without the
-``set_driving_cell`` lines, because a session with several corners loaded
-gives the fast view the slow corner's clock-to-output and hides hold misses at
-the chip level.
+The models cover the func mode. Under its case analysis scan_en and test_mode
+have no arcs, so the chip times shift mode from the netlist and parasitics.
+The models leave out the crossing exceptions, which only makes a port path
+into another domain stricter than in the block. The clock-to-output figures
+include the block's clock insertion (cap_data[0] at 3.26 ns slow and 1.23 ns
+fast, of which about 1.6 ns and 0.6 ns are insertion). The constraints source
+the sign-off helper from ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
+so the chip team replaces that line with its own clock references.
 
 Clocks and resets
 -----------------

@@ -103,3 +103,55 @@ build/picture/lestes_orx_routed.png: build/picture/routed.sha256
 
 clean-route:
 	rm -rf build/cts build/route build/final build/eco build/picture/lestes_orx_routed.png build/picture/routed.sha256
+
+# Hand-off views: the abstract, a timing model for each corner, and copies of the GDS,
+# routed DEF, netlist, SPEF, constraints and skew schedule, all in build/views
+
+TIMING_MODELS = build/views/lestes_orx_slow.lib build/views/lestes_orx_fast.lib
+TIMING_MODEL_STAMPS = build/timing_model/slow.sha256 build/timing_model/fast.sha256
+VIEW_COPIES = build/views/lestes_orx.gds build/views/lestes_orx.def build/views/lestes_orx.v \
+  build/views/lestes_orx_slow.spef build/views/lestes_orx_fast.spef \
+  build/views/constraints/func.sdc build/views/constraints/shift.sdc build/views/constraints/common.sdc \
+  build/views/skew_schedule.rst build/views/skew_schedule.csv
+
+.PHONY: views clean-views
+
+views: build/views/lestes_orx.lef $(TIMING_MODELS) $(VIEW_COPIES)
+
+# files that the ECO and the clock report write beside their targets
+build/eco/lestes_orx.v build/eco/parasitics/slow.spef build/eco/parasitics/fast.spef: build/eco/lestes_orx.def ;
+build/final/skew_schedule.csv: build/final/skew_schedule.rst ;
+
+# abstract
+build/abstract/inputs.sha256: flow/abstract.tcl build/eco/lestes_orx.def tools/stage.tcl tools/tools.mk FORCE
+	$(call input_stamp,$(LAYOUT))
+
+build/views/lestes_orx.lef: build/abstract/inputs.sha256
+	$(call layout_step,flow/abstract.tcl,,build/abstract/abstract.log)
+
+# timing models, one corner a session
+$(TIMING_MODEL_STAMPS): build/timing_model/%.sha256: flow/timing_model.tcl tools/view_settings.tcl \
+    build/eco/lestes_orx.def build/eco/parasitics/%.spef tools/stage.tcl tools/tools.mk $(CONSTRAINTS) FORCE
+	$(call input_stamp,$(LAYOUT) $*)
+
+$(TIMING_MODELS): build/views/lestes_orx_%.lib: build/timing_model/%.sha256
+	TIMING_MODEL_CORNER=$* $(call layout_step,flow/timing_model.tcl,,build/timing_model/$*.log)
+	@grep -E "^timing model" build/timing_model/$*.log
+
+# copies
+build/views/lestes_orx.gds: build/final/lestes_orx.gds
+build/views/lestes_orx.def: build/eco/lestes_orx.def
+build/views/lestes_orx.v: build/eco/lestes_orx.v
+build/views/lestes_orx_slow.spef: build/eco/parasitics/slow.spef
+build/views/lestes_orx_fast.spef: build/eco/parasitics/fast.spef
+build/views/constraints/func.sdc: constraints/func.sdc
+build/views/constraints/shift.sdc: constraints/shift.sdc
+build/views/constraints/common.sdc: constraints/common.sdc
+build/views/skew_schedule.rst: build/final/skew_schedule.rst
+build/views/skew_schedule.csv: build/final/skew_schedule.csv
+$(VIEW_COPIES):
+	@mkdir -p $(@D)
+	cp $< $@
+
+clean-views:
+	rm -rf build/views build/abstract build/timing_model

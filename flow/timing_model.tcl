@@ -1,0 +1,56 @@
+# Liberty timing model of the routed block at one corner
+
+set corner $::env(TIMING_MODEL_CORNER)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_masters {
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+switch $corner {
+  slow {
+    set cell_corner slow_1p08V_125C
+    set sram_corner slow_1p08V_125C
+  }
+  fast {
+    set cell_corner fast_1p32V_m40C
+    set sram_corner fast_1p32V_m55C
+  }
+  default {
+    error "timing model: no corner named $corner"
+  }
+}
+
+# Each corner is written in a session of its own, because with both corners loaded the
+# fast model takes the slow clock-to-output.
+define_corners $corner
+read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+foreach master $sram_masters {
+  read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
+}
+read_db build/eco/lestes_orx.odb
+read_spef -corner $corner build/eco/parasitics/$corner.spef
+
+# The functional constraints are read without set_driving_cell, because the model would
+# otherwise count the buf_4 at each input into every arc and the top adds its own driver.
+set folder build/timing_model/$corner
+file mkdir $folder
+foreach name {func common} {
+  set channel [open constraints/$name.sdc]
+  set text [read $channel]
+  close $channel
+  set dropped [regsub -all -line {^[ \t]*set_driving_cell .*$} $text {} text]
+  regsub -all {constraints/common\.sdc} $text $folder/common.sdc text
+  set channel [open $folder/$name.sdc w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "timing model: $dropped set_driving_cell lines left out of constraints/$name.sdc"
+}
+set ::clock_tree_built 1
+read_sdc $folder/func.sdc
+set_propagated_clock [all_clocks]
+source tools/view_settings.tcl
+
+file mkdir build/views
+write_timing_model -scene $corner -library_name lestes_orx_$corner -cell_name lestes_orx \
+  build/views/lestes_orx_$corner.lib
