@@ -27,10 +27,11 @@ for match in instance.finditer(text):
             driver[pins[output]] = match.group(2)
 
 # walk back from scan_out through flops and buffers to scan_in
+# The port is driven by an assign, or straight by its output buffer.
 assign = re.search(r"assign\s+scan_out\[%d\]\s*=\s*(\\\S+ |[^;\s]+)\s*;" % args.chain, text)
-if not assign:
-    sys.exit(f"skip_flop: scan_out[{args.chain}] has no assign")
-net = assign.group(1).strip()
+net = assign.group(1).strip() if assign else f"scan_out[{args.chain}]"
+if net not in driver:
+    sys.exit(f"skip_flop: nothing drives scan_out[{args.chain}]")
 flops = []
 while net != f"scan_in[{args.chain}]":
     name = driver.get(net)
