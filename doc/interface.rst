@@ -121,11 +121,11 @@ Address  Name          Type  Reset     Fields
 0x10     COEF_ADDR     RW    0         5:0 phase
 0x11     COEF_LO       RW    0         9:0 c0, 25:16 c1
 0x12     COEF_HI       RW    0         9:0 c2, 25:16 c3
-0x13     COEF_CMD      W     0         write 1: write COEF_LO/HI at COEF_ADDR; 2: read into them
+0x13     COEF_CMD      W     0         1: write COEF_LO/HI at COEF_ADDR; 2: read into them; 0, 3: none
 0x14     STATE_ADDR    RW    0         5:0 RAM address, 8 loop RAM (0 tap RAM)
 0x15     STATE_LO      RW    0         31:0 of the word
 0x16     STATE_HI      RW    0         63:32 of the word
-0x17     STATE_CMD     W     0         write 1: write the word; 2: read it into STATE_LO/HI
+0x17     STATE_CMD     W     0         1: write the word; 2: read it into STATE_LO/HI; 0, 3: none
 =======  ============  ====  ========  ===========================================================
 
 Tap RAM address is ``{copy, chain[2:0], tap[1:0]}`` and loop RAM address

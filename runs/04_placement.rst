@@ -19,7 +19,7 @@ uncertainty::
    max_delay/setup group clk_core
    u_aligner.u_equalizer.re_low_q1[1][19]$_SDFF_PP0_/D (sg13g2_sdfrbpq_1)    6.68    6.31    0.37 (MET)
 
-Setup is met with ideal clocks in every domain, inside the issue's 5% window
+Setup is met with ideal clocks in every domain, well inside 5% of the period
 (0.36 ns on clk_core). Hold is negative only into the SRAM pins, which the
 clock tree's 0.5 ns advance and the repair after it resolve (run 06).
 
