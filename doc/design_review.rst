@@ -26,8 +26,10 @@ Review of the plan
      - serious
      - The reference side switches at index S = n_s + 16, and a window that
        holds any word before S is not valid, so no pair adapts or is captured
-       until every window word is the new chain's.
-     - ``switch`` (delay 2 to 250 with a 64-sample blank)
+       until every window word is the new chain's. The bench showed that a
+       delay of 250 reaches past the delay line once the write count's
+       synchronizer lag is counted, so the delay range is 2 to 246.
+     - ``switch`` (delay 2.25 to 245.3 with a 64-sample blank, the largest that the 2 to 246 range allows with margin)
    * - R2
      - A reset of one side corrupts a two-clock memory. With the FIFO empty at
        pointer 137, rst_obs_n alone clears the write pointer and the core sees
