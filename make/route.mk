@@ -3,7 +3,7 @@
 ROUTE_COMMON = flow/corners.tcl flow/timing_summary.tcl tools/layout_settings.tcl $(FLOW_COMMON)
 CLOCK_REPORT_BAD = tests/cases/clock_report_bad
 
-.PHONY: cts route gds final clock-report clock-report-bad hold-share eco picture-routed clean-route
+.PHONY: cts route gds final clock-report clock-report-bad hold-share hold-share-bad eco picture-routed clean-route
 
 cts: build/cts/lestes_orx.def
 route: build/final/lestes_orx.def
@@ -155,3 +155,13 @@ $(VIEW_COPIES):
 
 clean-views:
 	rm -rf build/views build/abstract build/timing_model
+
+# The share check must fail when the hold buffers pass a limit; 0.1% is below the block's share.
+hold-share-bad: build/eco/lestes_orx.def
+	@mkdir -p build/route_scratch
+	@if HOLD_SHARE_LIMIT=0.1 HOLD_SHARE_DB=build/eco/lestes_orx.odb HOLD_SHARE_OUT=build/route_scratch/hold_share_bad.txt \
+	    $(call run_stage,scripts/hold_share.tcl,) > build/route_scratch/hold_share_bad.log 2>&1; then \
+	  echo "hold-share-bad: the check passed under a limit of 0.1%"; exit 1; fi
+	@grep -q "^hold share: over the limit" build/route_scratch/hold_share_bad.log \
+	  || { echo "hold-share-bad: the run failed without reporting the share"; tail -5 build/route_scratch/hold_share_bad.log; exit 1; }
+	@echo "hold-share-bad: failed as expected"

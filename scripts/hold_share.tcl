@@ -3,7 +3,14 @@
 source flow/corners.tcl
 read_db $::env(HOLD_SHARE_DB)
 
+# The specification's 8%, or a tighter one for the bad case that shows the check failing
 set limit_pct 8.0
+if {[info exists ::env(HOLD_SHARE_LIMIT)]} {
+  set limit_pct $::env(HOLD_SHARE_LIMIT)
+}
+if {$limit_pct > 8.0} {
+  error "hold share: a limit of $limit_pct% is looser than the specification's 8%"
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
