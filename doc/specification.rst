@@ -14,7 +14,7 @@ Aligned reference and observation pairs are captured for the chip's DPD
 estimator.
 
 The block is one flat level, ``lestes_orx``, with seven SRAM macros and about
-31,000 standard cells. The port and register behaviour is given in the
+62,000 standard cells against the 31,000 first estimated (see Sizing). The port and register behaviour is given in the
 interface document (Lestes-ORX interface). This document gives the function,
 the arithmetic, the clocking and the physical plan. The Python reference model
 (``model/``) implements the arithmetic of this document bit for bit.
@@ -444,7 +444,12 @@ standard-cell area, about 45,000 um2.
 Sizing
 ------
 
-EQ_TAPS, planned 3 and allowed 2 to 4, is the sizing parameter. It is set at
-the first synthesis to the value whose placed cell count comes nearest 31,000,
-and rates and swap time do not depend on it. The tap RAM is full at
-EQ_TAPS = 4 (two copies of eight chains of four taps).
+EQ_TAPS, planned 3 and allowed 2 to 4, is the sizing parameter, and rates and
+swap time do not depend on it. The tap RAM is full at EQ_TAPS = 4 (two copies
+of eight chains of four taps). The first synthesis gave 48,283 cells at two
+taps, 53,540 at three and 59,043 at four, all well above the planned 31,000,
+because each of the 34 multipliers maps to about 1,000 cells in this library.
+Two taps would come nearest the plan, but with two taps the centre tap is tap
+0, the early-late pair is not symmetric about the main tap, and the model
+showed the delay settling up to 1.2 samples off. EQ_TAPS is therefore 3, and
+the placed block has about 62,000 cells.
