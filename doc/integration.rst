@@ -62,3 +62,15 @@ chip's grid is expected to cross them with TopMetal2 straps every 150 um, and
 the block's static IR-drop figure is measured from feed points at those
 crossings. The requirement's 3% per rail is the chip's budget for this block.
 The chip must add the drop of its own TopMetal2 grid to the block's figure.
+
+Timing margins
+--------------
+
+Sign-off times the block with the stock flow's copy of the cell Liberty, and
+our flow with the kit's own copy, a later revision with larger pin
+capacitances. On the signed-off layout (run 06) the slow-corner setup slack is
++0.322 ns in sign-off's view and +0.029 ns in the flow's, whose extraction also
+reads a little more capacitance. The block therefore meets timing in both
+views, and the chip should time it with the kit's revision if it uses that one
+for its own cells. Fast-corner hold is +0.090 ns at sign-off and +0.064 ns in
+the flow.
