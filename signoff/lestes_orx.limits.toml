@@ -79,3 +79,8 @@ output_ns = [0.0, 2.9]
 [[goal]]
 figure = "bench_aligned_per_valid_cycle"
 min = 1.0
+
+# outline fixed at RTL freeze: the die that the 52% starting utilization gave
+[[goal]]
+figure = "die_area_um2"
+max = 2625300
