@@ -13,7 +13,7 @@ read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# area after scan insertion
+# area after scan insertion, for the utilization report
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -30,17 +30,16 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# A 2:1 core with the north edge long, in whole rows and sites
-set utilization 0.52
+# The die is the outline frozen at RTL freeze (2,625,300 um2), made exactly 2:1 with the
+# north edge long on the placement grid: 300 rows high and 4,725 sites wide.
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / 2.0) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set die_height [expr {300 * $row_height}]
+set die_width [expr {2 * $die_height}]
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -7,8 +7,7 @@ import os
 import re
 import sys
 
-UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.01
+FROZEN_DIE_AREA_UM2 = 2625300.0
 HALO_UM = 10.0
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 PIN_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5"}
@@ -178,24 +177,27 @@ class Checker:
     def macros(self, design):
         return sorted(name for name, (master, _) in design.components.items() if master in self.lef and self.lef[master].block)
 
-    def check_utilization(self):
+    def check_outline(self):
         design = self.floorplan
         area = 0.0
         for master, _ in design.components.values():
             macro = self.lef.get(master)
             if macro is None:
-                return self.report("utilization", ["unknown master %s" % master])
+                return self.report("outline", ["unknown master %s" % master])
             area += macro.width * macro.height
         utilization = area / design.core_area(self.lef_row_height())
         faults = []
-        if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-            faults.append("%.2f%% at the floorplan, planned %.0f%% +-%.0f" % (100 * utilization, 100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE))
-        width = (design.die[2] - design.die[0]) / design.dbu
-        height = (design.die[3] - design.die[1]) / design.dbu
-        if abs(width / height - 2.0) > 0.05:
-            faults.append("outline %.1f x %.1f um is not 2:1 with the north edge long" % (width, height))
-        print("  utilization %.2f%%, die %.2f x %.2f um" % (100 * utilization, width, height))
-        self.report("utilization", faults)
+        width = design.die[2] - design.die[0]
+        height = design.die[3] - design.die[1]
+        if width != 2 * height:
+            faults.append("outline %.3f x %.3f um is not exactly 2:1 with the north edge long"
+                          % (width / design.dbu, height / design.dbu))
+        die_area = width * height / design.dbu ** 2
+        if die_area > FROZEN_DIE_AREA_UM2:
+            faults.append("die area %.0f um2 is above the frozen %.0f um2" % (die_area, FROZEN_DIE_AREA_UM2))
+        print("  utilization %.2f%% at the floorplan, die %.2f x %.2f um, %.0f um2"
+              % (100 * utilization, width / design.dbu, height / design.dbu, die_area))
+        self.report("outline", faults)
 
     def lef_row_height(self):
         heights = {macro.height for macro in self.lef.values() if not macro.block and macro.height > 0}
@@ -476,7 +478,7 @@ def main():
 
     lef = read_lef(kit_lefs())
     checker = Checker(Design(arguments.floorplan), Design(arguments.placed), lef)
-    checker.check_utilization()
+    checker.check_outline()
     checker.check_keepouts()
     checker.check_pins()
     checker.check_orientation()
