@@ -108,6 +108,7 @@ module state_store #(
   logic        taps_clk;
   logic [63:0] tap_out_word;
   logic [5:0]  swap_age;
+  logic [1:0]  pairless;
 
   // RAMs
   sram_1p_64x64 u_tap_ram (
@@ -406,15 +407,24 @@ module state_store #(
     end
   end
 
-  // Swap length check. The count starts when pair n_s is formed, which can be
-  // later than the start while the sample clocks are stopped, and must not pass
-  // 32 while the swap is busy.
+  // Swap length check. The count starts when pair n_s is formed and must not pass
+  // 32 while the swap is busy. A cycle after two in a row without a pair is not
+  // counted, because the sample clocks are then stopped (while they run, at most one
+  // core cycle in a row has no pair) and the drain waits for them.
+  always_ff @(posedge clk) begin
+    if (rst || pair_strobe) begin
+      pairless <= '0;
+    end else if (pairless != 2'd3) begin
+      pairless <= pairless + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || swap_start) begin
       swap_age <= '0;
     end else if (swap_busy && swap_age == '0 && pair_strobe) begin
       swap_age <= 6'd1;
-    end else if (swap_busy && swap_age != '0 && swap_age != '1) begin
+    end else if (swap_busy && swap_age != '0 && swap_age != '1 && pairless < 2'd2) begin
       swap_age <= swap_age + 6'd1;
     end
   end
