@@ -105,7 +105,7 @@ feed-points: build/eco/lestes_orx.def
 # Sign-off from a clean checkout: every stage to GDS, the project's own checks, then the
 # sign-off command on the whole block.
 signoff: final feed-points views
-	$(MAKE) clock-report clock-report-bad hold-share hold-share-bad equiv scan-sim reset-sim
+	$(MAKE) clock-report clock-report-bad hold-share hold-share-bad equiv scan-sim scan-sim-final reset-sim
 	signoff run signoff/lestes_orx.toml -j 10 --out build/signoff/lestes_orx
 
 # Continuous integration: the bench checks, then the flow through placement with its own

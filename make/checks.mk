@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: equiv equiv-bad scan-sim scan-sim-bad reset-sim reset-sim-bad
+.PHONY: equiv equiv-bad scan-sim scan-sim-final scan-sim-bad reset-sim reset-sim-bad
 
 KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -49,6 +49,12 @@ endef
 scan-sim: build/place/lestes_orx.def
 	$(call scan_run,build/checks/scan,build/place/lestes_orx.v)
 	@test $$(cat build/checks/scan/status) -eq 0 && grep -q "^scan flush: PASS" build/checks/scan/scan_flush.log
+
+# The netlist that ships, with the clock trees, hold buffers and ECO cells on the chains.
+# Stitching ends at placement, so the chains are those that placement reported.
+scan-sim-final: build/eco/lestes_orx.def
+	$(call scan_run,build/checks/scan_final,build/eco/lestes_orx.v)
+	@test $$(cat build/checks/scan_final/status) -eq 0 && grep -q "^scan flush: PASS" build/checks/scan_final/scan_flush.log
 
 # A chain one flop shorter than reported must fail, and only that chain.
 scan-sim-bad: build/place/lestes_orx.def
