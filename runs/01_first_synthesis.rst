@@ -21,5 +21,7 @@ the library has no compound full-adder cell that synthesis uses for it.
 Two taps come nearest the planned 31,000 cells, and run 02 placed that
 netlist. Run 03 then showed that the tracker does not hold the delay at two
 taps, so the block is built with the planned three (run 04). Placed, it has
-59,588 cells against the planned 31,000, within the ceiling of 62,000 that the
-limits set. No multiplier was removed to meet the figure.
+59,588 cells against the planned 31,000. Sign-off holds the synthesized cell
+count to 1.5 times the limits' cells setting of 62,000, so the ceiling is
+93,000 synthesized cells, and the count lies well within it. No multiplier was
+removed to meet the figure.
