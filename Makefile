@@ -7,7 +7,7 @@ RTL ?= $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 FLOW_COMMON = flow/libraries.tcl tools/stage.tcl tools/tools.mk $(CONSTRAINTS)
 
-.PHONY: synth floorplan place picture early flow-check flow-check-bad ci feed-points signoff clean FORCE
+.PHONY: synth floorplan place picture early flow-check flow-check-bad ci feed-points signoff extra-drc clean FORCE
 .DELETE_ON_ERROR:
 
 synth: build/synth/lestes_orx.v
@@ -107,6 +107,14 @@ feed-points: build/eco/lestes_orx.def
 signoff: final feed-points views
 	$(MAKE) clock-report clock-report-bad hold-share hold-share-bad equiv scan-sim scan-sim-final reset-sim
 	signoff run signoff/lestes_orx.toml -j 10 --out build/signoff/lestes_orx
+
+# The kit's extra DRC rules, which sign-off leaves out at this size, on the final GDS
+# with a copy of the configuration that turns them on. They run on one core for a long time.
+extra-drc: final
+	@mkdir -p build/extra_drc
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/lestes_orx.toml > build/extra_drc/lestes_orx.toml
+	@grep -q '^extra_rules = true$$' build/extra_drc/lestes_orx.toml || { echo "extra-drc: the copy does not set extra_rules"; exit 1; }
+	signoff run build/extra_drc/lestes_orx.toml --only drc -j 4 --out build/signoff-extra-drc
 
 # Continuous integration: the bench checks, then the flow through placement with its own
 # checks, the equivalence proof of the placed netlist and the early sign-off run.

@@ -7,7 +7,9 @@ synth = "build/synth/lestes_orx.v"
 def = "build/eco/lestes_orx.def"
 gds = "build/final/lestes_orx.gds"
 
-# The extra rules of the kit's deck run at a release, as they do for every block of this size.
+# Sign-off leaves the kit's extra DRC rules out of every run of a block over 10,000 cells,
+# a release included. They are run on their own with a copy of this file that sets them on
+# (make extra-drc).
 [decks]
 extra_rules = false
 
