@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by reading
 it and working concrete cases through it. A second reading of the plan added
 the cases S1 to S5. Each row gives the failing case, its severity, what the
 plan does about it and the bench run or flow step that covers it. Bench runs
-are named by their ``+test=`` argument.
+are named by their ``+test=`` argument. The delay acquisition, added after the
+RTL freeze for case S3, had a review of its own (A1 to A10).
 
 Review of the plan
 ------------------
@@ -157,10 +158,11 @@ Second reading
        true delay of 90 and a cold default of 40, the LMS finds no
        correlation and the chain never locks.
      - serious
-     - Still open. The cold delay is a register (COLD_DELAY) that the host
-       sets, and a host write to the loop RAM can preload any chain's delay.
-       An on-chip sweep of the integer delay is not built.
-     - listed as open in the sign-off pending list
+     - A chain whose delay is unknown (cold, or stale after a restart) sweeps
+       the integer delay over 2 to 246 with the LMS multipliers, locks on the
+       largest correlation above a threshold, and seeds the centre tap with
+       its phase (specification, Delay acquisition).
+     - ``acquire_cold``, ``acquire_reset_obs``, ``acquire_muted``
    * - S4
      - The DPD estimator cannot tell which chain a captured block belongs to,
        and a bank can mix two chains across a switch.
@@ -177,3 +179,96 @@ Second reading
        copies are written. Reload takes copy 0 after a good dwell, else the
        last-good copy, else cold defaults.
      - ``swap`` (a muted dwell reloads the last-good state)
+
+Review of the delay acquisition
+-------------------------------
+
+The acquisition was reviewed from the requirements and the specification
+alone, with cases at K = 3 worked by pair index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A1
+     - A chain locks after a restart with 96 pairs of DWELL left, so the dwell
+       is not good. Copy 0 is written, the good bit cleared and the stale bit
+       too, so the next load takes copy 1 with the delay from before the
+       restart, and nothing sweeps again. With DWELL below 256 no dwell is
+       ever good and a cold chain sweeps at every visit.
+     - serious
+     - The write-back of a locked dwell that is not good clears the copy-1
+       valid bit, and reload takes copy 0 when it is valid and either the
+       good bit is set or copy 1 is not valid.
+     - ``acquire_short``
+   * - A2
+     - A cold chain whose reference valid stays low has no pair that adapts,
+       so the sweep never ends, the dwell counter holds for ever and the
+       other chains are never visited.
+     - serious
+     - The decision is forced, without a lock, at the 32,768th dwell pair
+       since the sweep started.
+     - ``acquire_idle``
+   * - A3
+     - After a decision without a lock the plan said both that pairs from A
+       adapt again and that no pair adapts, and left the taps undefined, so
+       a muted dwell could capture blocks of undefined taps.
+     - serious
+     - Without a lock no pair adapts until the switch, and every tap is
+       cleared and kept out of the equalizer.
+     - ``acquire_muted``
+   * - A4
+     - rst_obs_n five pairs after the end of step 40 leaves the delay update
+       to step 41 in flight. It lands in step 0 of the new sweep, so lags 2
+       to 4 are never searched and a path at 2.25 is missed.
+     - serious
+     - A restart drops every LMS, tracker and delay update in flight.
+     - ``acquire_reset_obs`` (restarts just after a step ends)
+   * - A5
+     - The sweep length was given as 17,317 pairs. The gap between steps is
+       18 pairs, not 19, so it is 17,236.
+     - minor
+     - Corrected in the specification.
+     - ``acquire_cold`` (lock pair against the model)
+   * - A6
+     - LOCK_SHIFT 0 never locks, since the sum holds the peak, and 8 or more
+       locks on any peak, noise included.
+     - minor
+     - The useful range of 1 to 7 is stated.
+     - ``acquire_muted`` (a sweep at LOCK_SHIFT 0 with the path present)
+   * - A7
+     - At K = 2 lag 247 gives P = 247, and at K = 4 the last step reaches lag
+       249, which puts the window past the delay line's margin.
+     - minor
+     - The locked delay is clamped to 2 to 246.
+     - model sweep at K = 2 and 4 (``model/check_sweep.py``)
+   * - A8
+     - A SWITCH during the blank of a sweeping chain fell under two rules,
+       one that serves it at once and one that keeps it to the end of the
+       blank.
+     - minor
+     - The blank rule applies, as for any switch.
+     - ``acquire_switch``
+   * - A9
+     - The outcome was not given for a switch at the decision pair, a
+       LOCK_SHIFT write meeting the decision, STATUS bit 7 after a dropped
+       sweep, or delay-line words from before a restart.
+     - minor
+     - A switch at n_s drops a sweep whose decision is at n_s or later, the
+       order of a LOCK_SHIFT write and the decision is free, bit 7 clears
+       when a sweep is dropped, and words from before a restart are not
+       valid.
+     - ``acquire_switch``, ``acquire_reset_obs``
+   * - A10
+     - The plan said that a reset of one write side moves the streams by any
+       amount, while both counts restart together within about two samples.
+     - minor
+     - Corrected. The full sweep is kept, because two samples is beyond the
+       tracker's reach and the source behind a reset may restart with
+       another latency.
+     - ``acquire_reset_obs``

@@ -102,15 +102,17 @@ value shown on ``rst_core_n``.
 Address  Name          Type  Reset     Fields
 =======  ============  ====  ========  ===========================================================
 0x00     ID            RO    4C4F5201  block identifier
-0x01     CTRL          RW    0         0 enable, 1 LMS enable, 2 tracker enable, 3 capture enable
+0x01     CTRL          RW    0         0 enable, 1 LMS enable, 2 tracker enable, 3 capture enable,
+                                       4 acquire (sweep a cold or stale chain)
 0x02     CHAIN_MASK    RW    01        7:0 chains in the rotation
 0x03     DWELL         RW    4096      19:0 pairs in a dwell after the blank
 0x04     BLANK         RW    64        9:0 blanking pairs, clamped to 64 to 512
-0x05     STEP          RW    040C040C  4:0 MU, 12:8 KP, 20:16 KI, 27:24 GOOD_SHIFT
+0x05     STEP          RW    640C040C  4:0 MU, 12:8 KP, 20:16 KI, 27:24 GOOD_SHIFT, 31:28 LOCK_SHIFT
 0x06     COLD_DELAY    RW    0A00      13:0 cold-default delay, 8.6 (40.0 samples)
 0x07     SWITCH        W     0         write 1 to bit 0: switch at the next pair
 0x08     STATUS        RO    0         2:0 chain, 3 in dwell, 4 blanking, 5 swap busy,
-                                       6 restart busy, 15:8 stale, 23:16 good
+                                       6 restart busy, 7 sweep running, 15:8 stale, 23:16 good,
+                                       31:24 lock failed
 0x09     VALID         RW    0         15:0 valid bits, bit 2*chain+copy
 0x0A     CAP_DROPS     RO    0         pairs dropped with both banks busy; write clears
 0x0B     STAT_PAIRS    RO    0         pairs formed outside blanking since the last clear
@@ -139,7 +141,9 @@ dwell without a write-back, once a running swap has finished. A SWITCH write
 while the aligner is disabled is ignored. A VALID write waits for a running
 swap, as STATE_CMD does. A stream restart that the core reset did not cause
 sets every stale bit, and a chain's bit clears when its state is next written
-back. Clearing CTRL bit 3, or a restart, discards a partly filled bank.
+back. A chain's lock-failed bit is set when its sweep ends without a lock and
+cleared when a sweep locks. Clearing a chain's VALID bits makes its next load
+cold, so with CTRL bit 4 set the host can ask for a new sweep of any chain. Clearing CTRL bit 3, or a restart, discards a partly filled bank.
 
 Where requests meet
 -------------------
@@ -155,6 +159,15 @@ Host write and coefficient fetch
     host COEF_CMD waits for a free cycle. A write to the active phase takes
     effect from the next pair after its acknowledge. For a bit-exact result
     the host loads the table while CTRL.enable is 0.
+
+Host access during a sweep
+    The sweep uses only the tap accumulators and the delay, so state,
+    coefficient and VALID accesses run as usual. A SWITCH write during the
+    dwell part of a sweep switches at the next pair, and one during the blank
+    at the first pair after it. Either way the sweep is dropped without a
+    write-back and STATUS bit 7 clears. A STEP write that changes LOCK_SHIFT
+    counts at the next decision (the order is free when it meets the
+    decision), and a CTRL write of bit 4 at the next sweep start.
 
 Switch during a swap or a capture
     A SWITCH write during a swap or blank is kept and served at the end of the

@@ -69,9 +69,13 @@ is not valid.
 Both clocks run at 122.88 MHz, so the two counts stay in step while the clocks
 run. A restart clears both counts together, but the two write sides leave the
 restart on their own clock edges, so with truly asynchronous clocks the two
-counts may start up to two samples apart. Every saved delay is then marked
-stale (status bit, see the interface document). It is still used, and the
-tracker corrects a step of up to about one sample.
+counts may start up to two samples apart, which is more than the tracker
+pulls in. The source behind a reset port may also restart with another
+latency of its own, which the block cannot see. Every saved
+delay is then marked stale (status bit, see the interface document). With
+acquisition enabled a stale chain is searched again at its next load, and the
+active chain at once (see Delay acquisition). Without it the stale delay is
+used, and the tracker corrects a step of up to about one sample.
 
 Datapath
 --------
@@ -182,13 +186,18 @@ Dwell quality
 Write-back
     A good dwell writes both copies and sets both valid bits and the chain's
     good bit. A dwell that is not good writes copy 0 only, sets its valid bit
-    and clears the good bit. Each valid bit is set only after the last word of
+    and clears the good bit. A dwell whose sweep did not lock (see Delay
+    acquisition) writes nothing, so the chain keeps its copies and its stale
+    bit. The write-back of a dwell whose sweep locked, when the dwell is not
+    good, also clears the copy-1 valid bit, because copy 1 then holds a
+    delay from before the sweep. Each valid bit is set only after the last word of
     its copy is written, so a reset in the middle of a write-back leaves the
     copy invalid.
 
 Reload
-    The incoming chain loads copy 0 when it is valid and the chain's good bit
-    is set, else copy 1 when it is valid, else the cold defaults: centre tap
+    The incoming chain loads copy 0 when it is valid and either the chain's
+    good bit is set or copy 1 is not valid, else copy 1 when it is valid,
+    else the cold defaults: centre tap
     ``A_c = 2^30`` (1.0), other taps 0, ``P = COLD_DELAY << 10`` and ``I = 0``.
     COLD_DELAY is an 8.6 number in the register file.
 
@@ -223,6 +232,129 @@ Switch sequence
     visited in rising order among those set in CHAIN_MASK, wrapping. A host
     switch request made during a swap or a blank is kept and served at the
     first pair after the blank ends.
+
+Delay acquisition
+-----------------
+
+The tracker pulls in a delay error of about one sample. After a cold load the
+error can be anything in the delay range, and after a restart it can be more
+than a sample, and the LMS then finds no correlation to work with. So a chain
+whose delay is unknown first sweeps the integer delay over the whole range,
+takes the lag with the largest
+cross-correlation between the observation and the filtered reference, and
+only then starts to adapt.
+
+The sweep reuses the LMS update. With the taps held out of the equalizer,
+``y(n) = 0`` and ``e(n) = d(n)``, so the LMS product ``e(n) conj(x(n - k))``
+is one term of the cross-correlation at lag ``D + k``, and tap accumulator
+``A_k`` sums it. The K accumulators cover K lags at each step, one lag a pair
+in the LMS's own tap order. The sweep adds a step controller, the magnitude
+and peak search, the centre tap normalization and the lock test, about 2,500
+cells by the first estimate against about 4,000 for a correlator of its own
+(see Sizing for the measured figure).
+
+Start
+    A sweep starts when CTRL bit 4 (acquire) is set and either a chain is
+    loaded that has no valid copy to reload (cold defaults) or whose stale
+    bit is set, or a stream restart ends while the sequencer is in a blank or
+    a dwell, which makes the active chain stale. A sweep that is running when
+    a restart ends starts again from step 0. A restart drops every LMS,
+    tracker and delay update in flight, so nothing from before it reaches
+    the new sweep.
+
+Steps
+    The sweep holds ``P[15:0]`` (the filter phase) as it was at the start and
+    sets ``D`` to ``D_s = 2 + K s`` at step s, for s = 0 to ``S - 1`` with
+    ``S = floor(244 / K) + 1`` (82 steps at K = 3, lags 2 to 247). Step 0 uses
+    ``D_0 = 2`` from the first pair after the start. Pairs that would adapt
+    (see Adapting pairs) are the sweep's pairs. The first 64 K of them at or
+    after ``R_s`` accumulate::
+
+        A_k = sat_32(A_k + ((d(n) * conj(x(n - k))) >>> 8))
+
+    with ``k = p mod K``, where ``p`` counts the accumulating pairs since the
+    sweep started, so each lag sums exactly 64 products. ``R_0`` sets no
+    bound. The last accumulating pair of step s is ``m_s``. For s below
+    ``S - 1`` the delay ``D_(s+1)`` is a delay update made at pair ``m_s``,
+    so it forms ``x(n)`` from ``n = m_s + 16`` on (see Pipeline latencies),
+    and ``R_(s+1) = m_s + 16 + max(K - 1, c + 2)``, the first pair whose
+    window holds only words filtered at the new delay. Every ``A_k`` is 0 at
+    the start of each step.
+
+Statistic
+    After step s, for k = 0 to K - 1 in turn, lag ``L = D_s + k`` gets::
+
+        M = max(|AI_k|, |AQ_k|) + (min(|AI_k|, |AQ_k|) >> 1)
+
+    M is added into a 42-bit sum ``S_M``. When M is larger than the best so
+    far ``M*``, it becomes ``M*``, with its lag ``L*`` and value ``C* = A_k``.
+    ``M*`` starts at 0, so of two equal peaks the lower lag is kept, and a
+    lag whose accumulator is 0 never becomes the best. The magnitude is the
+    usual max-plus-half-min estimate, which reads up to 12% high between the
+    axes. That can pick a neighbouring lag on a flat peak, which the tracker
+    corrects.
+
+Decision
+    The decision is made at pair ``m_f = m_(S-1) + 16``, or at the 32,768th
+    pair formed in a dwell since the sweep started, if that comes first. A
+    decision of the second kind is without a lock, so a chain whose pairs
+    do not adapt (an idle transmitter, say) cannot hold the rotation. The
+    chain locks when ``M* * 2^LOCK_SHIFT > S_M``, with LOCK_SHIFT (0 to 15)
+    in STEP bits 31:28, 6 after reset. The peak must then hold more than 1/64
+    of the summed magnitude of all lags. Only 1 to 7 are useful, because S_M
+    includes M* (0 never locks) and is at most 246 M* (8 or more lock on any
+    peak). With the reference model's stimulus the sum is 27 to 35 times the
+    peak when the observation carries the reference, and 78 to 95 times when
+    it carries only noise, so 6 lies between the two. A muted observation
+    gives ``S_M = 0`` and never locks.
+
+    On a lock, the delay update ``P = (clamp(2, 246, L* - c) << 16) |
+    P[15:0]`` is made at pair ``m_f``, the integrator is cleared, the centre
+    tap is
+    loaded with ``C*`` shifted left so that the larger of ``|CI|`` and
+    ``|CQ|`` lies in 2^29 to 2^30 - 1 (a gain of 0.5 to 1.41 at the path's
+    phase). ``|A_k|`` stays below 64 x 2^23, so the shift is never to the
+    right. The other taps are loaded with 0, and
+    ``p``, the tracker sum and the dwell quality sums are cleared. The
+    chain's lock-failed bit is cleared. The centre tap is seeded with the
+    path's phase because the tracker's error takes its sign from it.
+
+    Without a lock the chain's lock-failed bit is set, every tap is cleared
+    and stays out of the equalizer, ``P`` keeps the last step's delay, and no
+    pair adapts until the switch, so nothing is captured.
+
+    With a lock, pairs from ``A = m_f + 16 + max(K - 1, c + 2)`` are adapting
+    pairs again when they meet the usual rule, and the seeded taps and the
+    new ``P`` form every one of them.
+
+Dwell and switch
+    The dwell counter holds from the end of the blank while a sweep runs and
+    counts the DWELL pairs from pair A, so the dwell ends at ``A + DWELL``,
+    where A is taken as above also for a decision without a lock.
+    Any DWELL therefore leaves room for the sweep. A sweep that a restart
+    starts in the middle of a dwell holds the counter again until its own
+    pair A, and the counter then goes on with the pairs it had left. A host
+    switch request during the dwell part of a sweep is served at the next
+    pair, and one during the blank at the first pair after it, as usual. A
+    switch at pair ``n_s`` drops a sweep whose decision pair is ``n_s`` or
+    later, and nothing is written back, so the chain sweeps again at its next
+    load. Clearing CTRL.enable also ends the dwell without a write-back.
+
+    At K = 3, with every pair usable, the sweep takes 82 x 192 accumulating
+    pairs, 81 gaps of 18 pairs between steps and 34 pairs after the last
+    one, so A comes 17,236 pairs (140.3 us at 122.88 MHz) after the first
+    usable pair of the dwell.
+
+Meanwhile
+    While a sweep runs no pair adapts, so nothing is captured and no bank is
+    started, the tracker neither sums nor updates, the LMS enable has no
+    effect, and the equalizer output is 0. STATUS bit 7 is set from the start
+    to the decision, or until the sweep is dropped. Host state and
+    coefficient accesses run as usual, since the sweep uses only the tap
+    accumulators and the delay. A write of
+    LOCK_SHIFT takes effect at the next decision (one that meets the
+    decision may count for it or not) and a write of CTRL bit 4 at the next
+    start. A core reset ends the sweep with everything else.
 
 Capture
 -------
