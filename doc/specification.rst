@@ -370,14 +370,14 @@ and the delay at the block's first pair (see the interface document).
 Clocks, resets and modes
 ------------------------
 
-=========  ===================  ===============  ==========================================
-Clock      Period               Source           What it runs
-=========  ===================  ===============  ==========================================
-clk_core   7.272 ns (137.5 MHz) system PLL       datapath, swap, capture, register file
-clk_ref    8.138 ns (122.88)    DFE              reference select, delay-line write side
-clk_obs    8.138 ns (122.88)    feedback ADC     observation FIFO write side
-clk_cfg    40 ns (25 MHz)       host             register port handshake
-=========  ===================  ===============  ==========================================
+==========  ====================  ================  ==========================================
+Clock       Period                Source            What it runs
+==========  ====================  ================  ==========================================
+clk_core    7.272 ns (137.5 MHz)  system PLL        datapath, swap, capture, register file
+clk_ref     8.138 ns (122.88)     DFE               reference select, delay-line write side
+clk_obs     8.138 ns (122.88)     feedback ADC      observation FIFO write side
+clk_cfg     40 ns (25 MHz)        host              register port handshake
+==========  ====================  ================  ==========================================
 
 The four clocks are asynchronous to each other. Each domain has an active-low
 reset port, which goes through a two-stage reset synchronizer in its own
@@ -485,15 +485,15 @@ scan_in, scan_out                        chain's   west   0.0 / 2.0 func, 10.0 s
 
 The slow-corner budgets follow from the 220 ps setup uncertainty:
 
-========================  =============================================
-Path                      Time left for logic and wire
-========================  =============================================
-ref pin to select reg     8.138 - 3.7 - 0.22 = 4.2 ns
-obs pin to input reg      8.138 - 4.1 - 0.22 = 3.8 ns
-register to cap pin       7.272 - 3.3 - 0.22 = 3.75 ns
-register to sw pin        7.272 - 2.9 - 0.22 = 4.15 ns
-SRAM read to its register 7.272 - 0.22 + 0.5 - 5.4 x 1.05 = 1.9 ns
-========================  =============================================
+==========================  =============================================
+Path                        Time left for logic and wire
+==========================  =============================================
+ref pin to select reg       8.138 - 3.7 - 0.22 = 4.2 ns
+obs pin to input reg        8.138 - 4.1 - 0.22 = 3.8 ns
+register to cap pin         7.272 - 3.3 - 0.22 = 3.75 ns
+register to sw pin          7.272 - 2.9 - 0.22 = 4.15 ns
+SRAM read to its register   7.272 - 0.22 + 0.5 - 5.4 x 1.05 = 1.9 ns
+==========================  =============================================
 
 Crossings between the clocks are bounded in both modes by
 ``set_max_delay -ignore_clock_latency`` of 7.0 ns with ``set_false_path
