@@ -102,11 +102,13 @@ clean:
 feed-points: build/eco/lestes_orx.def
 	python3 scripts/feed_points.py --def build/eco/lestes_orx.def --out signoff/lestes_orx.feed.toml
 
-# Sign-off from a clean checkout: every stage to GDS, the project's own checks, then the
-# sign-off command on the whole block.
+# Sign-off from a clean checkout: every stage to GDS and the views, the project's own
+# checks, the release run of the sign-off command with its record, and then the read-back
+# of the views against that run's slack.
 signoff: final feed-points views
 	$(MAKE) clock-report clock-report-bad hold-share hold-share-bad equiv scan-sim scan-sim-final reset-sim
-	signoff run signoff/lestes_orx.toml -j 10 --out build/signoff/lestes_orx
+	signoff run signoff/lestes_orx.toml --release --record -j 10 --out build/signoff/lestes_orx
+	$(MAKE) views-check views-check-bad SIGNOFF_REPORT=build/signoff/lestes_orx/report.json
 
 # The kit's extra DRC rules, which sign-off leaves out at this size, on the final GDS
 # with a copy of the configuration that turns them on. They run on one core for a long time.
@@ -128,3 +130,4 @@ ci:
 # later stages and the project's own checks
 -include make/route.mk
 include make/checks.mk
+include make/views.mk

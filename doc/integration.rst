@@ -11,33 +11,56 @@ Views
 -----
 
 ``make views`` writes the hand-off set into ``build/views/`` from the routed
-and ECO'd database, and ``make signoff`` builds it too. The timing models are
-written one corner a session, each with only its own corner's Liberty and
-parasitics loaded, from the functional SDC without the ``set_driving_cell``
-line. A session with several corners loaded would give the fast view the slow
-corner's clock-to-output and hide hold misses at the chip level.
+database after the ECO, and ``make signoff`` builds it too.
 
-============================  ==========================================
-View                          File in build/views/
-============================  ==========================================
-GDS                           ``lestes_orx.gds``
-abstract                      ``lestes_orx.lef``
-timing models, slow and fast  ``lestes_orx_slow.lib``, ``lestes_orx_fast.lib``
-netlist                       ``lestes_orx.v``
-parasitics                    ``lestes_orx_slow.spef``, ``lestes_orx_fast.spef``
-routed DEF                    ``lestes_orx.def``
-constraints, by mode          ``constraints/func.sdc``, ``shift.sdc``, ``common.sdc``
-skew schedule                 ``skew_schedule.rst``, ``skew_schedule.csv``
-============================  ==========================================
+==============================  ==================================================
+View                            File in build/views/
+==============================  ==================================================
+routed database, DEF            ``lestes_orx.odb``, ``lestes_orx.def``
+GDS                             ``lestes_orx.gds``, the file that sign-off reads
+abstract                        ``lestes_orx.lef``
+timing models                   ``lestes_orx_MODE_CORNER.lib``, for func and shift
+                                at slow and fast
+netlist                         ``lestes_orx.v``, and ``lestes_orx_pg.v`` with
+                                supply pins
+parasitics                      ``lestes_orx_slow.spef``, ``lestes_orx_fast.spef``
+constraints                     ``constraints/lestes_orx_func.sdc``,
+                                ``constraints/lestes_orx_shift.sdc``
+skew schedule                   ``skew_schedule.rst``, ``skew_schedule.csv``
+==============================  ==================================================
 
-The models cover the func mode. Under its case analysis scan_en and test_mode
-have no arcs, so the chip times shift mode from the netlist and parasitics.
-The models leave out the crossing exceptions, which only makes a port path
-into another domain stricter than in the block. The clock-to-output figures
-include the block's clock insertion (cap_data[0] at 3.26 ns slow and 1.23 ns
-fast, of which about 1.6 ns and 0.6 ns are insertion). The constraints source
-the sign-off helper from ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
-so the chip team replaces that line with its own clock references.
+The abstract blocks Metal1 to Metal5 over the whole outline. TopMetal1 is
+blocked everywhere except on the power pins, which are the VDD and VSS straps,
+so the chip can drop TopVia2 onto them from its TopMetal2 grid. The signal
+pins are as drawn, on Metal4 at the north edge and on Metal3 at the west edge.
+
+Each timing model is written in a session with only its own corner loaded,
+because with both corners loaded the fast model would take the slow
+clock-to-output and hide hold misses at the chip level. The models are written
+without ``set_driving_cell``, so the chip adds its own drivers. They leave out
+the crossing exceptions, which only makes a port path into another domain
+stricter than in the block. Every data input has setup and hold arcs against
+its own clock, every output a clock-to-output arc, and each clock pin
+carries ``min_clock_tree_path`` and ``max_clock_tree_path`` tables. Those
+tables do not give the register insertion that the budgets count from (for
+clk_core at the slow corner they read 0.78 and 1.61 ns at zero input slew,
+where the registers are clocked at 1.45 to 1.76 ns, 1.56 ns on average), so
+the register insertion is given in each constraints file, beside its port
+delays.
+The resets have only a ``setup_rising`` arc against their own clock. The
+block's 7.0 ns bound on the reset wires (``set_max_delay
+-ignore_clock_latency``) is not in the models, so the chip must keep that bound
+in its own constraints. scan_en and test_mode have no arcs, because case
+analysis holds them constant in both modes.
+
+The constraints of each mode stand alone. They hold the clocks, case
+analysis, drive and load, derates, uncertainty and exceptions of the block's
+own constraints, and every port delay counts from the clock pin of one
+register of its domain (``-reference_pin``), the register nearest the mean
+clock arrival at both corners. One file serves both corners, because the
+timer finds that pin's arrival at the corner that it loads. Sign-off chooses
+its reference register at each corner alone, which moves a port slack by a
+few picoseconds at most.
 
 Clocks and resets
 -----------------

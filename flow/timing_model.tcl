@@ -1,6 +1,10 @@
-# Liberty timing model of the routed block at one corner
+# Liberty timing model of the routed block in one mode at one corner
 
+set mode $::env(TIMING_MODEL_MODE)
 set corner $::env(TIMING_MODEL_CORNER)
+if {$mode ni {func shift}} {
+  error "timing model: no mode named $mode"
+}
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_masters {
   RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -21,7 +25,7 @@ switch $corner {
   }
 }
 
-# Each corner is written in a session of its own, because with both corners loaded the
+# Each model is written in a session of its own, because with both corners loaded the
 # fast model takes the slow clock-to-output.
 define_corners $corner
 read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
@@ -31,11 +35,11 @@ foreach master $sram_masters {
 read_db build/eco/lestes_orx.odb
 read_spef -corner $corner build/eco/parasitics/$corner.spef
 
-# The functional constraints are read without set_driving_cell, because the model would
-# otherwise count the buf_4 at each input into every arc and the top adds its own driver.
-set folder build/timing_model/$corner
+# The constraints are read without set_driving_cell, because the model would otherwise
+# count the buf_4 at each input into every arc and the top adds its own driver.
+set folder build/timing_model/${mode}_$corner
 file mkdir $folder
-foreach name {func common} {
+foreach name [list $mode common] {
   set channel [open constraints/$name.sdc]
   set text [read $channel]
   close $channel
@@ -47,10 +51,11 @@ foreach name {func common} {
   puts "timing model: $dropped set_driving_cell lines left out of constraints/$name.sdc"
 }
 set ::clock_tree_built 1
-read_sdc $folder/func.sdc
+read_sdc $folder/$mode.sdc
 set_propagated_clock [all_clocks]
 source tools/view_settings.tcl
 
 file mkdir build/views
-write_timing_model -scene $corner -library_name lestes_orx_$corner -cell_name lestes_orx \
-  build/views/lestes_orx_$corner.lib
+set model build/views/lestes_orx_${mode}_$corner.lib
+write_timing_model -scene $corner -library_name lestes_orx_${mode}_$corner -cell_name lestes_orx $model
+puts "timing model: wrote $model"

@@ -104,57 +104,87 @@ build/picture/lestes_orx_routed.png: build/picture/routed.sha256
 clean-route:
 	rm -rf build/cts build/route build/final build/eco build/picture/lestes_orx_routed.png build/picture/routed.sha256
 
-# Hand-off views: the abstract, a timing model for each corner, and copies of the GDS,
-# routed DEF, netlist, SPEF, constraints and skew schedule, all in build/views
+# Hand-off views in build/views, all from the database after the ECO: copies of the
+# database, DEF, GDS and SPEF, the abstract, a timing model for each mode and corner, the
+# netlist with and without supplies, the constraints of each mode and the skew schedule
 
-TIMING_MODELS = build/views/lestes_orx_slow.lib build/views/lestes_orx_fast.lib
-TIMING_MODEL_STAMPS = build/timing_model/slow.sha256 build/timing_model/fast.sha256
-VIEW_COPIES = build/views/lestes_orx.gds build/views/lestes_orx.def build/views/lestes_orx.v \
-  build/views/lestes_orx_slow.spef build/views/lestes_orx_fast.spef \
-  build/views/constraints/func.sdc build/views/constraints/shift.sdc build/views/constraints/common.sdc \
-  build/views/skew_schedule.rst build/views/skew_schedule.csv
+VIEW_MODES = func shift
+VIEW_CORNERS = slow fast
+VIEW_PAIRS = $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
+VIEW_GROUPS = tests/cases/views/port_groups.csv
+TIMING_MODELS = $(foreach pair,$(VIEW_PAIRS),build/views/lestes_orx_$(pair).lib)
+VIEW_CONSTRAINTS = $(foreach mode,$(VIEW_MODES),build/views/constraints/lestes_orx_$(mode).sdc)
+VIEW_NETLISTS = build/views/lestes_orx.v build/views/lestes_orx_pg.v
+VIEW_SCHEDULE = build/views/skew_schedule.rst build/views/skew_schedule.csv
+VIEW_COPIES = build/views/lestes_orx.odb build/views/lestes_orx.def build/views/lestes_orx.gds \
+  build/views/lestes_orx_slow.spef build/views/lestes_orx_fast.spef
+VIEW_INPUTS = build/eco/lestes_orx.def build/eco/parasitics/slow.spef build/eco/parasitics/fast.spef \
+  tools/stage.tcl tools/tools.mk tools/view_settings.tcl
 
 .PHONY: views clean-views
 
-views: build/views/lestes_orx.lef $(TIMING_MODELS) $(VIEW_COPIES)
+views: build/views/lestes_orx.lef $(TIMING_MODELS) $(VIEW_CONSTRAINTS) $(VIEW_NETLISTS) $(VIEW_SCHEDULE) $(VIEW_COPIES)
 
 # files that the ECO and the clock report write beside their targets
-build/eco/lestes_orx.v build/eco/parasitics/slow.spef build/eco/parasitics/fast.spef: build/eco/lestes_orx.def ;
+build/eco/lestes_orx.odb build/eco/lestes_orx.v build/eco/parasitics/slow.spef build/eco/parasitics/fast.spef: build/eco/lestes_orx.def ;
 build/final/skew_schedule.csv: build/final/skew_schedule.rst ;
 
-# abstract
-build/abstract/inputs.sha256: flow/abstract.tcl build/eco/lestes_orx.def tools/stage.tcl tools/tools.mk FORCE
+# abstract, with the TopMetal1 blockage opened over the power pins
+build/abstract/inputs.sha256: flow/abstract.tcl scripts/abstract_lef.py $(VIEW_INPUTS) FORCE
 	$(call input_stamp,$(LAYOUT))
 
 build/views/lestes_orx.lef: build/abstract/inputs.sha256
+	@mkdir -p build/views
 	$(call layout_step,flow/abstract.tcl,,build/abstract/abstract.log)
+	python3 scripts/abstract_lef.py --lef build/abstract/lestes_orx_raw.lef --out $@
 
-# timing models, one corner a session
-$(TIMING_MODEL_STAMPS): build/timing_model/%.sha256: flow/timing_model.tcl tools/view_settings.tcl \
-    build/eco/lestes_orx.def build/eco/parasitics/%.spef tools/stage.tcl tools/tools.mk $(CONSTRAINTS) FORCE
+# timing models, one mode and corner a session, each held to the port table's arcs
+$(VIEW_PAIRS:%=build/timing_model/%.sha256): build/timing_model/%.sha256: flow/timing_model.tcl \
+    scripts/check_timing_model.py $(VIEW_GROUPS) $(VIEW_INPUTS) $(CONSTRAINTS) FORCE
 	$(call input_stamp,$(LAYOUT) $*)
 
 $(TIMING_MODELS): build/views/lestes_orx_%.lib: build/timing_model/%.sha256
-	TIMING_MODEL_CORNER=$* $(call layout_step,flow/timing_model.tcl,,build/timing_model/$*.log)
-	@grep -E "^timing model" build/timing_model/$*.log
+	TIMING_MODEL_MODE=$(word 1,$(subst _, ,$*)) TIMING_MODEL_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(call layout_step,flow/timing_model.tcl,,build/timing_model/$*.log)
+	python3 scripts/check_timing_model.py --groups $(VIEW_GROUPS) $@ > build/timing_model/$*.arcs \
+	  || { grep FAIL build/timing_model/$*.arcs | head -20; rm -f $@; exit 1; }
+	@grep -E "clock tree|PASS" build/timing_model/$*.arcs
+
+# constraints of each mode with the port delays resolved on the built trees
+$(VIEW_MODES:%=build/view_constraints/%.sha256): build/view_constraints/%.sha256: flow/view_constraints.tcl \
+    flow/corners.tcl $(VIEW_INPUTS) $(CONSTRAINTS) FORCE
+	$(call input_stamp,$(LAYOUT) $*)
+
+$(VIEW_CONSTRAINTS): build/views/constraints/lestes_orx_%.sdc: build/view_constraints/%.sha256
+	VIEW_CONSTRAINTS_MODE=$* VIEW_CONSTRAINTS_OUT=$@ \
+	  $(call layout_step,flow/view_constraints.tcl,,build/view_constraints/$*.log)
+	@grep -E "^view constraints" build/view_constraints/$*.log
+
+# netlists with and without supply pins
+build/view_netlist/inputs.sha256: flow/view_netlist.tcl $(VIEW_INPUTS) FORCE
+	$(call input_stamp,$(LAYOUT))
+
+$(VIEW_NETLISTS) &: build/view_netlist/inputs.sha256
+	$(call layout_step,flow/view_netlist.tcl,,build/view_netlist/netlist.log)
+
+# skew schedule with the launch and capture of each offset
+$(VIEW_SCHEDULE) &: build/final/skew_schedule.rst build/final/skew_schedule.csv scripts/skew_schedule.py
+	@mkdir -p build/views
+	python3 scripts/skew_schedule.py --report build/final/skew_schedule.rst --paths build/final/skew_schedule.csv \
+	  --csv build/views/skew_schedule.csv --rst build/views/skew_schedule.rst
 
 # copies
-build/views/lestes_orx.gds: build/final/lestes_orx.gds
+build/views/lestes_orx.odb: build/eco/lestes_orx.odb
 build/views/lestes_orx.def: build/eco/lestes_orx.def
-build/views/lestes_orx.v: build/eco/lestes_orx.v
+build/views/lestes_orx.gds: build/final/lestes_orx.gds
 build/views/lestes_orx_slow.spef: build/eco/parasitics/slow.spef
 build/views/lestes_orx_fast.spef: build/eco/parasitics/fast.spef
-build/views/constraints/func.sdc: constraints/func.sdc
-build/views/constraints/shift.sdc: constraints/shift.sdc
-build/views/constraints/common.sdc: constraints/common.sdc
-build/views/skew_schedule.rst: build/final/skew_schedule.rst
-build/views/skew_schedule.csv: build/final/skew_schedule.csv
 $(VIEW_COPIES):
 	@mkdir -p $(@D)
 	cp $< $@
 
 clean-views:
-	rm -rf build/views build/abstract build/timing_model
+	rm -rf build/views build/abstract build/timing_model build/view_constraints build/view_netlist build/views_check
 
 # The share check must fail when the hold buffers pass a limit; 0.1% is below the block's share.
 hold-share-bad: build/eco/lestes_orx.def

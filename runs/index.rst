@@ -15,6 +15,7 @@ Run    Date        EQ_TAPS  Stage reached        WNS     TNS    Hold    Overflow
 04     2026-12-23  3        detailed placement   +0.615  0.000  -0.724  --        --     834,972
 05     2026-12-23  3        ECO, GDS, sign-off   -0.223  -0.69  +0.066  0         0      857,179
 06     2026-12-23  3        ECO, GDS, sign-off   +0.322  0.000  +0.090  0         0      863,526
+07     2026-12-23  3        hand-off views       +0.322  0.000  +0.090  0         0      863,526
 =====  ==========  =======  ===================  ======  =====  ======  ========  =====  ========
 
 From run 05 on, the figures are sign-off's, on extracted parasitics, and the
@@ -33,3 +34,4 @@ Records
    05_first_signoff
    06_signoff_pass
    06_skew_schedule
+   07_views
