@@ -105,7 +105,10 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $sram_input_buffers SRAM inputs buffered for slew"
 
-repair_timing -setup -setup_margin 0.02 -skip_last_gasp
+# Sign-off reads an older revision of the cell Liberty than the flow, with smaller pin
+# capacitances, and the chip may time the block with either. The setup margin keeps the
+# flow's own view positive too, where 0.02 ns left it at +0.002 ns.
+repair_timing -setup -setup_margin 0.10 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 set sram_pins [lmap entry [sram_clock_pins] { lassign $entry inst_name side; get_pins $inst_name/${side}_CLK }]
 set_clock_uncertainty -hold 0.12 $sram_pins
