@@ -7,6 +7,7 @@
   "rtl/cfg_regs.sv",
   "rtl/clock_gate.sv",
   "rtl/coef_store.sv",
+  "rtl/delay_sweep.sv",
   "rtl/delay_tracker.sv",
   "rtl/equalizer.sv",
   "rtl/fd_filter.sv",

@@ -5,7 +5,8 @@
 // filter, and the back end (equalizer, residual, LMS and tracker input) moves
 // one step for each pair that leaves the front end. Delay updates from the
 // tracker wait for their pair index, so x(n) uses every update made at pairs
-// up to n - 16 and none later, whatever the gaps between pairs.
+// up to n - 16 and none later, whatever the gaps between pairs. A delay sweep
+// takes over the LMS accumulators and the delay while a chain acquires its lag.
 `default_nettype none
 
 module aligner #(
@@ -32,17 +33,28 @@ module aligner #(
   input  logic [4:0]            mu,
   input  logic [4:0]            kp,
   input  logic [4:0]            ki,
+  input  logic                  acquire,
+  input  logic [3:0]            lock_shift,
+  input  logic                  blanking,
   output logic                  quiet,
   output logic [EQ_TAPS*64-1:0] taps_out,
   output logic [23:0]           delay_out,
   output logic [23:0]           integ_out,
   input  logic                  load,
+  input  logic                  load_sweep,
   input  logic [EQ_TAPS*64-1:0] taps_in,
   input  logic [23:0]           delay_in,
   input  logic [23:0]           integ_in,
   output logic [19:0]           dwell_adapted,
   output logic [39:0]           dwell_err_sum,
   output logic [39:0]           dwell_obs_sum,
+  output logic                  sweep_running,
+  output logic                  sweep_swept,
+  output logic                  sweep_locked,
+  output logic                  sweep_lock,
+  output logic                  sweep_fail,
+  output logic                  sweep_start,
+  output logic                  sweep_resume,
   output logic                  cap_strobe,
   output logic [63:0]           cap_word,
   output logic [23:0]           cap_delay,
@@ -56,6 +68,7 @@ module aligner #(
 
   localparam int CENTER = (EQ_TAPS - 1) / 2;
   localparam int HISTORY = (EQ_TAPS - 1 > CENTER + 2) ? EQ_TAPS - 1 : CENTER + 2;
+  localparam logic [15:0] UPDATE_LEAD = 16'd16;
 
   logic        restart;
   logic        formed;
@@ -66,6 +79,8 @@ module aligner #(
   logic        quiet_now;
   logic [15:0] next_newest;
   logic        mature;
+  logic [23:0] delay_load;
+  logic [15:0] prefetch_newest;
 
   logic        pend_valid;
   logic [23:0] pend_delay;
@@ -119,6 +134,7 @@ module aligner #(
   logic        advance;
   logic [HISTORY-1:0] x_valid_history;
   logic        d_valid_previous;
+  logic        usable;
   logic        adapt;
 
   logic [(EQ_TAPS+2)*32-1:0] x_history;
@@ -136,6 +152,19 @@ module aligner #(
   logic [31:0] x_early;
   logic [31:0] x_late;
 
+  // delay sweep
+  logic [EQ_TAPS*60-1:0] accumulators;
+  logic        sweep_accumulate;
+  logic        sweep_blocked;
+  logic        sweep_taps_off;
+  logic        sweep_clear;
+  logic        sweep_order_clear;
+  logic        sweep_seed;
+  logic [61:0] sweep_seed_value;
+  logic        sweep_set;
+  logic [23:0] sweep_delay;
+  logic        sweep_busy;
+
   assign restart = !stream_run;
 
   // pair formation
@@ -150,13 +179,15 @@ module aligner #(
   assign pend_target = update_valid ? update_pair : pend_pair;
   assign apply = formed && pend_any && ($signed(pair_count - pend_target) >= 0);
 
-  // delay and pair count for the next pair
+  // delay and pair count for the next pair, a sweep starting at D = 2
+  assign delay_load = sweep_start ? {8'd2, delay_in[15:0]} : delay_in;
+
   always_comb begin
     delay_x_next = delay_x;
     if (restart) begin
       delay_x_next = delay_out;
     end else if (load) begin
-      delay_x_next = delay_in;
+      delay_x_next = delay_load;
     end else if (apply) begin
       delay_x_next = pend_value;
     end
@@ -247,7 +278,10 @@ module aligner #(
     end
   end
 
-  // read-ahead window
+  // Read-ahead window. A sweep's update, made at the pair that enters the back
+  // end, is first used 16 pairs later, and its window is read ahead from now.
+  assign prefetch_newest = back_count + UPDATE_LEAD - {8'd0, sweep_delay[23:16]};
+
   ref_window u_window (
     .clk(clk),
     .rst(rst),
@@ -256,6 +290,9 @@ module aligner #(
     .next_newest(next_newest),
     .reseek(load),
     .ref_wcount(ref_wcount),
+    .prefetch(sweep_set),
+    .prefetch_newest(prefetch_newest),
+    .prefetch_end(apply),
     .ref_ren(ref_ren),
     .ref_raddr(ref_raddr),
     .ref_rdata(ref_rdata),
@@ -387,7 +424,8 @@ module aligner #(
 
   // back end: one step for each pair leaving the front end
   assign advance = f_valid[7];
-  assign adapt = f_allow[7] && f_dvalid[7] && d_valid_previous && f7_xvalid && (&x_valid_history);
+  assign usable = f_allow[7] && f_dvalid[7] && d_valid_previous && f7_xvalid && (&x_valid_history);
+  assign adapt = usable && !sweep_blocked;
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
@@ -406,6 +444,7 @@ module aligner #(
     .rst(rst),
     .test_mode(test_mode),
     .advance(advance),
+    .hold(sweep_taps_off),
     .x_in(x_front),
     .taps(taps_out),
     .x_history(x_history),
@@ -428,6 +467,7 @@ module aligner #(
     .cap_strobe(cap_strobe),
     .cap_word(cap_word),
     .load(load),
+    .clear(sweep_lock),
     .dwell_adapted(dwell_adapted),
     .dwell_err_sum(dwell_err_sum),
     .dwell_obs_sum(dwell_obs_sum),
@@ -440,13 +480,18 @@ module aligner #(
     .test_mode(test_mode),
     .restart(restart),
     .advance(advance),
-    .adapt_in(adapt),
-    .enable_in(f_lms[7]),
+    .adapt_in(adapt || sweep_accumulate),
+    .enable_in(f_lms[7] || sweep_accumulate),
+    .sweep_in(sweep_accumulate),
     .x_history(x_history),
     .e_in(e_value),
     .mu(mu),
     .load(load),
     .taps_in(taps_in),
+    .clear(sweep_clear),
+    .order_clear(sweep_order_clear),
+    .seed(sweep_seed),
+    .seed_value(sweep_seed_value),
     .taps(taps_out),
     .busy(lms_busy)
   );
@@ -476,14 +521,61 @@ module aligner #(
     .kp(kp),
     .ki(ki),
     .load(load),
-    .delay_in(delay_in),
+    .delay_in(delay_load),
     .integ_in(integ_in),
+    .sweep_start(sweep_start),
+    .sweep_set(sweep_set),
+    .sweep_delay(sweep_delay),
+    .sweep_lock(sweep_lock),
     .delay_out(delay_out),
     .integ_out(integ_out),
     .update_valid(update_valid),
     .update_delay(update_delay),
     .update_pair(update_pair),
     .busy(tracker_busy)
+  );
+
+  // delay sweep on the accumulators' low 30 bits, which hold every sum it makes
+  for (genvar tap = 0; tap < EQ_TAPS; tap++) begin : g_accumulator
+    assign accumulators[60 * tap +: 30] = taps_out[64 * tap +: 30];
+    assign accumulators[60 * tap + 30 +: 30] = taps_out[64 * tap + 32 +: 30];
+  end
+
+  delay_sweep #(.EQ_TAPS(EQ_TAPS)) u_sweep (
+    .clk(clk),
+    .rst(rst),
+    .test_mode(test_mode),
+    .restart(restart),
+    .acquire(acquire),
+    .in_sequence(adapt_allow || blanking),
+    .load(load),
+    .load_sweep(load_sweep),
+    .formed(formed),
+    .front_valid(f_valid[6:1]),
+    .advance(advance),
+    .dwell_pair(f_allow[7]),
+    .usable(usable),
+    .lms_busy(lms_busy),
+    .accumulators(accumulators),
+    .lock_shift(lock_shift),
+    .phase(delay_out[15:0]),
+    .start(sweep_start),
+    .accumulate(sweep_accumulate),
+    .blocked(sweep_blocked),
+    .taps_off(sweep_taps_off),
+    .tap_clear(sweep_clear),
+    .order_clear(sweep_order_clear),
+    .seed(sweep_seed),
+    .seed_value(sweep_seed_value),
+    .delay_set(sweep_set),
+    .delay_value(sweep_delay),
+    .lock(sweep_lock),
+    .fail(sweep_fail),
+    .running(sweep_running),
+    .swept(sweep_swept),
+    .locked(sweep_locked),
+    .resume(sweep_resume),
+    .busy(sweep_busy)
   );
 
   // delay used by the pair that enters step 4
@@ -496,11 +588,13 @@ module aligner #(
     end
   end
 
-  // State outputs are final once no adapting pair is left in flight. quiet is
-  // registered because it crosses the die to the state store; one cycle late is
-  // safe, since no adapting pair can enter once the switch has started.
+  // State outputs are final once no adapting pair is left in flight and a
+  // sweep's lock has seeded its centre tap. quiet is registered because it
+  // crosses the die to the state store; one cycle late is safe, since no
+  // adapting pair can enter once the switch has started.
   assign front_allow = |f_allow;
-  assign quiet_now = !(formed && adapt_allow) && !front_allow && !residual_busy && !lms_busy && !tracker_busy;
+  assign quiet_now = !(formed && adapt_allow) && !front_allow && !residual_busy && !lms_busy && !tracker_busy
+                     && !sweep_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -18,6 +18,7 @@ module cfg_regs (
   output logic        lms_enable,
   output logic        track_enable,
   output logic        capture_enable,
+  output logic        acquire,
   output logic [7:0]  chain_mask,
   output logic [19:0] dwell,
   output logic [9:0]  blank,
@@ -25,6 +26,7 @@ module cfg_regs (
   output logic [4:0]  kp,
   output logic [4:0]  ki,
   output logic [3:0]  good_shift,
+  output logic [3:0]  lock_shift,
   output logic [13:0] cold_delay,
   output logic        host_switch,
   input  logic [2:0]  chain,
@@ -32,8 +34,10 @@ module cfg_regs (
   input  logic        blanking,
   input  logic        swap_busy,
   input  logic        stream_run,
+  input  logic        sweep_running,
   input  logic [7:0]  stale,
   input  logic [7:0]  good,
+  input  logic [7:0]  lock_failed,
   input  logic [15:0] valid,
   input  logic [23:0] delay,
   input  logic        pair_strobe,
@@ -95,23 +99,27 @@ module cfg_regs (
   logic [31:0] read_value;
   logic [31:0] state_low;
   logic [31:0] state_high;
+  logic        sweep_shown;
 
   assign coef_low = {6'd0, coef1, 6'd0, coef0};
   assign coef_high = {6'd0, coef3, 6'd0, coef2};
   assign coef_wdata = {coef_high, coef_low};
   assign state_wdata = {state_high, state_low};
 
+  // A sweep left by clearing CTRL.enable in its blank is not shown as running.
+  assign sweep_shown = sweep_running && (in_dwell || blanking);
+
   // read multiplexer
   always_comb begin
     case (access_addr)
       ADDR_ID: read_value = BLOCK_ID;
-      ADDR_CTRL: read_value = {28'd0, capture_enable, track_enable, lms_enable, enable};
+      ADDR_CTRL: read_value = {27'd0, acquire, capture_enable, track_enable, lms_enable, enable};
       ADDR_CHAIN_MASK: read_value = {24'd0, chain_mask};
       ADDR_DWELL: read_value = {12'd0, dwell};
       ADDR_BLANK: read_value = {22'd0, blank};
-      ADDR_STEP: read_value = {4'd0, good_shift, 3'd0, ki, 3'd0, kp, 3'd0, mu};
+      ADDR_STEP: read_value = {lock_shift, good_shift, 3'd0, ki, 3'd0, kp, 3'd0, mu};
       ADDR_COLD_DELAY: read_value = {18'd0, cold_delay};
-      ADDR_STATUS: read_value = {8'd0, good, stale, 1'b0, !stream_run, swap_busy, blanking, in_dwell, chain};
+      ADDR_STATUS: read_value = {lock_failed, good, stale, sweep_shown, !stream_run, swap_busy, blanking, in_dwell, chain};
       ADDR_VALID: read_value = {16'd0, valid};
       ADDR_CAP_DROPS: read_value = cap_drops;
       ADDR_STAT_PAIRS: read_value = stat_pairs;
@@ -136,6 +144,7 @@ module cfg_regs (
       lms_enable <= 1'b0;
       track_enable <= 1'b0;
       capture_enable <= 1'b0;
+      acquire <= 1'b0;
       chain_mask <= 8'h01;
       dwell <= 20'd4096;
       blank <= 10'd64;
@@ -143,6 +152,7 @@ module cfg_regs (
       kp <= 5'd4;
       ki <= 5'd12;
       good_shift <= 4'd4;
+      lock_shift <= 4'd6;
       cold_delay <= 14'h0A00;
       host_switch <= 1'b0;
       cap_drops_clear <= 1'b0;
@@ -180,6 +190,7 @@ module cfg_regs (
             lms_enable <= access_wdata[1];
             track_enable <= access_wdata[2];
             capture_enable <= access_wdata[3];
+            acquire <= access_wdata[4];
           end
           ADDR_CHAIN_MASK: chain_mask <= access_wdata[7:0];
           ADDR_DWELL: dwell <= access_wdata[19:0];
@@ -189,6 +200,7 @@ module cfg_regs (
             kp <= access_wdata[12:8];
             ki <= access_wdata[20:16];
             good_shift <= access_wdata[27:24];
+            lock_shift <= access_wdata[31:28];
           end
           ADDR_COLD_DELAY: cold_delay <= access_wdata[13:0];
           ADDR_SWITCH: host_switch <= access_wdata[0];

@@ -4,7 +4,8 @@
 // The pipeline runs on its own after a pair enters, so an update finishes
 // even when no further pair is formed. After the 16th adapting pair since the
 // load the loop filter updates I and P, and the new P is handed to the aligner
-// with the index of the last pair that must not use it.
+// with the index of the last pair that must not use it. A delay sweep sets P
+// through the same output, and its lock clears the loop state.
 `default_nettype none
 
 module delay_tracker (
@@ -26,6 +27,10 @@ module delay_tracker (
   input  logic                      load,
   input  logic [23:0]               delay_in,
   input  logic [23:0]               integ_in,
+  input  logic                      sweep_start,
+  input  logic                      sweep_set,
+  input  logic [23:0]               sweep_delay,
+  input  logic                      sweep_lock,
   output logic [23:0]               delay_out,
   output logic [23:0]               integ_out,
   output logic                      update_valid,
@@ -118,9 +123,14 @@ module delay_tracker (
     if (rst || load) begin
       pair_count <= '0;
       update_pair <= '0;
-    end else if (advance && adapt_in) begin
-      pair_count <= pair_count + 4'd1;
-      if (pair_count == 4'd15) begin
+    end else begin
+      if (sweep_lock) begin
+        pair_count <= '0;
+      end else if (advance && adapt_in) begin
+        pair_count <= pair_count + 4'd1;
+      end
+
+      if (sweep_set || (advance && adapt_in && pair_count == 4'd15)) begin
         update_pair <= pair_index + 16'd15;
       end
     end
@@ -240,7 +250,7 @@ module delay_tracker (
   assign u_round_kp = (kp == 5'd0) ? 21'(u) : ((21'(u) + (21'sd1 <<< (kp - 5'd1))) >>> kp);
 
   always_ff @(posedge clk) begin
-    if (rst || load) begin
+    if (rst || load || sweep_lock) begin
       sum <= '0;
       u <= '0;
     end else if (stage[5]) begin
@@ -276,7 +286,9 @@ module delay_tracker (
     end
   end
 
-  // T8: step clamp and delay clamp, with both clamp cases formed in parallel
+  // T8: step clamp and delay clamp, with both clamp cases formed in parallel.
+  // An update that reaches T8 as a sweep starts is dropped, so that nothing from
+  // before a restart moves the new sweep's delay.
   assign step_raw = 26'(u_kp_q7) + 26'(integ_q7);
   assign delay_free = $signed({2'b00, delay_out}) - 26'(u_kp_q7) - 26'(integ_q7);
 
@@ -308,10 +320,18 @@ module delay_tracker (
       integ <= integ_in;
       update_valid <= 1'b0;
     end else begin
-      update_valid <= loop7 && track[7];
-      if (loop7 && track[7]) begin
+      update_valid <= (loop7 && track[7] && !sweep_start) || sweep_set;
+      if (sweep_set) begin
+        delay_out <= sweep_delay;
+      end else if (sweep_start) begin
+        delay_out <= {8'd2, delay_out[15:0]};
+      end else if (loop7 && track[7]) begin
         delay_out <= delay_new;
         integ <= integ_q7;
+      end
+
+      if (sweep_lock) begin
+        integ <= '0;
       end
     end
   end

@@ -3,6 +3,7 @@
 // forms the partial products of each tap against the high and low bytes of x,
 // step 2 adds them into the tap products and step 3 sums the taps and rounds.
 // The history is kept deep enough for the LMS update and the delay tracker.
+// While hold is high the output is 0, which keeps the taps out of the residual.
 `default_nettype none
 
 module equalizer #(
@@ -12,6 +13,7 @@ module equalizer #(
   input  logic                        rst,
   input  logic                        test_mode,
   input  logic                        advance,
+  input  logic                        hold,
   input  logic [31:0]                 x_in,
   input  logic [EQ_TAPS*64-1:0]       taps,
   output logic [(EQ_TAPS+2)*32-1:0]   x_history,
@@ -91,7 +93,7 @@ module equalizer #(
     end
   end
 
-  // steps 2 and 3: tap products, then the rounded sum
+  // step 2: tap products
   always_ff @(posedge step_clk) begin
     if (rst) begin
       for (int tap = 0; tap < EQ_TAPS; tap++) begin
@@ -102,8 +104,6 @@ module equalizer #(
         re_q2[tap] <= '0;
         im_q2[tap] <= '0;
       end
-      y_sum_i <= '0;
-      y_sum_q <= '0;
     end else begin
       for (int tap = 0; tap < EQ_TAPS; tap++) begin
         re_high_q1[tap] <= re_high[tap];
@@ -113,6 +113,15 @@ module equalizer #(
         re_q2[tap] <= (30'(re_high_q1[tap]) <<< 8) + 30'(re_low_q1[tap]);
         im_q2[tap] <= (30'(im_high_q1[tap]) <<< 8) + 30'(im_low_q1[tap]);
       end
+    end
+  end
+
+  // step 3: rounded sum
+  always_ff @(posedge step_clk) begin
+    if (rst || hold) begin
+      y_sum_i <= '0;
+      y_sum_q <= '0;
+    end else begin
       y_sum_i <= 22'((total_i + 32'sd512) >>> 10);
       y_sum_q <= 22'((total_q + 32'sd512) >>> 10);
     end

@@ -77,6 +77,14 @@ module lestes_orx #(
   logic [19:0] dwell_adapted;
   logic [39:0] dwell_err_sum;
   logic [39:0] dwell_obs_sum;
+  logic        load_sweep;
+  logic        sweep_running;
+  logic        sweep_swept;
+  logic        sweep_locked;
+  logic        sweep_lock;
+  logic        sweep_fail;
+  logic        sweep_start;
+  logic        sweep_resume;
   logic        cap_strobe;
   logic [63:0] cap_word;
   logic [23:0] cap_delay;
@@ -92,6 +100,7 @@ module lestes_orx #(
   logic        lms_enable;
   logic        track_enable;
   logic        capture_enable;
+  logic        acquire;
   logic [7:0]  chain_mask;
   logic [19:0] dwell;
   logic [9:0]  blank;
@@ -99,6 +108,7 @@ module lestes_orx #(
   logic [4:0]  kp;
   logic [4:0]  ki;
   logic [3:0]  good_shift;
+  logic [3:0]  lock_shift;
   logic [13:0] cold_delay;
   logic        host_switch;
 
@@ -109,6 +119,7 @@ module lestes_orx #(
   logic [15:0] valid;
   logic [7:0]  good;
   logic [7:0]  stale;
+  logic [7:0]  lock_failed;
 
   logic        coef_req;
   logic        coef_we;
@@ -226,17 +237,28 @@ module lestes_orx #(
     .mu(mu),
     .kp(kp),
     .ki(ki),
+    .acquire(acquire),
+    .lock_shift(lock_shift),
+    .blanking(sw_settle),
     .quiet(quiet),
     .taps_out(taps_out),
     .delay_out(delay_out),
     .integ_out(integ_out),
     .load(load),
+    .load_sweep(load_sweep),
     .taps_in(taps_in),
     .delay_in(delay_in),
     .integ_in(integ_in),
     .dwell_adapted(dwell_adapted),
     .dwell_err_sum(dwell_err_sum),
     .dwell_obs_sum(dwell_obs_sum),
+    .sweep_running(sweep_running),
+    .sweep_swept(sweep_swept),
+    .sweep_locked(sweep_locked),
+    .sweep_lock(sweep_lock),
+    .sweep_fail(sweep_fail),
+    .sweep_start(sweep_start),
+    .sweep_resume(sweep_resume),
     .cap_strobe(cap_strobe),
     .cap_word(cap_word),
     .cap_delay(cap_delay),
@@ -260,6 +282,8 @@ module lestes_orx #(
     .stream_run(stream_run),
     .pair_strobe(pair_strobe),
     .pair_count(pair_count),
+    .sweep_start(sweep_start),
+    .sweep_resume(sweep_resume),
     .adapt_allow(adapt_allow),
     .switch_index(switch_index),
     .sw_chain(sw_chain),
@@ -289,7 +313,13 @@ module lestes_orx #(
     .dwell_adapted(dwell_adapted),
     .dwell_err_sum(dwell_err_sum),
     .dwell_obs_sum(dwell_obs_sum),
+    .acquire(acquire),
+    .swept(sweep_swept),
+    .locked(sweep_locked),
+    .sweep_lock(sweep_lock),
+    .sweep_fail(sweep_fail),
     .load(load),
+    .load_sweep(load_sweep),
     .taps_in(taps_in),
     .delay_in(delay_in),
     .integ_in(integ_in),
@@ -307,7 +337,8 @@ module lestes_orx #(
     .host_rdata(state_rdata),
     .valid(valid),
     .good(good),
-    .stale(stale)
+    .stale(stale),
+    .lock_failed(lock_failed)
   );
 
   capture #(
@@ -365,6 +396,7 @@ module lestes_orx #(
     .lms_enable(lms_enable),
     .track_enable(track_enable),
     .capture_enable(capture_enable),
+    .acquire(acquire),
     .chain_mask(chain_mask),
     .dwell(dwell),
     .blank(blank),
@@ -372,6 +404,7 @@ module lestes_orx #(
     .kp(kp),
     .ki(ki),
     .good_shift(good_shift),
+    .lock_shift(lock_shift),
     .cold_delay(cold_delay),
     .host_switch(host_switch),
     .chain(sw_chain),
@@ -379,8 +412,10 @@ module lestes_orx #(
     .blanking(sw_settle),
     .swap_busy(swap_busy),
     .stream_run(stream_run),
+    .sweep_running(sweep_running),
     .stale(stale),
     .good(good),
+    .lock_failed(lock_failed),
     .valid(valid),
     .delay(delay_out),
     .pair_strobe(pair_strobe),

@@ -3,6 +3,7 @@
 // x(n - k) from the equalizer history, steps 5 and 6 form
 // e(n) * conj(x(n - k)) >>> MU from byte partial products and step 7 adds it
 // into the tap accumulator with saturation. A load writes every tap at once.
+// Pairs of a delay sweep use a shift of 8 instead of MU, carried with the pair.
 `default_nettype none
 
 module lms_update #(
@@ -15,20 +16,29 @@ module lms_update #(
   input  logic                      advance,
   input  logic                      adapt_in,
   input  logic                      enable_in,
+  input  logic                      sweep_in,
   input  logic [(EQ_TAPS+2)*32-1:0] x_history,
   input  logic [31:0]               e_in,
   input  logic [4:0]                mu,
   input  logic                      load,
   input  logic [EQ_TAPS*64-1:0]     taps_in,
+  input  logic                      clear,
+  input  logic                      order_clear,
+  input  logic                      seed,
+  input  logic [61:0]               seed_value,
   output logic [EQ_TAPS*64-1:0]     taps,
   output logic                      busy
 );
 
   localparam int TAP_BITS = (EQ_TAPS > 2) ? 2 : 1;
+  localparam int CENTER = (EQ_TAPS - 1) / 2;
+  localparam logic [4:0] SWEEP_SHIFT = 5'd8;
   localparam logic [TAP_BITS-1:0] LAST_TAP = TAP_BITS'(EQ_TAPS - 1);
 
   logic [TAP_BITS-1:0] tap_count;
   logic [6:1]          update;
+  logic [5:1]          sweep;
+  logic [4:0]          shift;
   logic [TAP_BITS-1:0] tap_select [6:1];
 
   logic [31:0]         x_pick;
@@ -54,7 +64,7 @@ module lms_update #(
 
   // tap order and update flags
   always_ff @(posedge clk) begin
-    if (rst || load) begin
+    if (rst || load || order_clear) begin
       tap_count <= '0;
     end else if (advance && adapt_in) begin
       tap_count <= (tap_count == LAST_TAP) ? '0 : tap_count + 1'b1;
@@ -64,11 +74,13 @@ module lms_update #(
   always_ff @(posedge clk) begin
     if (rst || restart) begin
       update <= '0;
+      sweep <= '0;
       for (int step = 1; step <= 6; step++) begin
         tap_select[step] <= '0;
       end
     end else if (advance) begin
       update <= {update[5:1], adapt_in && enable_in};
+      sweep <= {sweep[4:1], sweep_in};
       tap_select[1] <= tap_count;
       for (int step = 2; step <= 6; step++) begin
         tap_select[step] <= tap_select[step - 1];
@@ -119,6 +131,7 @@ module lms_update #(
   // step 6: final add and step size
   assign gi_full = (34'(gi_high_q5) <<< 8) + 34'(gi_low_q5);
   assign gq_full = (34'(gq_high_q5) <<< 8) + 34'(gq_low_q5);
+  assign shift = sweep[5] ? SWEEP_SHIFT : mu;
 
   always_ff @(posedge step_clk) begin
     if (rst) begin
@@ -135,8 +148,8 @@ module lms_update #(
       gi_low_q5 <= gi_low;
       gq_high_q5 <= gq_high;
       gq_low_q5 <= gq_low;
-      gi_q6 <= 33'(gi_full >>> mu);
-      gq_q6 <= 33'(gq_full >>> mu);
+      gi_q6 <= 33'(gi_full >>> shift);
+      gq_q6 <= 33'(gq_full >>> shift);
     end
   end
 
@@ -144,6 +157,8 @@ module lms_update #(
   for (genvar tap = 0; tap < EQ_TAPS; tap++) begin : g_tap
     logic               tap_clk;
     logic               tap_update;
+    logic               tap_clear;
+    logic               tap_seed;
     logic signed [31:0] value_i;
     logic signed [31:0] value_q;
     logic signed [33:0] sum_i;
@@ -152,6 +167,8 @@ module lms_update #(
     logic signed [31:0] next_q;
 
     assign tap_update = advance && update[6] && (tap_select[6] == TAP_BITS'(tap));
+    assign tap_clear = clear || (seed && tap != CENTER);
+    assign tap_seed = seed && tap == CENTER;
     assign sum_i = 34'(acc_i[tap]) + 34'(gi_q6);
     assign sum_q = 34'(acc_q[tap]) + 34'(gq_q6);
 
@@ -175,18 +192,21 @@ module lms_update #(
 
     clock_gate u_tap_gate (
       .clk(clk),
-      .enable(tap_update || load || rst),
+      .enable(tap_update || load || tap_clear || tap_seed || rst),
       .test_enable(test_mode),
       .gated_clk(tap_clk)
     );
 
     always_ff @(posedge tap_clk) begin
-      if (rst) begin
+      if (rst || tap_clear) begin
         value_i <= '0;
         value_q <= '0;
       end else if (load) begin
         value_i <= taps_in[64 * tap +: 32];
         value_q <= taps_in[64 * tap + 32 +: 32];
+      end else if (tap_seed) begin
+        value_i <= 32'($signed(seed_value[30:0]));
+        value_q <= 32'($signed(seed_value[61:31]));
       end else if (tap_update) begin
         value_i <= next_i;
         value_q <= next_q;

@@ -4,7 +4,8 @@
 // to four words ahead of the newest word of the next pair. A pair reads its
 // four words here four cycles after it is formed. Each entry carries an index
 // tag, so a word that is missing after a delay jump makes the pair invalid and
-// never gives it a wrong word.
+// never gives it a wrong word. A sweep's delay update prefetches the window of
+// the first pair that uses it, from the update until that pair's delay applies.
 `default_nettype none
 
 module ref_window (
@@ -15,6 +16,9 @@ module ref_window (
   input  logic [15:0] next_newest,
   input  logic        reseek,
   input  logic [15:0] ref_wcount,
+  input  logic        prefetch,
+  input  logic [15:0] prefetch_newest,
+  input  logic        prefetch_end,
   output logic        ref_ren,
   output logic [7:0]  ref_raddr,
   input  logic [31:0] ref_rdata,
@@ -33,6 +37,9 @@ module ref_window (
   logic [15:0] read_next;
   logic        reseek_hold;
   logic [15:0] oldest_next;
+  logic        prefetching;
+  logic [15:0] target_newest;
+  logic [15:0] window_newest;
   logic [15:0] candidate;
   logic        issue;
 
@@ -50,11 +57,12 @@ module ref_window (
   logic        words_clk;
 
   // read decision
-  assign oldest_next = next_newest - 16'd3;
+  assign window_newest = prefetching ? target_newest : next_newest;
+  assign oldest_next = window_newest - 16'd3;
   assign candidate = (reseek_hold || ($signed(read_next - oldest_next) < 0)) ? oldest_next : read_next;
   assign issue = stream_run
                  && ($signed(candidate - ref_wcount) < 0)
-                 && ($signed(candidate - next_newest - LOOKAHEAD) <= 0);
+                 && ($signed(candidate - window_newest - LOOKAHEAD) <= 0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -64,8 +72,22 @@ module ref_window (
       read_next <= oldest_next;
       reseek_hold <= 1'b1;
     end else begin
-      reseek_hold <= reseek;
+      reseek_hold <= reseek || prefetch;
       read_next <= issue ? candidate + 16'd1 : candidate;
+    end
+  end
+
+  // The pairs formed between a sweep's update and the pair that uses it are not
+  // accumulated, so their windows may be overwritten by the prefetch.
+  always_ff @(posedge clk) begin
+    if (rst || !stream_run || reseek) begin
+      prefetching <= 1'b0;
+      target_newest <= '0;
+    end else if (prefetch) begin
+      prefetching <= 1'b1;
+      target_newest <= prefetch_newest;
+    end else if (prefetch_end) begin
+      prefetching <= 1'b0;
     end
   end
 

@@ -2,7 +2,7 @@
 // The observation is delayed to meet the equalizer sum, and step 4 saturates
 // y and forms e = d - y. Steps 5 to 7 square e and d from byte partial
 // products and add |e|^2 >>> 8 and |d|^2 >>> 8 of every adapting pair into
-// the saturating dwell sums, which a load clears.
+// the saturating dwell sums, which a load or a sweep's lock clears.
 `default_nettype none
 
 module residual (
@@ -20,6 +20,7 @@ module residual (
   output logic               cap_strobe,
   output logic [63:0]        cap_word,
   input  logic               load,
+  input  logic               clear,
   output logic [19:0]        dwell_adapted,
   output logic [39:0]        dwell_err_sum,
   output logic [39:0]        dwell_obs_sum,
@@ -191,7 +192,7 @@ module residual (
   assign obs_next = {1'b0, dwell_obs_sum} + 41'(obs_power_q6);
 
   always_ff @(posedge clk) begin
-    if (rst || load) begin
+    if (rst || load || clear) begin
       dwell_adapted <= '0;
       dwell_err_sum <= '0;
       dwell_obs_sum <= '0;

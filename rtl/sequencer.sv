@@ -3,6 +3,8 @@
 // adapt_allow for the next pair: idle, blank or dwell. A switch starts at pair
 // n_s, takes the next chain in CHAIN_MASK, blanks BLANK pairs and asks
 // state_store for the swap, and sends {chain, n_s + 16} to the reference side.
+// While a delay sweep runs the dwell counter holds, and it counts from the
+// sweep's pair A. The aligner marks the formation of pair A - 1.
 `default_nettype none
 
 module sequencer (
@@ -16,6 +18,8 @@ module sequencer (
   input  logic        stream_run,
   input  logic        pair_strobe,
   input  logic [15:0] pair_count,
+  input  logic        sweep_start,
+  input  logic        sweep_resume,
   output logic        adapt_allow,
   output logic [15:0] switch_index,
   output logic [2:0]  sw_chain,
@@ -37,6 +41,10 @@ module sequencer (
   logic        blank_last;
   logic [19:0] dwell_left;
   logic        dwell_last;
+  logic        dwell_empty;
+  logic        sweep_hold;
+  logic        resume;
+  logic        counting;
   logic        request_pending;
   logic        select_pending;
   logic        select_ack_sync;
@@ -73,12 +81,14 @@ module sequencer (
   // switch decision
   assign idle = !in_dwell && !sw_settle;
   assign blank_done = sw_settle && pair_strobe && blank_last;
-  assign dwell_done = in_dwell && pair_strobe && dwell_last;
+  assign counting = in_dwell && pair_strobe && !sweep_hold;
+  assign resume = sweep_hold && sweep_resume;
+  assign dwell_done = (counting && dwell_last) || (in_dwell && resume && dwell_empty);
   assign switch_wanted = request_pending || host_switch;
   assign first_switch = idle && !swap_busy;
   assign start = enable && stream_run && (first_switch
                                           || (in_dwell && (dwell_done || switch_wanted))
-                                          || (blank_done && (dwell == '0 || switch_wanted)));
+                                          || (blank_done && ((dwell == '0 && !sweep_hold) || switch_wanted)));
 
   // next chain in the rotation, the lowest one after enable
   assign search_from = idle ? 3'd7 : sw_chain;
@@ -105,6 +115,8 @@ module sequencer (
       blank_last <= 1'b0;
       dwell_left <= '0;
       dwell_last <= 1'b0;
+      dwell_empty <= 1'b0;
+      sweep_hold <= 1'b0;
       request_pending <= 1'b0;
       swap_start <= 1'b0;
       writeback <= 1'b0;
@@ -119,9 +131,13 @@ module sequencer (
         blank_last <= blank_left == 10'd2;
       end
 
-      if (in_dwell && pair_strobe) begin
+      if (counting) begin
         dwell_left <= dwell_left - 20'd1;
         dwell_last <= dwell_left == 20'd2;
+      end
+
+      if (resume) begin
+        sweep_hold <= 1'b0;
       end
 
       if (host_switch && !idle) begin
@@ -133,6 +149,7 @@ module sequencer (
         in_dwell <= 1'b1;
         dwell_left <= dwell;
         dwell_last <= dwell == 20'd1;
+        dwell_empty <= dwell == '0;
       end
 
       if (start) begin
@@ -142,6 +159,7 @@ module sequencer (
         blank_left <= blank_pairs;
         blank_last <= 1'b0;
         request_pending <= 1'b0;
+        sweep_hold <= 1'b0;
         swap_start <= 1'b1;
         writeback <= !idle;
         out_chain <= sw_chain;
@@ -149,6 +167,12 @@ module sequencer (
         sw_settle <= 1'b0;
         in_dwell <= 1'b0;
         request_pending <= 1'b0;
+        sweep_hold <= 1'b0;
+      end
+
+      // A sweep starts at a load, during the blank, or at the end of a restart.
+      if (sweep_start) begin
+        sweep_hold <= 1'b1;
       end
     end
   end

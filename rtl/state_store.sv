@@ -3,7 +3,9 @@
 // valid and good flip-flops. A swap first reads the incoming chain's copy,
 // which does not depend on the outgoing state, then waits for the aligner to
 // go quiet, writes back one or both copies and pulses load. Host accesses use
-// the same RAM ports and run only while no swap is in progress.
+// the same RAM ports and run only while no swap is in progress. A dwell whose
+// delay sweep did not lock writes nothing back, and a load asks for a sweep
+// when acquisition is on and the chain is cold or stale.
 `default_nettype none
 
 module state_store #(
@@ -25,7 +27,13 @@ module state_store #(
   input  logic [19:0]          dwell_adapted,
   input  logic [39:0]          dwell_err_sum,
   input  logic [39:0]          dwell_obs_sum,
+  input  logic                 acquire,
+  input  logic                 swept,
+  input  logic                 locked,
+  input  logic                 sweep_lock,
+  input  logic                 sweep_fail,
   output logic                 load,
+  output logic                 load_sweep,
   output logic [EQ_TAPS*64-1:0] taps_in,
   output logic [23:0]          delay_in,
   output logic [23:0]          integ_in,
@@ -43,7 +51,8 @@ module state_store #(
   output logic [63:0]          host_rdata,
   output logic [15:0]          valid,
   output logic [7:0]           good,
-  output logic [7:0]           stale
+  output logic [7:0]           stale,
+  output logic [7:0]           lock_failed
 );
 
   localparam int CENTER_TAP = (EQ_TAPS - 1) / 2;
@@ -71,6 +80,8 @@ module state_store #(
   logic        source_cold;
   logic        same_chain;
   logic        good_q;
+  logic        locked_q;
+  logic [2:0]  dwell_chain;
   logic        good_test;
   logic        good_test_q;
   logic [54:0] err_scaled;
@@ -205,10 +216,12 @@ module state_store #(
     endcase
   end
 
-  // swap sequence
+  // Swap sequence. After a write-back of the same chain its copy 0 is the live
+  // state, which the override takes instead of a RAM read whenever the reload
+  // rule picks copy 0.
   assign reads_done = !tap_read_d1 && !tap_read_d2 && !loop_read_d1 && !loop_read_d2;
   assign cold_load = state == READ && source_cold;
-  assign override = state == FINISH && reads_done && same_chain && good_q;
+  assign override = state == FINISH && reads_done && same_chain && writeback_q && (good_q || locked_q || source_cold);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -222,27 +235,32 @@ module state_store #(
       source_cold <= 1'b0;
       same_chain <= 1'b0;
       good_q <= 1'b0;
+      locked_q <= 1'b0;
+      dwell_chain <= '0;
       load <= 1'b0;
+      load_sweep <= 1'b0;
       valid_set <= 1'b0;
       valid_set_index <= '0;
       good_set <= 1'b0;
     end else begin
       load <= 1'b0;
+      load_sweep <= 1'b0;
       valid_set <= 1'b0;
       good_set <= 1'b0;
 
       case (state)
         IDLE: begin
           if (swap_start) begin
-            // After a good write-back of the same chain its copy 0 is the
-            // live state, which the override takes instead of a RAM read.
+            // The same chain after a dwell without a sweep reads copy 1 when it
+            // is valid, and the override covers every case that picks copy 0.
             state <= READ;
             word <= '0;
             writeback_q <= writeback;
             out_q <= out_chain;
             in_q <= in_chain;
             same_chain <= writeback && out_chain == in_chain;
-            if (valid[{in_chain, 1'b0}] && good[in_chain] && !(writeback && out_chain == in_chain)) begin
+            if (valid[{in_chain, 1'b0}] && (good[in_chain] || !valid[{in_chain, 1'b1}])
+                && !(writeback && out_chain == in_chain && !swept)) begin
               source_copy <= 1'b0;
               source_cold <= 1'b0;
             end else if (valid[{in_chain, 1'b1}]) begin
@@ -266,9 +284,11 @@ module state_store #(
         DRAIN: begin
           if (quiet) begin
             good_q <= good_test_q;
+            locked_q <= locked;
+            writeback_q <= writeback_q && (!swept || locked);
             word <= '0;
             copy <= 1'b0;
-            state <= writeback_q ? WRITE : FINISH;
+            state <= (writeback_q && (!swept || locked)) ? WRITE : FINISH;
           end
         end
 
@@ -291,6 +311,8 @@ module state_store #(
         FINISH: begin
           if (reads_done) begin
             load <= 1'b1;
+            load_sweep <= acquire && ((source_cold && !override) || stale[in_q]);
+            dwell_chain <= in_q;
             state <= IDLE;
           end
         end
@@ -353,6 +375,9 @@ module state_store #(
           good[out_q] <= 1'b0;
           stale[out_q] <= 1'b0;
         end
+        if (!copy && locked_q && !good_q) begin
+          valid[{out_q, 1'b1}] <= 1'b0;
+        end
       end
 
       if (valid_set) begin
@@ -366,6 +391,17 @@ module state_store #(
       if (restarted) begin
         stale <= '1;
       end
+    end
+  end
+
+  // lock-failed bits of the chain whose dwell the sweep ran in
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lock_failed <= '0;
+    end else if (sweep_fail) begin
+      lock_failed[dwell_chain] <= 1'b1;
+    end else if (sweep_lock) begin
+      lock_failed[dwell_chain] <= 1'b0;
     end
   end
 
