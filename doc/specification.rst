@@ -249,9 +249,11 @@ The sweep reuses the LMS update. With the taps held out of the equalizer,
 is one term of the cross-correlation at lag ``D + k``, and tap accumulator
 ``A_k`` sums it. The K accumulators cover K lags at each step, one lag a pair
 in the LMS's own tap order. The sweep adds a step controller, the magnitude
-and peak search, the centre tap normalization and the lock test, about 2,500
-cells by the first estimate against about 4,000 for a correlator of its own
-(see Sizing for the measured figure).
+and peak search, the centre tap normalization and the lock test. A
+correlator of its own would need four more multipliers, about 4,000 cells in
+this library before its accumulators. Synthesis puts the sweep at 3,239 cells
+(2,348 in the sweep unit, the rest in the LMS, tracker, state store and read
+window), for 57,492 cells in the block against 54,253 at the freeze.
 
 Start
     A sweep starts when CTRL bit 4 (acquire) is set and either a chain is
@@ -584,4 +586,5 @@ because each of the 34 multipliers maps to about 1,000 cells in this library.
 Two taps would come nearest the plan, but with two taps the centre tap is tap
 0, the early-late pair is not symmetric about the main tap, and the model
 showed the delay settling up to 1.2 samples off. EQ_TAPS is therefore 3, and
-the placed block has about 62,000 cells.
+the placed block has about 62,000 cells, or about 64,000 with the delay
+acquisition that was added after the RTL freeze.
