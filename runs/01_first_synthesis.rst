@@ -24,4 +24,5 @@ taps, so the block is built with the planned three (run 04). Placed, it has
 59,588 cells against the planned 31,000. Sign-off holds the synthesized cell
 count to 1.5 times the limits' cells setting of 62,000, so the ceiling is
 93,000 synthesized cells, and the count lies well within it. No multiplier was
-removed to meet the figure.
+removed to meet the figure. The delay acquisition, added after the freeze for
+review case S3, brings synthesis from 54,253 to 57,492 cells (+3,239, run 08).
