@@ -95,8 +95,13 @@ module delay_tracker (
 
   logic signed [25:0]  step_raw;
   logic signed [25:0]  delay_free;
-  logic signed [25:0]  delay_stepped;
+  logic signed [25:0]  delay_less;
+  logic signed [25:0]  delay_more;
+  logic [23:0]         clamped_free;
+  logic [23:0]         clamped_less;
+  logic [23:0]         clamped_more;
   logic [23:0]         delay_new;
+  logic                loop_update;
   logic signed [23:0]  integ;
 
   // stage flags
@@ -286,48 +291,68 @@ module delay_tracker (
     end
   end
 
-  // T8: step clamp and delay clamp, with both clamp cases formed in parallel.
-  // An update that reaches T8 as a sweep starts is dropped, so that nothing from
-  // before a restart moves the new sweep's delay.
+  // T8: step clamp and delay clamp. Each step case is clamped to the delay range on
+  // its own, so the step compare only picks among finished results, and the new delay
+  // takes the last mux ahead of the register, because this is a long path of the core.
+  // A tracker update never meets a sweep's own update, and one that reaches T8 as a
+  // sweep starts is dropped, so that nothing from before a restart moves the new
+  // sweep's delay.
   assign step_raw = 26'(u_kp_q7) + 26'(integ_q7);
   assign delay_free = $signed({2'b00, delay_out}) - 26'(u_kp_q7) - 26'(integ_q7);
+  assign delay_less = $signed({2'b00, delay_out}) - STEP_LIMIT;
+  assign delay_more = $signed({2'b00, delay_out}) + STEP_LIMIT;
 
   always_comb begin
-    if (step_raw > STEP_LIMIT) begin
-      delay_stepped = $signed({2'b00, delay_out}) - STEP_LIMIT;
-    end else if (step_raw < -STEP_LIMIT) begin
-      delay_stepped = $signed({2'b00, delay_out}) + STEP_LIMIT;
+    if (delay_free < DELAY_MIN) begin
+      clamped_free = DELAY_MIN[23:0];
+    end else if (delay_free > DELAY_MAX) begin
+      clamped_free = DELAY_MAX[23:0];
     end else begin
-      delay_stepped = delay_free;
+      clamped_free = delay_free[23:0];
     end
 
-    if (delay_stepped < DELAY_MIN) begin
-      delay_new = DELAY_MIN[23:0];
-    end else if (delay_stepped > DELAY_MAX) begin
-      delay_new = DELAY_MAX[23:0];
+    if (delay_less < DELAY_MIN) begin
+      clamped_less = DELAY_MIN[23:0];
     end else begin
-      delay_new = delay_stepped[23:0];
+      clamped_less = delay_less[23:0];
+    end
+
+    if (delay_more > DELAY_MAX) begin
+      clamped_more = DELAY_MAX[23:0];
+    end else begin
+      clamped_more = delay_more[23:0];
+    end
+
+    if (step_raw > STEP_LIMIT) begin
+      delay_new = clamped_less;
+    end else if (step_raw < -STEP_LIMIT) begin
+      delay_new = clamped_more;
+    end else begin
+      delay_new = clamped_free;
     end
   end
+
+  assign loop_update = loop7 && track[7] && !sweep_start && !sweep_set;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       delay_out <= 24'h02_0000;
       integ <= '0;
       update_valid <= 1'b0;
+    end else if (loop_update && !load) begin
+      delay_out <= delay_new;
+      integ <= sweep_lock ? '0 : integ_q7;
+      update_valid <= 1'b1;
     end else if (load) begin
       delay_out <= delay_in;
       integ <= integ_in;
       update_valid <= 1'b0;
     end else begin
-      update_valid <= (loop7 && track[7] && !sweep_start) || sweep_set;
+      update_valid <= sweep_set;
       if (sweep_set) begin
         delay_out <= sweep_delay;
       end else if (sweep_start) begin
         delay_out <= {8'd2, delay_out[15:0]};
-      end else if (loop7 && track[7]) begin
-        delay_out <= delay_new;
-        integ <= integ_q7;
       end
 
       if (sweep_lock) begin
