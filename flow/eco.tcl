@@ -45,10 +45,11 @@ global_route -start_incremental
 # The SRAM clock trims were chosen on estimated wires, so each is chosen again on the
 # extracted ones, before the repairs and after them. The new routes of the trim and clock
 # nets move the offsets by up to 60 ps, so the aim keeps 80 ps inside the window.
-proc trim_again {} {
+proc trim_again {{only {}}} {
   foreach entry [sram_clock_pins] {
     lassign $entry inst_name side clock
     set pin_name $inst_name/${side}_CLK
+    if {[llength $only] && $pin_name ni $only} continue
     set registers [concat {*}[dict values [port_registers $inst_name $side $clock]]]
     set aim [aim_for $registers slow 0.5 0.4 0.8 0.08]
     set instances {}
@@ -133,6 +134,45 @@ puts "eco: $touched nets routed again"
 global_route -end_incremental
 detailed_route -output_drc build/eco/reports/drc.rpt -bottom_routing_layer Metal1 \
   -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+
+# On the detailed routes a trim can still leave its pin outside the window (the obs FIFO
+# write clock once came out at 0.39 ns), so every SRAM clock pin is measured on the
+# extracted wires, and a pin within 20 ps of an edge is trimmed again and routed once more.
+extract_corners build/eco/parasitics_routed
+set pins_routed [net_pins]
+set again {}
+foreach entry [sram_clock_pins] {
+  lassign $entry inst_name side clock
+  set pin_name $inst_name/${side}_CLK
+  set sram_time [latency $pin_name slow]
+  set offsets [lmap register [concat {*}[dict values [port_registers $inst_name $side $clock]]] {
+    expr {[latency $register slow] - $sram_time}
+  }]
+  set least [tcl::mathfunc::min {*}$offsets]
+  set most [tcl::mathfunc::max {*}$offsets]
+  puts [format "eco: %s routed offset %.3f to %.3f ns" $pin_name $least $most]
+  if {$least < 0.42 || $most > 0.78} {
+    lappend again $pin_name
+  }
+}
+if {[llength $again]} {
+  trim_again $again
+  detailed_placement
+  global_route -start_incremental
+  set retouched 0
+  dict for {name entries} [net_pins] {
+    if {[dict exists $pins_routed $name] && [dict get $pins_routed $name] eq $entries} continue
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr retouched
+  }
+  puts "eco: [llength $again] SRAM clock pins trimmed again, $retouched nets routed once more"
+  global_route -end_incremental
+  detailed_route -output_drc build/eco/reports/drc.rpt -bottom_routing_layer Metal1 \
+    -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+}
 
 # fill and supplies
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
