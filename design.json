@@ -84,21 +84,21 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 4,
+  "seconds": 6,
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload +seed=1",
    "+test=switch +seed=1",
-   "+test=swap +seed=1",
+   "+test=swap,swap_stopped +seed=1",
    "+test=track +seed=1",
-   "+test=capture_stall +seed=1",
-   "+test=meet +seed=1",
+   "+test=capture_stall,meet +seed=1",
    "+test=reset_core +seed=1",
-   "+test=reset_ref +seed=1",
-   "+test=reset_obs +seed=1",
-   "+test=reset_cfg +seed=1",
+   "+test=reset_ref,reset_cfg +seed=1",
+   "+test=reset_obs,acquire_reset_obs +seed=1",
    "+test=reset_all +seed=2",
-   "+test=reset_transfer +seed=1"
+   "+test=reset_transfer +seed=1",
+   "+test=acquire_cold,acquire_short,acquire_idle +seed=1",
+   "+test=acquire_muted,acquire_switch +seed=1"
   ]
  },
  "spec": "doc/specification.rst",

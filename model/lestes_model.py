@@ -10,6 +10,8 @@ from collections import deque
 RESERVED_I = -32768
 TAP_MAX = 4
 LOOP_WORD = 0x100
+SWEEP_PAIRS = 64
+SWEEP_TIMEOUT = 32768
 
 
 def saturate(value, bits):
@@ -85,8 +87,40 @@ class ChainState:
         self.integrator = integrator
 
 
+class Sweep:
+    """Progress of one delay acquisition."""
+
+    def __init__(self, fraction, steps):
+        self.fraction = fraction
+        self.steps = steps
+        self.step = 0
+        self.ready_from = None
+        self.count = 0
+        self.dwell_pairs = 0
+        self.decision_pair = None
+        self.best = 0
+        self.best_lag = 0
+        self.best_value = (0, 0)
+        self.total = 0
+
+
+def magnitude(a):
+    high = max(abs(a[0]), abs(a[1]))
+    low = min(abs(a[0]), abs(a[1]))
+    return high + (low >> 1)
+
+
+def normalize(a):
+    """Shift a left until its larger part lies in 2^29 to 2^30 - 1."""
+    high = max(abs(a[0]), abs(a[1]))
+    shift = 0
+    while high << shift < 1 << 29:
+        shift += 1
+    return a[0] << shift, a[1] << shift
+
+
 class Aligner:
-    """Fractional filter, equalizer, residual, LMS and delay tracker."""
+    """Fractional filter, equalizer, residual, LMS, delay tracker and sweep."""
 
     LMS_LATENCY = 7
     LOOP_LATENCY = 16
@@ -102,6 +136,8 @@ class Aligner:
         self.ki = 12
         self.lms_enable = False
         self.track_enable = False
+        self.lock_shift = 6
+        self.lock_clamp = True
         self.x = {}
         self.d = {}
         self.load(ChainState([(0, 0)] * eq_taps, 0, 0))
@@ -119,6 +155,11 @@ class Aligner:
         self.dwell_adapted = 0
         self.dwell_error = 0
         self.dwell_obs = 0
+        self.sweep = None
+        self.held_out = False
+        self.adapt_from = None
+        self.adapt_stopped = False
+        self.decision = None
 
     def flush(self):
         while self.pending_taps:
@@ -144,6 +185,95 @@ class Aligner:
     def restart(self):
         self.x = {}
         self.d = {}
+
+    def stream_restart(self):
+        """Drop the updates in flight. P keeps its last value and forms x from the restart on."""
+        self.x = {}
+        self.d = {}
+        self.pending_taps.clear()
+        self.pending_delay.clear()
+        self.delay_visible = self.delay
+
+    # Delay acquisition
+
+    def start_sweep(self):
+        fraction = self.delay & 0xFFFF
+        self.sweep = Sweep(fraction, 244 // self.taps + 1)
+        self.acc = [(0, 0)] * self.taps
+        self.pending_taps.clear()
+        self.pending_delay.clear()
+        self.delay = (2 << 16) | fraction
+        self.delay_visible = self.delay
+        self.held_out = True
+        self.adapt_from = None
+        self.adapt_stopped = False
+
+    def sweep_statistic(self):
+        sweep = self.sweep
+        first = 2 + self.taps * sweep.step
+        for k in range(self.taps):
+            m = magnitude(self.acc[k])
+            sweep.total = min(sweep.total + m, (1 << 42) - 1)
+            if m > sweep.best:
+                sweep.best = m
+                sweep.best_lag = first + k
+                sweep.best_value = self.acc[k]
+
+    def sweep_pair(self, n, allow, eligible, d):
+        sweep = self.sweep
+        if allow:
+            sweep.dwell_pairs += 1
+        ready = sweep.ready_from is None or n >= sweep.ready_from
+        if eligible and sweep.decision_pair is None and ready:
+            k = sweep.count % self.taps
+            (x_i, x_q), _ = self.history(self.x, n - k)
+            product_i = d[0] * x_i + d[1] * x_q
+            product_q = d[1] * x_i - d[0] * x_q
+            a_i, a_q = self.acc[k]
+            self.acc[k] = (saturate(a_i + (product_i >> 8), 32), saturate(a_q + (product_q >> 8), 32))
+            sweep.count += 1
+            if sweep.count == SWEEP_PAIRS * self.taps:
+                self.sweep_statistic()
+                if sweep.step < sweep.steps - 1:
+                    sweep.step += 1
+                    self.delay = ((2 + self.taps * sweep.step) << 16) | sweep.fraction
+                    self.pending_delay.append((n, self.delay))
+                    sweep.ready_from = n + self.LOOP_LATENCY + self.window
+                    sweep.count = 0
+                    self.acc = [(0, 0)] * self.taps
+                else:
+                    sweep.decision_pair = n + self.LOOP_LATENCY
+        if n == sweep.decision_pair:
+            self.decide(n, False)
+        elif sweep.dwell_pairs == SWEEP_TIMEOUT:
+            self.decide(n, True)
+
+    def decide(self, n, timeout):
+        sweep = self.sweep
+        locked = not timeout and (sweep.best << self.lock_shift) > sweep.total
+        start = n + self.LOOP_LATENCY + self.window
+        self.sweep = None
+        self.decision = {"pair": n, "locked": locked, "start": start, "lag": sweep.best_lag,
+                         "best": sweep.best, "total": sweep.total, "timeout": timeout}
+        self.acc = [(0, 0)] * self.taps
+        if not locked:
+            self.adapt_stopped = True
+            return
+        integer = sweep.best_lag - self.centre
+        if self.lock_clamp:
+            integer = clamp(2, 246, integer)
+        self.delay = (integer << 16) | sweep.fraction
+        self.pending_delay.append((n, self.delay))
+        self.integrator = 0
+        self.acc[self.centre] = normalize(sweep.best_value)
+        self.held_out = False
+        self.adapt_from = start
+        self.lms_count = 0
+        self.track_sum = 0
+        self.track_count = 0
+        self.dwell_adapted = 0
+        self.dwell_error = 0
+        self.dwell_obs = 0
 
     def filter_output(self, n, reference):
         delay = self.delay_visible
@@ -186,7 +316,7 @@ class Aligner:
         w = [self.tap(k) for k in range(self.taps)]
         y_i = 0
         y_q = 0
-        for k in range(self.taps):
+        for k in range(self.taps if not self.held_out else 0):
             (x_i, x_q), _ = self.history(self.x, n - k)
             y_i += w[k][0] * x_i - w[k][1] * x_q
             y_q += w[k][0] * x_q + w[k][1] * x_i
@@ -197,6 +327,11 @@ class Aligner:
         adapting = allow and sample_valid(obs_word) and d_prev_valid
         for m in range(self.window + 1):
             adapting = adapting and self.history(self.x, n - m)[1]
+        if self.sweep is not None:
+            self.sweep_pair(n, allow, adapting, d)
+            return False, y_word, delay_used
+        if self.adapt_stopped or (self.adapt_from is not None and n < self.adapt_from):
+            return False, y_word, delay_used
         if not adapting:
             return False, y_word, delay_used
 
@@ -259,6 +394,7 @@ class Block:
         self.tap_ram = {}
         self.loop_ram = {}
         self.ref_gaps = []
+        self.ref_idle = []
         self.obs_gaps = []
         self.mute = []
         self.delivered = []
@@ -270,8 +406,25 @@ class Block:
         self.reset_registers()
 
     def stream_restart(self):
-        """A restart that the core reset did not cause marks every saved delay stale."""
+        """A restart that the core reset did not cause marks every saved delay stale.
+
+        With acquisition on, a restart that ends in a blank or a dwell sweeps the
+        active chain again. The dwell counter then keeps the pairs it had left.
+        """
         self.stale = 0xFF
+        self.aligner.stream_restart()
+        if self.filling is not None:
+            self.banks.remove(self.filling)
+            self.filling = None
+        if self.ctrl & 16 and self.mode in ("blank", "dwell"):
+            if self.mode == "dwell" and self.aligner.sweep is None and self.dwell_end is not None:
+                counted_from = self.pair_next
+                if self.aligner.adapt_from is not None:
+                    counted_from = max(counted_from, self.aligner.adapt_from)
+                self.dwell_left = self.dwell_end - counted_from
+                self.dwell_end = None
+            self.aligner.start_sweep()
+            self.outcome = "running"
 
     def valid_chains(self):
         chains = 0
@@ -285,7 +438,7 @@ class Block:
         self.chain_mask = 0x01
         self.dwell = 4096
         self.blank = 64
-        self.step = 0x040C040C
+        self.step = 0x640C040C
         self.cold_delay = 0x0A00
         self.coef_addr = 0
         self.coef_lo = 0
@@ -298,6 +451,11 @@ class Block:
         self.valid = 0
         self.good = 0
         self.stale = 0
+        self.lock_failed = 0
+        self.outcome = None
+        self.dwell_left = None
+        self.pair_next = 0
+        self.decisions = []
         self.disturbed = False
         self.chain = 0
         self.mode = "idle"
@@ -323,6 +481,8 @@ class Block:
 
     def reference_word(self, chain, m):
         if m < self.valid_from or self.in_gap(self.ref_gaps, m):
+            return store_sample(0, False)
+        if self.in_gap([(start, length) for c, start, length in self.ref_idle if c == chain], m):
             return store_sample(0, False)
         return store_sample(self.reference_tables[chain][m % self.period], True)
 
@@ -352,6 +512,7 @@ class Block:
         a.ki = (self.step >> 16) & 31
         a.lms_enable = bool(self.ctrl & 2)
         a.track_enable = bool(self.ctrl & 4)
+        a.lock_shift = self.step >> 28
 
     def good_shift(self):
         return (self.step >> 24) & 15
@@ -360,7 +521,9 @@ class Block:
         if address == 0x01:
             if data & 1 and not self.ctrl & 1:
                 self.enable_pending = True
-            self.ctrl = data & 15
+            if not data & 1 and self.ctrl & 1:
+                self.disable()
+            self.ctrl = data & 31
             self.apply_step()
         elif address == 0x02:
             self.chain_mask = data & 0xFF
@@ -369,7 +532,7 @@ class Block:
         elif address == 0x04:
             self.blank = data & 0x3FF
         elif address == 0x05:
-            self.step = data & 0x0F1F1F1F
+            self.step = data & 0xFF1F1F1F
             self.apply_step()
         elif address == 0x06:
             self.cold_delay = data & 0x3FFF
@@ -419,8 +582,10 @@ class Block:
         value = self.chain
         value |= (self.mode == "dwell") << 3
         value |= (self.mode == "blank") << 4
+        value |= (self.aligner.sweep is not None) << 7
         value |= self.stale << 8
         value |= self.good << 16
+        value |= self.lock_failed << 24
         return value
 
     def read(self, address):
@@ -436,13 +601,15 @@ class Block:
     # Swap
 
     def next_chain(self):
+        """Next chain in the rotation. An enable starts from the lowest one."""
+        base = 7 if self.mode == "idle" else self.chain
         for offset in range(1, 9):
-            chain = (self.chain + offset) % 8
+            chain = (base + offset) % 8
             if self.chain_mask >> chain & 1:
                 return chain
         return self.chain
 
-    def write_back(self, chain, known):
+    def write_back(self, chain, known, locked=False):
         a = self.aligner
         state = a.state()
         good = a.dwell_adapted >= 256 and (a.dwell_error << self.good_shift()) < a.dwell_obs
@@ -455,6 +622,8 @@ class Block:
             self.loop_ram[base] = pack_loop(state.delay, state.integrator) if known else None
             self.loop_ram[base | 1] = (good << 32) | a.dwell_adapted if known else None
             self.valid |= 1 << (2 * chain + copy)
+        if locked and not good:
+            self.valid &= ~(1 << (2 * chain + 1))
         self.stale &= ~(1 << chain)
         if good:
             self.good |= 1 << chain
@@ -464,7 +633,8 @@ class Block:
 
     def reload(self, chain):
         copy = None
-        if self.valid >> (2 * chain) & 1 and self.good >> chain & 1:
+        copy1 = self.valid >> (2 * chain + 1) & 1
+        if self.valid >> (2 * chain) & 1 and (self.good >> chain & 1 or not copy1):
             copy = 0
         elif self.valid >> (2 * chain + 1) & 1:
             copy = 1
@@ -481,19 +651,28 @@ class Block:
         return ChainState([unpack_accumulator(w) for w in words], delay, integrator), "copy%d" % copy
 
     def start_switch(self, n):
+        """Switch at pair n. A dwell whose sweep was dropped or did not lock writes nothing back."""
         outgoing = self.chain
         good = False
         saved = None
-        if self.mode != "idle":
-            good, saved = self.write_back(outgoing, not self.disturbed)
+        outcome = self.outcome
+        written = self.mode != "idle" and outcome not in ("running", "unlocked")
+        if written:
+            good, saved = self.write_back(outgoing, not self.disturbed, outcome == "locked")
         incoming = self.next_chain()
         state, source = self.reload(incoming)
         self.aligner.load(state)
+        self.outcome = None
+        self.dwell_left = None
+        if self.ctrl & 16 and (source == "cold" or self.stale >> incoming & 1):
+            self.aligner.start_sweep()
+            self.outcome = "running"
         if self.filling is not None:
             self.banks.remove(self.filling)
             self.filling = None
         self.switches.append({"pair": n, "from": outgoing, "to": incoming, "good": good,
-                              "saved": saved, "source": source,
+                              "saved": saved, "source": source, "written": written,
+                              "outcome": outcome, "sweep": self.outcome == "running",
                               "blank": clamp(64, 512, self.blank), "disturbed": self.disturbed})
         self.disturbed = False
         self.chain = incoming
@@ -504,6 +683,15 @@ class Block:
         self.blank_end = n + clamp(64, 512, self.blank)
         self.host_switch = False
         self.enable_pending = False
+
+    def disable(self):
+        """Clearing CTRL.enable ends the dwell (and any sweep) without a write-back."""
+        self.mode = "idle"
+        self.host_switch = False
+        self.enable_pending = False
+        self.outcome = None
+        self.dwell_left = None
+        self.aligner.sweep = None
 
     # Capture
 
@@ -540,15 +728,29 @@ class Block:
             self.start_switch(n)
         elif self.mode == "blank" and n == self.blank_end:
             self.mode = "dwell"
-            self.dwell_end = n + self.dwell
+            self.dwell_end = n + self.dwell if self.aligner.sweep is None else None
             if self.host_switch:
                 self.start_switch(n)
         elif self.mode == "dwell" and (n == self.dwell_end or self.host_switch):
             self.start_switch(n)
 
         allow = self.mode == "dwell"
-        obs = self.obs_word(self.chain if self.mode != "idle" else 0, n)
+        obs = self.obs_word(self.chain, n)
         adapting, y_word, delay = self.aligner.pair(n, obs, self.reference, allow)
+        self.pair_next = n + 1
+        decision = self.aligner.decision
+        if decision is not None:
+            self.aligner.decision = None
+            decision["chain"] = self.chain
+            self.decisions.append(decision)
+            self.outcome = "locked" if decision["locked"] else "unlocked"
+            if decision["locked"]:
+                self.lock_failed &= ~(1 << self.chain)
+            else:
+                self.lock_failed |= 1 << self.chain
+            left = self.dwell if self.dwell_left is None else self.dwell_left
+            self.dwell_end = decision["start"] + left
+            self.dwell_left = None
         if self.mode != "blank":
             self.stat_pairs += 1
         if adapting:

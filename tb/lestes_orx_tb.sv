@@ -33,6 +33,8 @@ module lestes_orx_tb;
   localparam byte OP_FREE = 8'h14;
   localparam byte OP_WAIT_SETTLE = 8'h15;
   localparam byte OP_DELAY_NEAR = 8'h16;
+  localparam byte OP_REF_IDLE = 8'h17;
+  localparam byte OP_STOPPED_ACCESS = 8'h18;
   localparam byte OP_END = 8'hFF;
 
   localparam int CALL_RESET_CORE = 1;
@@ -120,7 +122,9 @@ module lestes_orx_tb;
     .scan_out   (scan_out)
   );
 
-  // Case files
+  // Case files. A run may name several cases, separated by commas, which run
+  // one after another with all four resets between them.
+  string test_list = "workload";
   string test_name = "workload";
   int seed = 1;
   logic [63:0] ops [0:8191];
@@ -176,6 +180,9 @@ module lestes_orx_tb;
   int mute_chain [$];
   int mute_start [$];
   int mute_length [$];
+  logic [7:0] idle_chains [$];
+  int idle_start [$];
+  int idle_length [$];
   logic [2:0] rf_chain = '0;
   logic [31:0] obs_ring [0:RING-1];
   int obs_ring_index [0:RING-1];
@@ -198,6 +205,14 @@ module lestes_orx_tb;
     return 1'b0;
   endfunction
 
+  // Reference valid held low on some chains only
+  function automatic bit ref_idle(input int chain, input int index);
+    for (int i = 0; i < idle_chains.size(); i++)
+      if (idle_chains[i][chain] && index >= idle_start[i] && index < idle_start[i] + idle_length[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic logic [31:0] stored(input logic [31:0] word, input logic valid);
     if (!valid)
       return 32'h0000_8000;
@@ -214,7 +229,7 @@ module lestes_orx_tb;
     slot = next_index % PERIOD;
     live = index_known && next_index >= valid_from;
     for (int chain = 0; chain < 8; chain++) begin
-      if (live && !in_gap(0, next_index)) begin
+      if (live && !in_gap(0, next_index) && !ref_idle(chain, next_index)) begin
         ref_valid[chain] = 1'b1;
         ref_data[32*chain +: 32] = reference_table[chain*PERIOD + slot];
       end else begin
@@ -710,6 +725,7 @@ module lestes_orx_tb;
       rst_ref_n = 1'b0;
     else
       rst_obs_n = 1'b0;
+    $display("%s low after sample %0d", reference_side ? "rst_ref_n" : "rst_obs_n", last_index);
     repeat (4) @(negedge clk_stream);
     rst_ref_n = 1'b1;
     rst_obs_n = 1'b1;
@@ -868,6 +884,46 @@ module lestes_orx_tb;
     $display("access during a swap took %0d host cycles, others at most %0d", last_cycles, normal_cycles);
     if (last_cycles > normal_cycles + 8)
       fail($sformatf("access during a swap took %0d host cycles, more than a 32-cycle swap allows", last_cycles));
+  endtask
+
+  // A register access made while the sample clocks are stopped in a swap must
+  // wait for the swap, which waits for the clocks. The clocks restart after
+  // the given number of core cycles and run to the next pause.
+  task automatic stopped_access(input logic [7:0] address, input logic [31:0] data,
+                                input int wait_cycles, input int resume);
+    bit done;
+    int guard;
+    logic [31:0] unused;
+    done = 1'b0;
+    if (stream_go) begin
+      fail("stopped access: the sample clocks are running");
+      return;
+    end
+    fork
+      begin
+        cfg_access(1'b1, address, data, unused);
+        done = 1'b1;
+      end
+      begin
+        repeat (wait_cycles) @(posedge clk_core);
+        if (done)
+          fail($sformatf("access to %02h finished while the sample clocks were stopped in a swap", address));
+        stop_at = resume;
+        stream_go = 1'b1;
+        guard = 0;
+        while (stream_go) begin
+          @(posedge clk_core);
+          guard++;
+          if (guard > 2000000) begin
+            fail("streams did not reach the pause after a stopped access");
+            finish_run();
+          end
+        end
+      end
+    join
+    $display("access to %02h with the sample clocks stopped for %0d core cycles took %0d host cycles",
+             address, wait_cycles, last_cycles);
+    drain();
   endtask
 
   task automatic do_call(input int action, input logic [7:0] address, input logic [31:0] data);
@@ -1053,10 +1109,26 @@ module lestes_orx_tb;
           gap_start[code == OP_GAP_OBS].push_back(data);
           gap_length[code == OP_GAP_OBS].push_back(op[47:32]);
         end
+        OP_REF_IDLE: begin
+          idle_chains.push_back(address[7:0]);
+          idle_start.push_back(data);
+          idle_length.push_back(ops[pc]);
+          pc++;
+          if (!stream_go && data == next_index)
+            drive_samples();
+        end
+        OP_STOPPED_ACCESS: begin
+          word = ops[pc];
+          pc++;
+          stopped_access(address[7:0], data, word[63:32], word[31:0]);
+        end
         OP_MUTE: begin
           mute_chain.push_back(op[47:45]);
           mute_length.push_back(op[44:32]);
           mute_start.push_back(data);
+          // A window that starts at the sample already on the port applies to it too
+          if (!stream_go && data == next_index)
+            drive_samples();
         end
         OP_VALID_FROM: begin
           valid_from = data;
@@ -1116,9 +1188,9 @@ module lestes_orx_tb;
               fail($sformatf("switch %0d: sw_settle never fell", record));
           if (rise_index.size() != switches_checked)
             fail($sformatf("sw_settle rose for %0d switches, the model makes %0d", rise_index.size(), switches_checked));
-          $display("%0d blocks checked against the model, %0d checked for form, %0d switches",
-                   strict_blocks, lenient_blocks, rise_index.size());
-          finish_run();
+          $display("%s: %0d blocks checked against the model, %0d checked for form, %0d switches",
+                   test_name, strict_blocks, lenient_blocks, rise_index.size());
+          return;
         end
         default: begin
           fail($sformatf("unknown operation %016h at %0d", op, pc - 1));
@@ -1128,12 +1200,64 @@ module lestes_orx_tb;
     end
   endtask
 
+  // Between two cases of a run: all resets at their minimum length, and the
+  // bench's stimulus, capture and switch records cleared.
+  task automatic between_cases();
+    run_free();
+    valid_from = 32'h7FFFFFFF;
+    gap_start[0].delete();
+    gap_length[0].delete();
+    gap_start[1].delete();
+    gap_length[1].delete();
+    mute_chain.delete();
+    mute_start.delete();
+    mute_length.delete();
+    idle_chains.delete();
+    idle_start.delete();
+    idle_length.delete();
+    ready_mode = 0;
+    call_reset_all();
+    rise_index.delete();
+    rise_chain.delete();
+    rise_paused.delete();
+    fall_index.delete();
+    fall_paused.delete();
+    blank_length.delete();
+    blank_expected.delete();
+    pair_expected.delete();
+    switches_checked = 0;
+    lag_low = 0;
+    lag_high = -1;
+    strict = 1'b1;
+    expected_pointer = 0;
+    strict_blocks = 0;
+    lenient_blocks = 0;
+    index_known = 1'b0;
+  endtask
+
+  task automatic load_case(input string name);
+    foreach (ops[i])
+      ops[i] = 'x;
+    foreach (expected[i])
+      expected[i] = 'x;
+    $readmemh({"tests/cases/", name, ".ops.hex"}, ops);
+    $readmemh({"tests/cases/", name, ".cap.hex"}, expected);
+    if ($isunknown(ops[0]) || ops[0][63:56] != OP_SYNC || $isunknown(expected[0])) begin
+      $display("BENCH FAIL no case named %s", name);
+      $finish;
+    end
+  endtask
+
   // Main sequence
+  realtime case_deadline;
+  int timeout_us;
+
   initial begin
     real period;
-    int timeout_us;
     int start_delay;
-    if ($value$plusargs("test=%s", test_name))
+    string names [$];
+    int from;
+    if ($value$plusargs("test=%s", test_list))
       ;
     if ($value$plusargs("seed=%d", seed))
       ;
@@ -1144,21 +1268,29 @@ module lestes_orx_tb;
       ;
     void'($urandom(seed));
     $timeformat(-9, 1, " ns", 0);
-    $readmemh({"tests/cases/", test_name, ".ops.hex"}, ops);
-    $readmemh({"tests/cases/", test_name, ".cap.hex"}, expected);
+    from = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        names.push_back(test_list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    foreach (names[i])
+      load_case(names[i]);
+    test_name = names[0];
+    load_case(test_name);
     $readmemh("tests/cases/reference.hex", reference_table);
     $readmemh("tests/cases/observation.hex", observation_table);
-    if ($isunknown(ops[0]) || ops[0][63:56] != OP_SYNC) begin
-      $display("BENCH FAIL no case named %s", test_name);
-      $finish;
-    end
-    $display("test %s, seed %0d", test_name, seed);
+    $display("test %s, seed %0d", test_list, seed);
 
+    case_deadline = timeout_us * 1000.0;
     fork
-      begin
-        #(timeout_us * 1000.0);
-        fail($sformatf("watchdog: the run did not finish in %0d us", timeout_us));
-        finish_run();
+      forever begin
+        #1000;
+        if ($realtime > case_deadline) begin
+          fail($sformatf("watchdog: case %s did not finish in %0d us", test_name, timeout_us));
+          finish_run();
+        end
       end
     join_none
 
@@ -1187,6 +1319,15 @@ module lestes_orx_tb;
     repeat (8) @(posedge clk_cfg);
     check_outputs = 1'b1;
     run_ops();
+    for (int i = 1; i < names.size(); i++) begin
+      test_name = names[i];
+      $display("case %s at %0t", test_name, $time);
+      between_cases();
+      load_case(test_name);
+      case_deadline = $realtime + timeout_us * 1000.0;
+      run_ops();
+    end
+    finish_run();
   end
 
   task automatic call_reset_all_start();
