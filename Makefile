@@ -7,7 +7,7 @@ RTL ?= $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 FLOW_COMMON = flow/libraries.tcl tools/stage.tcl tools/tools.mk $(CONSTRAINTS)
 
-.PHONY: synth floorplan place picture early flow-check flow-check-bad ci feed-points signoff extra-drc clean FORCE
+.PHONY: synth floorplan place picture early flow-check flow-check-bad model-check model-check-bad ci feed-points signoff extra-drc clean FORCE
 .DELETE_ON_ERROR:
 
 synth: build/synth/lestes_orx.v
@@ -84,6 +84,19 @@ build/picture/lestes_orx.png: build/picture/inputs.sha256
 early: build/place/lestes_orx.def
 	signoff run signoff/lestes_orx.toml --early build/place/lestes_orx.def --out build/signoff-early
 
+# The model's sweep at two, three and four taps must lock every end-of-range chain within
+# the delay range, and must be caught without its clamp.
+model-check:
+	python3 model/check_sweep.py
+
+model-check-bad:
+	@mkdir -p build
+	@if python3 model/check_sweep.py --no-clamp > build/model_check_bad.log 2>&1; then \
+	  echo "model-check-bad: the sweep check passed without the clamp"; exit 1; fi
+	@grep -q "FAIL delay outside 2 to 246" build/model_check_bad.log \
+	  || { echo "model-check-bad: the check failed for another reason"; tail -5 build/model_check_bad.log; exit 1; }
+	@echo "model-check-bad: failed as expected"
+
 # floorplan and scan targets on the placed design
 flow-check: build/floorplan/lestes_orx.def build/place/lestes_orx.def
 	python3 scripts/check_floorplan.py --floorplan build/floorplan/lestes_orx.def --placed build/place/lestes_orx.def
@@ -122,6 +135,7 @@ extra-drc: final
 # checks, the equivalence proof of the placed netlist and the early sign-off run.
 ci:
 	signoff run signoff/lestes_orx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
+	$(MAKE) model-check model-check-bad
 	$(MAKE) place flow-check flow-check-bad
 	$(MAKE) equiv equiv-bad
 	$(MAKE) scan-sim scan-sim-bad reset-sim reset-sim-bad

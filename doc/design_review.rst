@@ -4,8 +4,8 @@ Lestes-ORX design review
 The plan was reviewed against the requirements before design work, by reading
 it and working concrete cases through it. A second reading of the plan added
 the cases S1 to S5. Each row gives the failing case, its severity, what the
-plan does about it and the bench run or flow step that covers it. Bench runs
-are named by their ``+test=`` argument. The delay acquisition, added after the
+plan does about it and the bench case or flow step that covers it. Bench cases
+are named as in the ``+test=`` argument of their run, which may list several. The delay acquisition, added after the
 RTL freeze for case S3, had a review of its own (A1 to A10).
 
 Review of the plan
