@@ -88,14 +88,23 @@ proc aim_for {registers scene planned least most guard} {
   expr {min(max($aim, $low), $high)}
 }
 
+# Arrival window of an SRAM clock pin that keeps every path between the least and the most
+# offset, with the guard band inside it
+proc window_for {registers scene least most guard} {
+  set times [lmap pin $registers { latency $pin $scene }]
+  list [expr {[tcl::mathfunc::max {*}$times] - $most + $guard}] \
+    [expr {[tcl::mathfunc::min {*}$times] - $least - $guard}]
+}
+
 # Buffers and delay cells that trim an SRAM clock pin
 set trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
   sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Tries every cell on each trim instance in series and keeps the choice that brings the
 # pin's slow-corner arrival nearest the aim; refresh updates the parasitics after a swap.
-# Returns the miss and the cells.
-proc sweep_trim {pin_name aim instances refresh} {
+# Given a window, a choice inside it wins over one nearer the aim outside it, because
+# the cells' delays come in coarse steps. Returns the miss and the cells.
+proc sweep_trim {pin_name aim instances refresh {window {}}} {
   global trim_cells
   set choices {{}}
   foreach instance $instances {
@@ -113,14 +122,20 @@ proc sweep_trim {pin_name aim instances refresh} {
       replace_cell $instance $cell
     }
     eval $refresh
-    set miss [expr {[latency $pin_name slow] - $aim}]
-    if {$best eq "" || abs($miss) < abs([lindex $best 0])} {
-      set best [list $miss $choice]
+    set arrival [latency $pin_name slow]
+    set miss [expr {$arrival - $aim}]
+    set score [expr {abs($miss)}]
+    if {[llength $window]} {
+      lassign $window low high
+      set score [expr {$score + 10.0 * max(0.0, $low - $arrival, $arrival - $high)}]
+    }
+    if {$best eq "" || $score < [lindex $best 2]} {
+      set best [list $miss $choice $score]
     }
   }
   foreach instance $instances cell [lindex $best 1] {
     replace_cell $instance $cell
   }
   eval $refresh
-  return $best
+  lrange $best 0 1
 }

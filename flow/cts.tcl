@@ -113,7 +113,7 @@ proc driver_pin {net clock} {
 
 # Each SRAM pin hangs on the tree net nearest its aim, ahead of any gate, behind a trim
 # buffer or delay cell whose size is chosen by the arrival that it gives. Where one cell
-# leaves the pin more than 50 ps off its aim, a second cell goes in series if that comes
+# leaves the pin more than 30 ps off its aim, a second cell goes in series if that comes
 # nearer. The trims are chosen on estimated wires, which read up to 60 ps off the
 # extracted ones here, so the aim keeps 50 ps inside the window.
 set refresh {estimate_parasitics -placement}
@@ -122,6 +122,7 @@ foreach entry $sram_pins {
   lassign $entry inst_name side clock
   set pin_name "$inst_name/${side}_CLK"
   set aim [aim_for [dict get $registers_of $pin_name] slow $planned_offset $least_offset $most_offset 0.05]
+  set window [window_for [dict get $registers_of $pin_name] slow $least_offset $most_offset 0.05]
   set iterm [[$block findInst $inst_name] findITerm ${side}_CLK]
   lassign [location_of $iterm] pin_x pin_y
   set macro_box [[$block findInst $inst_name] getBBox]
@@ -169,7 +170,7 @@ foreach entry $sram_pins {
       $input disconnect
       $input connect $net
     }
-    lassign [sweep_trim $pin_name $aim [list $buffer] $refresh] miss cells
+    lassign [sweep_trim $pin_name $aim [list $buffer] $refresh $window] miss cells
     if {$best eq "" || abs($miss) < abs([lindex $best 0])} {
       set best [list $miss $net]
     }
@@ -180,11 +181,11 @@ foreach entry $sram_pins {
   $input disconnect
   $input connect $net
   set instances [list $buffer]
-  lassign [sweep_trim $pin_name $aim $instances $refresh] miss cells
-  if {abs($miss) >= 0.05} {
+  lassign [sweep_trim $pin_name $aim $instances $refresh $window] miss cells
+  if {abs($miss) >= 0.03} {
     set second [insert_buffer -load_pins [list $pin_name] -buffer_cell sg13g2_buf_1 \
       -location $buffer_location -buffer_name sram_clock_trim_${index}_b -net_name sram_clock_${index}_b]
-    lassign [sweep_trim $pin_name $aim [concat $instances [list $second]] $refresh] pair_miss pair_cells
+    lassign [sweep_trim $pin_name $aim [concat $instances [list $second]] $refresh $window] pair_miss pair_cells
     if {abs($pair_miss) < abs($miss)} {
       set miss $pair_miss
       set cells $pair_cells
@@ -196,7 +197,7 @@ foreach entry $sram_pins {
       odb::dbInst_destroy $second
       odb::dbNet_destroy $after
       $iterm connect $between
-      lassign [sweep_trim $pin_name $aim $instances $refresh] miss cells
+      lassign [sweep_trim $pin_name $aim $instances $refresh $window] miss cells
     }
   }
   puts [format "cts: %s on %s behind %s, %+.3f ns from its aim" $pin_name [$net getName] [join $cells " and "] $miss]

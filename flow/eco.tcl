@@ -52,6 +52,7 @@ proc trim_again {{only {}}} {
     if {[llength $only] && $pin_name ni $only} continue
     set registers [concat {*}[dict values [port_registers $inst_name $side $clock]]]
     set aim [aim_for $registers slow 0.5 0.4 0.8 0.08]
+    set window [window_for $registers slow 0.4 0.8 0.08]
     set instances {}
     set net [[[[ord::get_db_block] findInst $inst_name] findITerm ${side}_CLK] getNet]
     while 1 {
@@ -68,7 +69,7 @@ proc trim_again {{only {}}} {
     if {[llength $instances] == 0} {
       error "eco: $pin_name has no trim cell"
     }
-    lassign [sweep_trim $pin_name $aim $instances {}] miss cells
+    lassign [sweep_trim $pin_name $aim $instances {} $window] miss cells
     puts [format "eco: %s behind %s, %+.3f ns from its aim" $pin_name [join $cells " and "] $miss]
   }
 }
