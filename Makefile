@@ -119,7 +119,8 @@ feed-points: build/eco/lestes_orx.def
 # checks, the release run of the sign-off command with its record, and then the read-back
 # of the views against that run's slack.
 signoff: final feed-points views
-	$(MAKE) clock-report clock-report-bad hold-share hold-share-bad equiv scan-sim scan-sim-final reset-sim
+	$(MAKE) flow-check flow-check-bad model-check model-check-bad clock-report clock-report-bad \
+	  hold-share hold-share-bad equiv equiv-bad scan-sim scan-sim-final scan-sim-bad reset-sim reset-sim-bad
 	signoff run signoff/lestes_orx.toml --release --record -j 10 --out build/signoff/lestes_orx
 	$(MAKE) views-check views-check-bad SIGNOFF_REPORT=build/signoff/lestes_orx/report.json
 
