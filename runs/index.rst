@@ -16,6 +16,7 @@ Run    Date        EQ_TAPS  Stage reached        WNS     TNS    Hold    Overflow
 05     2026-12-23  3        ECO, GDS, sign-off   -0.223  -0.69  +0.066  0         0      857,179
 06     2026-12-23  3        ECO, GDS, sign-off   +0.322  0.000  +0.090  0         0      863,526
 07     2026-12-23  3        hand-off views       +0.322  0.000  +0.090  0         0      863,526
+08     2026-12-23  3        ECO, GDS, partial    +0.348  0.000  +0.094  0         --     910,067
 =====  ==========  =======  ===================  ======  =====  ======  ========  =====  ========
 
 From run 05 on, the figures are sign-off's, on extracted parasitics, and the
@@ -35,3 +36,4 @@ Records
    06_signoff_pass
    06_skew_schedule
    07_views
+   08_acquisition_closure
