@@ -3,36 +3,43 @@ Lestes-ORX integration notes
 
 Lestes-ORX is delivered as one flat hard block, ``lestes_orx``, placed and
 routed on Metal1 to Metal5 with its power grid up to TopMetal1. TopMetal2 is
-left free for the chip. This page is for the chip team. The port behaviour is
-in the Lestes-ORX interface document and the function in the Lestes-ORX
-specification.
+left free for the chip. The die is 2,268 x 1,134 um, a 2:1 rectangle with the
+north edge long. This page is for the chip team. The port behaviour is in the
+Lestes-ORX interface document and the function in the Lestes-ORX
+specification. Figures below come from the release run (run 09) unless
+another run is named.
 
 Views
 -----
 
 ``make views`` writes the hand-off set into ``build/views/`` from the routed
-database after the ECO, and ``make signoff`` builds it too.
+database after the ECO, and ``make views-check`` reads every view back with
+a tool (run 07 describes the checks).
 
-==============================  ==================================================
-View                            File in build/views/
-==============================  ==================================================
-routed database, DEF            ``lestes_orx.odb``, ``lestes_orx.def``
-GDS                             ``lestes_orx.gds``, the file that sign-off reads
-abstract                        ``lestes_orx.lef``
-timing models                   ``lestes_orx_MODE_CORNER.lib``, for func and shift
-                                at slow and fast
-netlist                         ``lestes_orx.v``, and ``lestes_orx_pg.v`` with
+==============================  ==================================================  ==================================================
+View                            File in build/views/                                How it is made
+==============================  ==================================================  ==================================================
+routed database, DEF            ``lestes_orx.odb``, ``lestes_orx.def``              copies of the ECO's output
+GDS                             ``lestes_orx.gds``                                  the kit's cell and SRAM GDS merged with the DEF
+                                                                                    in KLayout, the file that sign-off reads
+abstract                        ``lestes_orx.lef``                                  the layout tool's abstract, with TopMetal1 opened
+                                                                                    at the power straps by ``scripts/abstract_lef.py``
+timing models                   ``lestes_orx_MODE_CORNER.lib``, func and shift      ``write_timing_model``, one mode and corner a
+                                at slow and fast                                    session, from the final netlist and SPEF
+netlist                         ``lestes_orx.v``, and ``lestes_orx_pg.v`` with      ``write_verilog`` from the final database
                                 supply pins
-parasitics                      ``lestes_orx_slow.spef``, ``lestes_orx_fast.spef``
-constraints                     ``constraints/lestes_orx_func.sdc``,
-                                ``constraints/lestes_orx_shift.sdc``
-skew schedule                   ``skew_schedule.rst``, ``skew_schedule.csv``
-==============================  ==================================================
+parasitics                      ``lestes_orx_slow.spef``, ``lestes_orx_fast.spef``  the ECO's extraction, capacitance scaled by 1.12
+                                                                                    and 0.88 as sign-off scales it
+constraints                     ``constraints/lestes_orx_func.sdc``,                ``write_sdc`` after the block's constraints are
+                                ``constraints/lestes_orx_shift.sdc``                read on the built trees, with port delays on
+                                                                                    reference pins
+skew schedule                   ``skew_schedule.rst``, ``skew_schedule.csv``        the clock report, one row a path with launch,
+                                                                                    capture, planned and achieved offset
+==============================  ==================================================  ==================================================
 
 The abstract blocks Metal1 to Metal5 over the whole outline. TopMetal1 is
 blocked everywhere except on the power pins, which are the VDD and VSS straps,
-so the chip can drop TopVia2 onto them from its TopMetal2 grid. The signal
-pins are as drawn, on Metal4 at the north edge and on Metal3 at the west edge.
+so the chip can drop TopVia2 onto them from its TopMetal2 grid.
 
 Each timing model is written in a session with only its own corner loaded,
 because with both corners loaded the fast model would take the slow
@@ -40,60 +47,157 @@ clock-to-output and hide hold misses at the chip level. The models are written
 without ``set_driving_cell``, so the chip adds its own drivers. They leave out
 the crossing exceptions, which only makes a port path into another domain
 stricter than in the block. Every data input has setup and hold arcs against
-its own clock, every output a clock-to-output arc, and each clock pin
-carries ``min_clock_tree_path`` and ``max_clock_tree_path`` tables. Those
-tables do not give the register insertion that the budgets count from (for
-clk_core at the slow corner they read 0.78 and 1.61 ns at zero input slew,
-where the registers are clocked at 1.45 to 1.76 ns, 1.56 ns on average), so
-the register insertion is given in each constraints file, beside its port
-delays.
-The resets have only a ``setup_rising`` arc against their own clock. The
-block's 7.0 ns bound on the reset wires (``set_max_delay
--ignore_clock_latency``) is not in the models, so the chip must keep that bound
-in its own constraints. scan_en and test_mode have no arcs, because case
-analysis holds them constant in both modes.
+its own clock, every output a clock-to-output arc, and each clock pin carries
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables. The resets have
+only a ``setup_rising`` arc against their own clock. The block's 7.0 ns bound
+on the reset wires (``set_max_delay -ignore_clock_latency``) is not in the
+models, so the chip must keep that bound in its own constraints. scan_en and
+test_mode have no arcs, because case analysis holds them constant in both
+modes. In a wrapper with the specification's budgets, the models give every
+port's slack within 2% of the period of the flat block's (run 07).
 
-The constraints of each mode stand alone. They hold the clocks, case
-analysis, drive and load, derates, uncertainty and exceptions of the block's
-own constraints, and every port delay counts from the clock pin of one
-register of its domain (``-reference_pin``), the register nearest the mean
-clock arrival at both corners. One file serves both corners, because the
-timer finds that pin's arrival at the corner that it loads. Sign-off chooses
-its reference register at each corner alone, which moves a port slack by a
-few picoseconds at most.
+The constraints of each mode stand alone and source nothing. They hold the
+clocks, case analysis, drive and load, derates, uncertainty and exceptions of
+the block's own constraints, and every port delay counts from the clock pin of
+one register of its domain (``-reference_pin``), the register nearest the mean
+clock arrival at both corners. One file serves both corners, because the timer
+finds that pin's arrival at the corner that it loads. With the final netlist
+and SPEF they give sign-off's worst slack within 2% of the period in every
+mode and corner.
 
-Clocks and resets
------------------
+Pins
+----
 
-The four clocks (clk_core, clk_ref, clk_obs, clk_cfg) are asynchronous to
-each other and need no phase relation. Each reset is an asynchronous
-active-low input, synchronized inside the block, and is held low for at least
-4 cycles of its own clock (160 ns when several are released together). A
-reset of one domain alone restarts the stream memories, as the specification
-describes under Resets alone.
+Signal pins are on two edges. The east and south edges carry none.
 
-Port budgets count from the mean clock arrival at the block's registers, so
-the chip's clock tree must deliver each clock to the block's clock pin with
-the latency that the block's insertion delay implies. The block's own
-insertion delay is given in the README's table.
+=========  =========  ===============================  =================================
+Edge       Layer      Ports, in order                  Place (um)
+=========  =========  ===============================  =================================
+north      Metal4     obs_data[0..31], obs_valid       x 665.3 to 818.9, above the obs FIFO
+north      Metal4     clk_obs, clk_core, clk_ref       x 1,124.2, 1,133.8, 1,143.4
+north      Metal4     ref_data[0..255], ref_valid      x 1,209.6 to 1,840.8, above the delay RAM
+north      Metal4     cap_data[0..63], cap_valid,      x 1,994.4 to 2,150.4
+                      cap_ready
+west       Metal3     sw_chain, sw_settle, cfg_req,    y 779.1 down to 354.9
+                      cfg_we, cfg_addr, cfg_wdata,
+                      clk_cfg, cfg_ack, cfg_rdata,
+                      the four resets, scan_en,
+                      test_mode, scan_in, scan_out
+=========  =========  ===============================  =================================
+
+Buses run west to east on the north edge and north to south on the west edge,
+bit 0 first. The reference pins keep the DFE's frozen order: chain 0 to 7,
+I before Q, LSB first (plain bit order of ``ref_data``), and the eight valids
+after the data. The LEF and the DEF hold every pin's exact shape.
+
+Clocks
+------
+
+The four clocks (clk_core 137.5 MHz, clk_ref and clk_obs 122.88 MHz, clk_cfg
+25 MHz) are asynchronous to each other and need no phase relation. Inside the
+block each has its own tree. Insertion delay is the mean clock arrival at the
+block's registers, measured from the clock pin:
+
+=========  ================  ================
+Clock      Slow (ns)         Fast (ns)
+=========  ================  ================
+clk_core   1.509             0.618
+clk_ref    1.234             0.480
+clk_obs    1.077             0.423
+clk_cfg    0.443             0.189
+=========  ================  ================
+
+Port budgets count from that mean arrival. So that they hold, the chip's
+registers on each interface must be clocked at the block's clock pin arrival
+plus these figures (for clk_core 1.51 ns after the pin at the slow corner and
+0.62 ns at the fast), or the chip must take the difference out of its side of
+the budget. The SRAM clock pins are clocked 0.4 to 0.8 ns ahead of the
+registers on their own paths, inside the block; the skew schedule lists every
+offset.
+
+Port budgets
+------------
+
+Every input is driven by ``sg13g2_buf_4`` and every output sees 20 fF. Where
+one figure is given, it is the maximum and the minimum is 0.
+
+=======================================  ========  ===========================
+Ports                                    Clock     Delay min / max (ns)
+=======================================  ========  ===========================
+ref_data, ref_valid                      clk_ref   0.3 / 3.7 in
+obs_data, obs_valid                      clk_obs   0.0 / 4.1 in
+cap_data, cap_valid (out), cap_ready     clk_core  0.0 / 3.3
+cfg_req, cfg_we, cfg_addr, cfg_wdata     clk_cfg   0.0 / 16.0 in
+cfg_ack, cfg_rdata                       clk_cfg   0.0 / 16.0 out
+sw_chain, sw_settle                      clk_core  0.0 / 2.9 out
+rst_*_n                                  none      max delay 7.0
+scan_in, scan_out                        chain's   0.0 / 2.0 func, 10.0 shift
+=======================================  ========  ===========================
+
+Resets
+------
+
+Each reset is an asynchronous active-low input, synchronized in its own
+domain, and must be held low for at least 4 cycles of its own clock, and for
+at least 160 ns when it is released together with another. ``rst_core_n``
+clears the register file, the sequencer, the valid and good bits and the
+capture banks. ``rst_ref_n`` or ``rst_obs_n`` alone clears its write side and
+restarts both stream memories, which marks every saved delay stale. With
+CTRL bit 4 set, the active chain then sweeps its delay again at once and the
+other chains at their next load (specification, Delay acquisition), about
+17,000 pairs (140 us) each. ``rst_cfg_n`` clears the host side of the
+register port only.
+
+Scan
+----
+
+Eight chains, each in one clock domain, shift at 25 MHz with ``scan_en`` and
+``test_mode`` at 1, and every clock at 40 ns. ``test_mode`` opens every clock
+gate. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and the scan ports
+are budgeted at 10 ns in shift against the chain's clock.
+
+=========  ==========  ======
+Chain      Clock       Flops
+=========  ==========  ======
+0 to 3     clk_core    1,062
+4          clk_core    1,060
+5          clk_ref     108
+6          clk_obs     71
+7          clk_cfg     124
+=========  ==========  ======
+
+A random pattern was shifted through every chain of the final netlist, with
+the clock trees, hold buffers and ECO cells (``make scan-sim-final``).
 
 Power
 -----
 
-The block's power pins are its TopMetal1 vertical straps (VDD and VSS). The
-chip's grid is expected to cross them with TopMetal2 straps every 150 um, and
-the block's static IR-drop figure is measured from feed points at those
-crossings. The requirement's 3% per rail is the chip's budget for this block.
-The chip must add the drop of its own TopMetal2 grid to the block's figure.
+The block's power pins are its TopMetal1 vertical straps, 4 um wide at a
+50 um pitch, 45 for VDD and 45 for VSS. The chip's grid is expected to cross
+them with TopMetal2 straps every 150 um, 315 feed points a rail, and the
+block's static IR drop is measured from those points: 0.056% (0.67 mV) on the
+worse rail. The requirement's 3% per rail is the chip's budget for this block,
+so the chip's own grid down to these crossings may take the remaining 2.94%.
 
 Timing margins
 --------------
 
 Sign-off times the block with the stock flow's copy of the cell Liberty, and
-our flow with the kit's own copy, a later revision with larger pin
-capacitances. On the signed-off layout (run 06) the slow-corner setup slack is
-+0.322 ns in sign-off's view and +0.029 ns in the flow's, whose extraction also
-reads a little more capacitance. The block therefore meets timing in both
-views, and the chip should time it with the kit's revision if it uses that one
-for its own cells. Fast-corner hold is +0.090 ns at sign-off and +0.064 ns in
-the flow.
+the flow with the kit's own copy, a later revision with larger pin
+capacitances. The chip should time the block with the revision that it uses
+for its own cells. Both views are positive:
+
+=====================  =======================  =======================
+Check                  Sign-off's Liberty       Kit's Liberty (flow)
+=====================  =======================  =======================
+setup, slow, func      +0.348 ns                +0.067 ns
+hold, fast             +0.094 ns                +0.082 ns
+=====================  =======================  =======================
+
+Not run
+-------
+
+Density rules and metal fill are the chip's, and were not run on the block.
+The kit's extra DRC rules, which sign-off leaves out of any run of a block
+over 10,000 cells, were run on their own with ``make extra-drc``: none of
+them fired on the run 06 layout (51 minutes on 4 cores).

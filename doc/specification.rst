@@ -509,8 +509,12 @@ standard-cell area after scan insertion plus the macro area, over the core
 area, at the floorplan, and starts at 52%. The macros take 530,400 um2
 (two 2P 256x32 of 703 x 137 um, three 1P 64x64 of 784 x 64 um and two 1P
 256x64 of 784 x 119 um), so with about 560,000 um2 of cells the core is near
-2,050 x 1,025 um. The figure measured at the first synthesis fixes the die
-outline at RTL freeze.
+2,050 x 1,025 um. The 52% of the synthesis at RTL freeze gave a die of
+2,625,300 um2, which is now a fixed ceiling. The floorplan takes the die as
+fixed numbers, exactly 2:1 on the placement grid: 2,268 x 1,134 um (4,725
+sites by 300 rows), with a core of 2,247.84 x 1,111.32 um inside margins of
+21 sites and 3 rows. Cells added after the freeze raise the utilization
+(54.91% with the delay acquisition).
 
 Every SRAM has its pins on one long edge in Metal2 and blocks Metal1 to
 Metal4, so the macros stand in two back-to-back spines with 80 um between the

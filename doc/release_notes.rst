@@ -1,0 +1,58 @@
+Lestes-ORX release notes
+========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off of Lestes-ORX to chip integration as a hard
+block. It holds:
+
+- the RTL (28 modules, EQ_TAPS = 3, seven SRAM macros behind wrappers), with
+  the delay acquisition that lets every chain lock by itself after a cold
+  load or a restart;
+- the bit-exact reference model, the case generator and the testbench (12
+  runs of 19 cases, 7 s in Verilator), the scan flush and the four-state
+  reset benches;
+- constraints for the func and shift modes, and the flow from synthesis to
+  GDS with the SRAM clock schedule and the routed ECO;
+- the hand-off views (``make views``): routed database and DEF, GDS, abstract,
+  timing models for func and shift at both corners, netlists with and without
+  supply pins, SPEF at both corners, stand-alone constraints per mode and the
+  skew schedule, each read back by a tool (``make views-check``);
+- the specification, the interface, the design review, the integration notes
+  and the run records.
+
+The release run is run 09 (``runs/09_release.rst``), sign-off with
+``--release --record`` on a build by ``make signoff`` from a clean checkout
+of the release commit.
+
+Known limits
+------------
+
+- One mutant survives: ``err_low_q5[7]`` stuck at 0 in the residual's
+  error-power sum. Bits 0 to 7 of the low partial product sit alone below the
+  sum's shift of 8, since the cross term starts at bit 9, so no carry from
+  them reaches a kept bit and the mutant is equivalent. No test can catch it.
+- Not covered by the bench: LOCK_SHIFT of 8 or more (one branch of the sweep),
+  a LOCK_SHIFT write that meets a decision (the order is free), a restart
+  during a blank, delay-line words from before a restart reaching a sweep, and
+  EQ_TAPS of 2 and 4 in the RTL (the model's sweep check runs them).
+- With acquisition on, a restart during a swap's drain leaves the outgoing
+  chain without a write-back, so that chain sweeps at its next load. The
+  specification does not say which chain a restart in that window makes
+  active, and no test drives it.
+- When a load and a restart fall in the same core cycle, the aligner's delay
+  and the tracker's delay can differ until the next load. This was found by
+  reading the RTL, and is older than the acquisition.
+- The capture header's pair index is rebuilt in the capture unit from the
+  aligner's fixed front-end timing, not carried down the pipeline.
+- Equivalence is proved with scan held off, registers matched freely and
+  control_rule off, so glitches and crossings are left to sign-off's crossing
+  check. The scan flush only shifts, on the placed and the final netlist.
+- The timing models have no arcs for scan_en and test_mode and no bound on
+  the resets (integration notes, Views).
+- The capture bank 0 clock offset lies 7 ps inside the 0.4 ns edge of the
+  schedule at the slow corner.
+- Density rules and fill were not run; they are the chip's. The kit's extra
+  DRC rules are not part of sign-off at this size and were run on their own
+  (integration notes, Not run).
