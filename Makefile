@@ -116,12 +116,15 @@ feed-points: build/eco/lestes_orx.def
 	python3 scripts/feed_points.py --def build/eco/lestes_orx.def --out signoff/lestes_orx.feed.toml
 
 # Sign-off from a clean checkout: every stage to GDS and the views, the project's own
-# checks, the release run of the sign-off command with its record, and then the read-back
-# of the views against that run's slack.
+# checks, the whole sign-off run, and then the read-back of the views against that run's
+# slack. Sign-off writes its record only in a run that is not a release, and a release run
+# holds the figures to the committed record, so a new layout is first signed off with
+# SIGNOFF_FLAGS=--record, the record is committed, and the release run follows.
+SIGNOFF_FLAGS ?= --release
 signoff: final feed-points views
 	$(MAKE) flow-check flow-check-bad model-check model-check-bad clock-report clock-report-bad \
 	  hold-share hold-share-bad equiv equiv-bad scan-sim scan-sim-final scan-sim-bad reset-sim reset-sim-bad
-	signoff run signoff/lestes_orx.toml --release --record -j 10 --out build/signoff/lestes_orx
+	signoff run signoff/lestes_orx.toml $(SIGNOFF_FLAGS) -j 10 --out build/signoff/lestes_orx
 	$(MAKE) views-check views-check-bad SIGNOFF_REPORT=build/signoff/lestes_orx/report.json
 
 # The kit's extra DRC rules, which sign-off leaves out at this size, on the final GDS
