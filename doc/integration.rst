@@ -6,8 +6,8 @@ routed on Metal1 to Metal5 with its power grid up to TopMetal1. TopMetal2 is
 left free for the chip. The die is 2,268 x 1,134 um, a 2:1 rectangle with the
 north edge long. This page is for the chip team. The port behaviour is in the
 Lestes-ORX interface document and the function in the Lestes-ORX
-specification. Figures below come from the release run (run 09) unless
-another run is named.
+specification. Figures below come from run 09, the sign-off of the released
+layout, unless another run is named.
 
 Views
 -----
@@ -200,4 +200,5 @@ Not run
 Density rules and metal fill are the chip's, and were not run on the block.
 The kit's extra DRC rules, which sign-off leaves out of any run of a block
 over 10,000 cells, were run on their own with ``make extra-drc``: none of
-them fired on the run 06 layout (51 minutes on 4 cores).
+them fired on the run 06 layout (51 minutes on 4 cores) or on the released
+layout of run 09 (48 minutes, every extra deck with 0 markers).

@@ -22,9 +22,12 @@ block. It holds:
 - the specification, the interface, the design review, the integration notes
   and the run records.
 
-The release run is run 09 (``runs/09_release.rst``), sign-off with
-``--release --record`` on a build by ``make signoff`` from a clean checkout
-of the release commit.
+Run 09 (``runs/09_signoff_record.rst``) gave SIGNOFF PASS with ``--record``
+on a build by ``make signoff`` from a clean checkout of commit c9647db, with
+every own check passing on the same build. Sign-off writes its record only
+outside a release, so the release run, ``make signoff`` with its default
+``--release`` on a clean checkout of the commit that holds that record, is
+run 10.
 
 Known limits
 ------------
@@ -46,8 +49,10 @@ Known limits
   reading the RTL, and is older than the acquisition.
 - The capture header's pair index is rebuilt in the capture unit from the
   aligner's fixed front-end timing, not carried down the pipeline.
-- Equivalence is proved with scan held off, registers matched freely and
-  control_rule off, so glitches and crossings are left to sign-off's crossing
+- Sign-off's equivalence check rests on 20,000 random cycles for 649 of
+  18,949 compare points (equalizer partial products) and proves the rest.
+- The project's equivalence proof holds scan off, matches registers freely and
+  turns control_rule off, so glitches and crossings are left to sign-off's crossing
   check. The scan flush only shifts, on the placed and the final netlist.
 - The timing models have no arcs for scan_en and test_mode and no bound on
   the resets (integration notes, Views).

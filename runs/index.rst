@@ -17,6 +17,7 @@ Run    Date        EQ_TAPS  Stage reached        WNS     TNS    Hold    Overflow
 06     2026-12-23  3        ECO, GDS, sign-off   +0.322  0.000  +0.090  0         0      863,526
 07     2026-12-23  3        hand-off views       +0.322  0.000  +0.090  0         0      863,526
 08     2026-12-23  3        ECO, GDS, partial    +0.348  0.000  +0.094  0         --     910,067
+09     2026-12-23  3        ECO, GDS, sign-off   +0.348  0.000  +0.094  0         0      910,067
 =====  ==========  =======  ===================  ======  =====  ======  ========  =====  ========
 
 From run 05 on, the figures are sign-off's, on extracted parasitics, and the
@@ -37,3 +38,4 @@ Records
    06_skew_schedule
    07_views
    08_acquisition_closure
+   09_signoff_record
