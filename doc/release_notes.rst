@@ -22,12 +22,11 @@ block. It holds:
 - the specification, the interface, the design review, the integration notes
   and the run records.
 
-Run 09 (``runs/09_signoff_record.rst``) gave SIGNOFF PASS with ``--record``
-on a build by ``make signoff`` from a clean checkout of commit c9647db, with
-every own check passing on the same build. Sign-off writes its record only
-outside a release, so the release run, ``make signoff`` with its default
-``--release`` on a clean checkout of the commit that holds that record, is
-run 10.
+Release 1.0 was signed off by run 10 (``runs/10_release.rst``): sign-off's
+release run, SIGNOFF PASS with nothing pending, on a build by ``make signoff``
+from a clean checkout of commit e65cee5, with every own check passing on the
+same build. Its record was written by run 09 on a clean checkout of c9647db,
+with the same layout and the same figures.
 
 Known limits
 ------------

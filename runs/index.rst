@@ -18,6 +18,7 @@ Run    Date        EQ_TAPS  Stage reached        WNS     TNS    Hold    Overflow
 07     2026-12-23  3        hand-off views       +0.322  0.000  +0.090  0         0      863,526
 08     2026-12-23  3        ECO, GDS, partial    +0.348  0.000  +0.094  0         --     910,067
 09     2026-12-23  3        ECO, GDS, sign-off   +0.348  0.000  +0.094  0         0      910,067
+10     2026-12-23  3        release run          +0.348  0.000  +0.094  0         0      910,067
 =====  ==========  =======  ===================  ======  =====  ======  ========  =====  ========
 
 From run 05 on, the figures are sign-off's, on extracted parasitics, and the
@@ -39,3 +40,4 @@ Records
    07_views
    08_acquisition_closure
    09_signoff_record
+   10_release
