@@ -140,8 +140,8 @@ and CHAIN_MASK of 0 keeps the current chain. Clearing CTRL.enable ends the
 dwell without a write-back, once a running swap has finished. A SWITCH write
 while the aligner is disabled is ignored. A VALID write waits for a running
 swap, as STATE_CMD does. A stream restart that the core reset did not cause
-sets every stale bit, and a chain's bit clears when its state is next written
-back. A chain's lock-failed bit is set when its sweep ends without a lock and
+sets every stale bit in each of its cycles, and a chain's bit clears when its
+state is next written back after the restart. A chain's lock-failed bit is set when its sweep ends without a lock and
 cleared when a sweep locks. Clearing a chain's VALID bits makes its next load
 cold, so with CTRL bit 4 set the host can ask for a new sweep of any chain. Clearing CTRL bit 3, or a restart, discards a partly filled bank.
 
@@ -168,6 +168,19 @@ Host access during a sweep
     write-back and STATUS bit 7 clears. A STEP write that changes LOCK_SHIFT
     counts at the next decision (the order is free when it meets the
     decision), and a CTRL write of bit 4 at the next sweep start.
+
+Restart and swap
+    A stream restart that begins in a swap lets the swap finish. The outgoing
+    chain is written back and stays stale (STATUS bits 15:8), its VALID and
+    good bits follow the usual write-back rules, and the incoming chain shown
+    on ``sw_chain`` is active and, with CTRL bit 4 set, sweeps from its load.
+    A core reset in a swap clears VALID, so every chain's next load is cold.
+    The specification's section Restart during a swap gives the details.
+
+Load and restart
+    When the swap's load falls in a cycle of a restart, the loaded delay is
+    taken, so DELAY, the capture header's delay and the delay that forms the
+    pairs are the same from that cycle on.
 
 Switch during a swap or a capture
     A SWITCH write during a swap or blank is kept and served at the end of the

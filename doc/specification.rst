@@ -233,6 +233,43 @@ Switch sequence
     switch request made during a swap or a blank is kept and served at the
     first pair after the blank ends.
 
+Restart during a swap
+    A stream restart (by ``rst_ref_n``, ``rst_obs_n`` or a write side that
+    leaves its reset) can only begin after ``n_s``, because no switch starts
+    while the streams are held. Whenever it begins, from ``n_s`` through the
+    drain, the write-back and the read, the swap runs to its end and the
+    incoming chain is active afterwards, as ``sw_chain`` shows from ``n_s`` on.
+
+    - The outgoing chain is written back by the usual rules (Write-back), with
+      the state that it holds when the restart begins. The restart drops the
+      dwell's updates that are still in the pipelines then, so the written taps
+      can lack up to the last 7 LMS updates and the loop state the last loop
+      update. The chain's stale bit stays set, because its delay is from before
+      the restart, so with acquisition on its next load sweeps from the written
+      phase ``P[15:0]``, and without it the written delay is used.
+    - The incoming chain is read and loaded by the usual rule (Reload). It is
+      stale, so with acquisition on it sweeps from its load. A restart in a
+      swap starts no sweep of its own before the load, so nothing of the
+      outgoing state is cleared before it is written.
+    - The switch index ``S`` is dropped. Both write sides follow ``sw_chain``
+      while they are held, so every reference word after the restart belongs
+      to the incoming chain.
+    - The blank keeps the pairs that it had left and ends after them, counted
+      from the first pair after the restart. A host state access that waits
+      for the swap runs once it ends, as without a restart.
+
+    A restart in the blank after the swap leaves the swap's result as it is.
+    With acquisition on, the active chain sweeps again from the restart (see
+    Delay acquisition, Start).
+
+    The same holds when the sample clocks stop in a swap. The restart then
+    ends only once both write sides have answered, and the swap ends without
+    waiting for pairs, because the restart has cleared the pipelines.
+
+    A core reset in a swap ends it at once. Nothing more is written, the
+    valid and good bits clear, so every chain's next load is cold, and no
+    chain is active until CTRL.enable is set again.
+
 Delay acquisition
 -----------------
 
@@ -262,7 +299,9 @@ Start
     a dwell, which makes the active chain stale. A sweep that is running when
     a restart ends starts again from step 0. A restart drops every LMS,
     tracker and delay update in flight, so nothing from before it reaches
-    the new sweep.
+    the new sweep. A restart in a swap starts no sweep until the load, and
+    the incoming chain, which the restart has made stale, sweeps from its
+    load (see Restart during a swap).
 
 Steps
     The sweep holds ``P[15:0]`` (the filter phase) as it was at the start and
@@ -397,7 +436,18 @@ Stream restart
     input samples are dropped. The observation FIFO cannot fill, because the
     core reads every sample at 137.5 MHz against 122.88 MHz of writes, and
     while the core side is in reset the write side is held in the restart.
-    After a restart every saved delay is stale.
+    After a restart every saved delay is stale. The stale bits are set in
+    every cycle of the restart, so a write-back in that time leaves its chain
+    stale.
+
+Load and restart in one cycle
+    A restart drops the updates in flight and holds the delay, and a load
+    sets the delay, taps and loop state. When a load falls in a cycle of a
+    restart, both take effect and the loaded delay wins: the aligner, the
+    tracker, the read window and the capture header all take it in that
+    cycle. A sweep that starts in that cycle, by the load or by the restart,
+    sets ``D = 2`` with the loaded phase in every one of them, so the delay
+    of the next pair always equals the tracker's after a load or a restart.
 
 Resets alone
     ``rst_core_n`` clears the register file, the sequencer, the valid and good
