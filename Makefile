@@ -149,3 +149,4 @@ ci:
 -include make/route.mk
 include make/checks.mk
 include make/views.mk
+include make/eco1.mk
