@@ -48,13 +48,40 @@ without ``set_driving_cell``, so the chip adds its own drivers. They leave out
 the crossing exceptions, which only makes a port path into another domain
 stricter than in the block. Every data input has setup and hold arcs against
 its own clock, every output a clock-to-output arc, and each clock pin carries
-``min_clock_tree_path`` and ``max_clock_tree_path`` tables. The resets have
-only a ``setup_rising`` arc against their own clock. The block's 7.0 ns bound
-on the reset wires (``set_max_delay -ignore_clock_latency``) is not in the
-models, so the chip must keep that bound in its own constraints. scan_en and
-test_mode have no arcs, because case analysis holds them constant in both
-modes. In a wrapper with the specification's budgets, the models give every
-port's slack within 2% of the period of the flat block's (run 07).
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables.
+
+Each reset has setup and hold arcs against the clock of its own synchronizer,
+rising only. They are the recovery and removal checks at the synchronizer's two
+stages, which the layout tool writes as ``setup_rising`` and ``hold_rising``.
+The block itself waives removal and bounds the reset wires by 7.0 ns
+(``set_max_delay -ignore_clock_latency``), a bound that Liberty cannot carry
+and that the block meets inside. A chip that releases a reset from a register
+of that clock times the release with these arcs. A chip whose release is
+asynchronous keeps the 7.0 ns bound and the waiver in its own constraints
+instead. In the shift models scan_en has setup and hold arcs against all four
+clocks, and test_mode against clk_core, whose clock gates it opens. The model
+step frees them from the case analysis to get these arcs. In the func models
+both have no arcs, because case analysis holds them at 0. The bounds at zero
+slew, the larger of rise and fall, in ns from the edge at the clock pin, are:
+
+==========  ========  =====================  =====================  ============
+Port        Clock     Slow setup / hold      Fast setup / hold      Models
+==========  ========  =====================  =====================  ============
+rst_core_n  clk_core  0.724 / 1.072          0.151 / 0.458          all four
+rst_ref_n   clk_ref   0.227 / 0.036          0.027 / 0.084          all four
+rst_obs_n   clk_obs   0.576 / -0.307         0.148 / -0.037         all four
+rst_cfg_n   clk_cfg   -0.032 / 0.123         -0.025 / 0.064         all four
+scan_en     clk_core  5.384 / -1.575         1.735 / -0.472         shift
+scan_en     clk_ref   4.332 / -2.239         1.502 / -0.773         shift
+scan_en     clk_obs   4.228 / -2.373         1.483 / -0.826         shift
+scan_en     clk_cfg   4.174 / -2.816         1.445 / -0.977         shift
+test_mode   clk_core  1.883 / 0.584          0.642 / 0.259          shift
+==========  ========  =====================  =====================  ============
+
+In a wrapper with the specification's budgets, the models give every port's
+slack within 2% of the period of the flat block's, the resets' recovery and
+removal and the shift slack of scan_en and test_mode included, with no budget
+on those (run 07).
 
 The constraints of each mode stand alone and source nothing. They hold the
 clocks, case analysis, drive and load, derates, uncertainty and exceptions of

@@ -32,12 +32,12 @@ read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner
 foreach master $sram_masters {
   read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
 }
-read_db build/eco/lestes_orx.odb
-read_spef -corner $corner build/eco/parasitics/$corner.spef
+read_db $::env(TIMING_MODEL_DATABASE)
+read_spef -corner $corner $::env(TIMING_MODEL_PARASITICS)
 
 # The constraints are read without set_driving_cell, because the model would otherwise
 # count the buf_4 at each input into every arc and the top adds its own driver.
-set folder build/timing_model/${mode}_$corner
+set folder $::env(TIMING_MODEL_WORK)
 file mkdir $folder
 foreach name [list $mode common] {
   set channel [open constraints/$name.sdc]
@@ -55,7 +55,20 @@ read_sdc $folder/$mode.sdc
 set_propagated_clock [all_clocks]
 source tools/view_settings.tcl
 
-file mkdir build/views
-set model build/views/lestes_orx_${mode}_$corner.lib
+# The model gives each reset the removal check of its synchronizer against the
+# synchronizer's clock, beside the recovery check that it carries as a setup arc. The
+# block waives removal because the release passes two stages, but the chip needs both
+# sides of the window to time a release from its own registers.
+unset_path_exceptions -hold -from [get_ports {rst_core_n rst_ref_n rst_obs_n rst_cfg_n}]
+
+# Case analysis holds scan_en and test_mode at 1 in shift, which would leave them without
+# arcs. Freed here, they get setup and hold against each clock whose scan flops or clock
+# gates they reach, at the shift clocks and margins.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+set model $::env(TIMING_MODEL_OUT)
+file mkdir [file dirname $model]
 write_timing_model -scene $corner -library_name lestes_orx_${mode}_$corner -cell_name lestes_orx $model
 puts "timing model: wrote $model"

@@ -139,16 +139,21 @@ build/views/lestes_orx.lef: build/abstract/inputs.sha256
 	python3 scripts/abstract_lef.py --lef build/abstract/lestes_orx_raw.lef --out $@
 
 # timing models, one mode and corner a session, each held to the port table's arcs
+MODEL_DATABASE ?= build/eco/lestes_orx.odb
+MODEL_PARASITICS ?= build/eco/parasitics
 $(VIEW_PAIRS:%=build/timing_model/%.sha256): build/timing_model/%.sha256: flow/timing_model.tcl \
-    scripts/check_timing_model.py $(VIEW_GROUPS) $(VIEW_INPUTS) $(CONSTRAINTS) FORCE
+    scripts/check_timing_model.py $(VIEW_GROUPS) $(VIEW_INPUTS) $(CONSTRAINTS) \
+    $(MODEL_DATABASE) $(foreach corner,$(VIEW_CORNERS),$(MODEL_PARASITICS)/$(corner).spef) FORCE
 	$(call input_stamp,$(LAYOUT) $*)
 
 $(TIMING_MODELS): build/views/lestes_orx_%.lib: build/timing_model/%.sha256
 	TIMING_MODEL_MODE=$(word 1,$(subst _, ,$*)) TIMING_MODEL_CORNER=$(word 2,$(subst _, ,$*)) \
+	  TIMING_MODEL_DATABASE=$(MODEL_DATABASE) TIMING_MODEL_PARASITICS=$(MODEL_PARASITICS)/$(word 2,$(subst _, ,$*)).spef \
+	  TIMING_MODEL_WORK=build/timing_model/$* TIMING_MODEL_OUT=$@ \
 	  $(call layout_step,flow/timing_model.tcl,,build/timing_model/$*.log)
 	python3 scripts/check_timing_model.py --groups $(VIEW_GROUPS) $@ > build/timing_model/$*.arcs \
 	  || { grep FAIL build/timing_model/$*.arcs | head -20; rm -f $@; exit 1; }
-	@grep -E "clock tree|PASS" build/timing_model/$*.arcs
+	@grep -E "clock tree| (reset|scan_en|test_mode)_[a-z]+ |PASS" build/timing_model/$*.arcs
 
 # constraints of each mode with the port delays resolved on the built trees
 $(VIEW_MODES:%=build/view_constraints/%.sha256): build/view_constraints/%.sha256: flow/view_constraints.tcl \

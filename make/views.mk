@@ -80,7 +80,7 @@ views-check: $(SIGNOFF_SLACK) $(VIEW_PAIRS:%=$(VIEW_CHECK)/slack_%.log) $(VIEW_P
 	@cat $(VIEW_CHECK)/slack.txt
 	python3 scripts/check_timing_model.py --groups $(VIEW_GROUPS) $(TIMING_MODELS) > $(VIEW_CHECK)/models.txt \
 	  || { grep FAIL $(VIEW_CHECK)/models.txt; exit 1; }
-	@tail -1 $(VIEW_CHECK)/models.txt
+	@grep -E " (reset|scan_en|test_mode)_[a-z]+ |PASS" $(VIEW_CHECK)/models.txt
 	python3 scripts/check_boundary.py --groups $(VIEW_GROUPS) --flat $(VIEW_PAIRS:%=$(VIEW_CHECK)/flat_%.log) \
 	  --model $(VIEW_PAIRS:%=$(VIEW_CHECK)/model_%.log) > $(VIEW_CHECK)/boundary.txt \
 	  || { grep FAIL $(VIEW_CHECK)/boundary.txt | head -20; exit 1; }
@@ -96,12 +96,14 @@ define expect_failure
 endef
 
 # Every check must reject its broken view: a clock uncertainty changed in the constraints,
-# a missing and an unreadable slack figure, a model without one setup arc, and an abstract
+# a missing and an unreadable slack figure, a model without one setup arc, one without the
+# removal bound of a reset, a shift model without one arc of scan_en, and an abstract
 # without one pin.
 BAD = $(VIEW_CHECK)/bad
 BREAK = python3 tests/cases/views_bad/break_view.py
 views-check-bad: $(SIGNOFF_SLACK) $(VIEW_CHECK)/slack_func_slow.log $(VIEW_CHECK)/flat_func_slow.log $(VIEW_CHECK)/wrapper.v \
-    build/views/lestes_orx_func_slow.lib build/views/lestes_orx.lef build/views/lestes_orx.def
+    build/views/lestes_orx_func_slow.lib build/views/lestes_orx_shift_slow.lib build/views/lestes_orx.lef \
+    build/views/lestes_orx.def
 	@mkdir -p $(BAD)
 	$(BREAK) uncertainty build/views/constraints/lestes_orx_func.sdc $(BAD)/lestes_orx_func.sdc clk_core setup 0.6200
 	$(call slack_readback,func_slow,$(BAD)/lestes_orx_func.sdc,$(BAD)/slack_uncertainty.log)
@@ -118,7 +120,16 @@ views-check-bad: $(SIGNOFF_SLACK) $(VIEW_CHECK)/slack_func_slow.log $(VIEW_CHECK
 	  $(BAD)/lestes_orx_func_slow.lib,ref_data[5] has no setup_rising arc against clk_ref)
 	$(call model_readback,func_slow,$(BAD)/lestes_orx_func_slow.lib,$(BAD)/model_func_slow.log,$(VIEW_CHECK)/flat_func_slow.log)
 	$(call expect_failure,$(BAD)/check_boundary.txt,python3 scripts/check_boundary.py --groups $(VIEW_GROUPS) \
-	  --flat $(VIEW_CHECK)/flat_func_slow.log --model $(BAD)/model_func_slow.log,FAIL func slow ref_data[5] setup: only the flat block times it)
+	  --flat $(VIEW_CHECK)/flat_func_slow.log --model $(BAD)/model_func_slow.log,FAIL func slow ref_data[5] setup against clk_ref: only the flat block times it)
+	$(BREAK) drop-arc build/views/lestes_orx_func_slow.lib $(BAD)/lestes_orx_func_slow_reset.lib rst_core_n hold_rising
+	$(call expect_failure,$(BAD)/check_model_reset.txt,python3 scripts/check_timing_model.py --groups $(VIEW_GROUPS) \
+	  $(BAD)/lestes_orx_func_slow_reset.lib,rst_core_n has no hold_rising arc against clk_core)
+	$(call model_readback,func_slow,$(BAD)/lestes_orx_func_slow_reset.lib,$(BAD)/model_func_slow_reset.log,$(VIEW_CHECK)/flat_func_slow.log)
+	$(call expect_failure,$(BAD)/check_boundary_reset.txt,python3 scripts/check_boundary.py --groups $(VIEW_GROUPS) \
+	  --flat $(VIEW_CHECK)/flat_func_slow.log --model $(BAD)/model_func_slow_reset.log,FAIL func slow rst_core_n hold against clk_core: only the flat block times it)
+	$(BREAK) drop-arc build/views/lestes_orx_shift_slow.lib $(BAD)/lestes_orx_shift_slow.lib scan_en setup_rising clk_ref
+	$(call expect_failure,$(BAD)/check_model_scan_en.txt,python3 scripts/check_timing_model.py --groups $(VIEW_GROUPS) \
+	  $(BAD)/lestes_orx_shift_slow.lib,scan_en has no setup_rising arc against clk_ref)
 	$(BREAK) drop-pin build/views/lestes_orx.lef $(BAD)/lestes_orx.lef cfg_ack
 	$(call expect_failure,$(BAD)/check_abstract.txt,python3 scripts/check_abstract.py --lef $(BAD)/lestes_orx.lef \
 	  --def build/views/lestes_orx.def,FAIL pin cfg_ack of the DEF is missing from the LEF)

@@ -97,6 +97,44 @@ die outline as SIZE, Metal1 to Metal5 blocked over the outline, and TopMetal1
 blocked in 271 rectangles that leave exactly the 90 power strap shapes open.
 The GDS reads back in KLayout with one top cell on the die outline.
 
+Reset and scan arcs
+-------------------
+
+After the release the models gained bounds for the resets and the scan
+controls, on the release build and without any change to the layout or the
+constraints. The model session takes back the block's hold waiver on the
+resets, so each reset gets a ``hold_rising`` arc beside the ``setup_rising``
+arc it had. Both are the recovery and removal checks of its synchronizer
+against its own clock. The 7.0 ns wire bound never reaches the model: with
+it taken back too, the func slow model came out the same to the last digit.
+In shift the session frees scan_en and test_mode from the case analysis,
+which gives scan_en setup and hold against all four clocks and test_mode
+against clk_core. Every other arc of the shift models moved by 0.41 ps at
+most (scan_out[6], slow), because scan_en is no longer a constant at the
+flops, and the func models changed only at the resets (each compared with a
+model written as before).
+
+==============================  ==================  ==================================
+Models                          Release 1.0         Now
+==============================  ==================  ==================================
+reset arcs, each model          setup               setup and hold
+scan_en arcs, shift             none                setup and hold, four clocks
+test_mode arcs, shift           none                setup and hold, clk_core
+ports compared, func / shift    458 / 458           462 / 467 (scan_en four times)
+==============================  ==================  ==================================
+
+In the comparison the resets are timed in both views as a release from a
+register of their own clock, the flat block without its wire bound and waiver,
+and in shift scan_en and test_mode from each clock that they reach, all with
+no budget. ``make views`` took 2 min 1 s for the four models, and
+``make views-check views-check-bad`` 6 min 2 s against a sign-off slack run
+on the same build (setup +0.348 ns, hold +0.094 ns). The resets agree within
+14 ps and scan_en and test_mode within 57 ps::
+
+   func   slow    reset_core     hold        1      0.173       0.168          0.006         0.145
+   shift  slow    scan_en_obs    hold        1      3.474       3.531          0.057         0.800
+   boundary check: PASS, 3716 port checks within 2.0% of the period
+
 Checks of the checks
 --------------------
 
@@ -105,8 +143,11 @@ each check fails with the expected message: the clk_core setup uncertainty
 raised to 0.62 ns in the func constraints (setup at func slow then differs),
 a slack log without its hold line (a missing figure), a slack line that
 cannot be parsed, a func slow model without the setup arc of ``ref_data[5]``
-(caught by the arc check and by the boundary comparison), and an abstract
-without the pin ``cfg_ack``. The changed uncertainty, for example, gives::
+(caught by the arc check and by the boundary comparison), the same model
+without the hold arc of ``rst_core_n`` (caught by both), a shift slow model
+without the setup arc of ``scan_en`` against clk_ref (caught by the arc
+check), and an abstract without the pin ``cfg_ack``. The changed uncertainty,
+for example, gives::
 
    slack check: FAIL func slow setup: read back -0.125 ns against sign-off's 0.322 ns, -0.447 ns where 0.145 ns is allowed
 
@@ -116,8 +157,8 @@ take about a minute each) and ``make views-check-bad`` 33 s.
 Not compared
 ------------
 
-The reset inputs were not compared, because the models carry only a
-``setup_rising`` arc for them and not the 7.0 ns bound of the flat block.
-scan_en and test_mode have no arcs in any model. The routed database copy and
+The 7.0 ns bound on the reset wires has no form in Liberty, so it is checked
+by sign-off in the block alone. scan_en and test_mode have no arcs in the func
+models, where they are held at 0. The routed database copy and
 the netlist with supply pins were not read back by a tool, and the skew
 schedule is a reformatting of the clock report of run 06.

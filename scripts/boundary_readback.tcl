@@ -9,6 +9,17 @@ foreach library $::env(READBACK_LIBERTY) {
 read_verilog $::env(READBACK_NETLIST)
 link_design $::env(READBACK_TOP)
 
+# port groups of this mode
+set channel [open $::env(READBACK_GROUPS)]
+set rows {}
+foreach row [lrange [split [string trim [read $channel]] \n] 1 end] {
+  lassign [split $row ,] group clock direction modes names
+  if {$mode in $modes} {
+    lappend rows [list $group $clock $direction $names]
+  }
+}
+close $channel
+
 switch $view {
   flat {
     read_spef $::env(READBACK_SPEF)
@@ -28,6 +39,29 @@ switch $view {
       set pin [get_pins $pin]
       puts [format "boundary readback: %s %s %s insertion %s %.6f %.6f" $view $mode $corner $clock \
         [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+    }
+
+    # The models carry the recovery and removal checks of each reset synchronizer against
+    # its clock, so the flat block is timed the same way, without its wire bound and hold
+    # waiver. Ports that case analysis holds but the models time in this mode are freed,
+    # with no budget from their clock's reference register, as in the wrapper.
+    set held {}
+    foreach {match port} [regexp -all -inline {set_case_analysis \S+ \[get_ports \{(\S+)\}\]} $text] {
+      lappend held $port
+    }
+    set freed {}
+    foreach row $rows {
+      lassign $row group clock direction names
+      if {$direction eq "reset"} {
+        unset_path_exceptions -from [get_ports $names]
+      } elseif {$direction eq "input" && $names in $held} {
+        set_input_delay 0.0 -clock $clock -reference_pin [get_pins [dict get $references $clock]] -add_delay \
+          [get_ports $names]
+        lappend freed $names
+      }
+    }
+    foreach port [lsort -unique $freed] {
+      unset_case_analysis [get_ports $port]
     }
   }
   model {
@@ -52,26 +86,32 @@ switch $view {
   }
 }
 
-# Worst setup and hold slack from each input and to each output, against the clock of its
-# group in the port table
-set channel [open $::env(READBACK_GROUPS)]
-set rows [lrange [split [string trim [read $channel]] \n] 1 end]
-close $channel
+# Worst setup and hold slack from each input and reset and to each output, against the
+# clock of its group in the port table. Paths into a port start at that same clock, because
+# scan_en counts from all four and would otherwise be judged on a crossing.
 foreach row $rows {
-  lassign [split $row ,] group clock direction names
-  if {$direction ni {input output}} continue
+  lassign $row group clock direction names
+  if {$direction ni {input reset output}} continue
   puts [format "boundary readback: %s %s %s period %s %.4f" $view $mode $corner $clock [get_property [get_clocks $clock] period]]
   foreach port [get_ports $names] {
     set name [get_full_name $port]
     foreach {side check} {max setup min hold} {
-      if {$direction eq "input"} {
-        set paths [find_timing_paths -path_delay $side -from $port -to [get_clocks $clock]]
+      if {$direction ne "output"} {
+        set paths [find_timing_paths -path_delay $side -from $port -to [get_clocks $clock] \
+          -group_path_count 1000000 -endpoint_path_count 16]
       } else {
         set paths [find_timing_paths -path_delay $side -from [get_clocks $clock] -to $port]
       }
       set slack none
-      if {[llength $paths]} {
-        set slack [format %.6f [get_property [lindex $paths 0] slack]]
+      foreach path $paths {
+        if {[get_name [get_property $path startpoint_clock]] ne $clock} continue
+        set value [get_property $path slack]
+        if {$slack eq "none" || $value < $slack} {
+          set slack $value
+        }
+      }
+      if {$slack ne "none"} {
+        set slack [format %.6f $slack]
       }
       puts "boundary readback: $view $mode $corner port $group $name $check $slack"
     }

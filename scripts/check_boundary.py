@@ -11,7 +11,7 @@ INSERTION = re.compile(r"^insertion (\w+) (-?[0-9.]+) (-?[0-9.]+)$")
 
 
 def read_log(path, view, failures):
-    slacks, periods, groups = {}, {}, {}
+    slacks, periods = {}, {}
     try:
         handle = open(path)
     except OSError as error:
@@ -30,15 +30,14 @@ def read_log(path, view, failures):
             port, period = PORT.match(rest), PERIOD.match(rest)
             if port:
                 group, name, check, value = port.groups()
-                slacks[(mode, corner, name, check)] = None if value == "none" else float(value)
-                groups[name] = group
+                slacks[(mode, corner, group, name, check)] = None if value == "none" else float(value)
             elif period:
                 periods[period.group(1)] = float(period.group(2))
             elif not INSERTION.match(rest):
                 failures.append(f"{path}: cannot parse '{line}'")
     if not slacks:
         failures.append(f"{path} holds no port slack")
-    return slacks, periods, groups
+    return slacks, periods
 
 
 def main():
@@ -64,21 +63,21 @@ def main():
         model = read_log(model_path, "model", failures)
         if flat is None or model is None:
             continue
-        flat_slacks, periods, groups = flat
+        flat_slacks, periods = flat
         model_slacks = model[0]
-        for key in sorted(set(model_slacks) - set(flat_slacks)):
-            failures.append(f"{' '.join(key)} is in the model run but not in the flat one")
+        for mode, corner, group, name, check in sorted(set(model_slacks) - set(flat_slacks)):
+            failures.append(f"{mode} {corner} {name} {check} against {clocks[group]} is in the model run but not in the flat one")
         summary = {}
         for key, flat_slack in sorted(flat_slacks.items()):
-            mode, corner, name, check = key
-            group = groups[name]
+            mode, corner, group, name, check = key
+            label = f"{mode} {corner} {name} {check} against {clocks[group]}"
             if key not in model_slacks:
-                failures.append(f"{mode} {corner} {name} {check}: no figure from the model run")
+                failures.append(f"{label}: no figure from the model run")
                 continue
             model_slack = model_slacks[key]
             if (flat_slack is None) != (model_slack is None):
                 where = "flat block" if model_slack is None else "model"
-                failures.append(f"{mode} {corner} {name} {check}: only the {where} times it")
+                failures.append(f"{label}: only the {where} times it")
                 continue
             if flat_slack is None:
                 continue
@@ -86,13 +85,15 @@ def main():
             limit = args.tolerance / 100 * period
             difference = model_slack - flat_slack
             if abs(difference) > limit:
-                failures.append(f"{mode} {corner} {name} {check}: model {model_slack:.3f} ns, flat {flat_slack:.3f} ns, "
+                failures.append(f"{label}: model {model_slack:.3f} ns, flat {flat_slack:.3f} ns, "
                                 f"{difference:+.3f} ns against {limit:.3f} ns allowed")
             entry = summary.setdefault((mode, corner, group, check), [None, None, 0.0, 0, limit])
             entry[0] = flat_slack if entry[0] is None else min(entry[0], flat_slack)
             entry[1] = model_slack if entry[1] is None else min(entry[1], model_slack)
             entry[2] = max(entry[2], abs(difference))
             entry[3] += 1
+        for mode, corner, group, check in sorted({key[:3] + key[4:] for key in flat_slacks} - set(summary)):
+            failures.append(f"{mode} {corner} {group} {check}: neither view times a port of the group")
         rows += [(*key, *values) for key, values in sorted(summary.items())]
 
     print("mode   corner  group          check   ports   flat (ns)  model (ns)  max diff (ns)  allowed (ns)")

@@ -25,9 +25,9 @@ set_load 0.020 [all_outputs]
 # Budgets count from the mean clock arrival at the block's registers. The top has no
 # tree of its own here, so each delay is moved by the block's insertion, late for -max
 # and early for -min, which the script sets in insertion(CLOCK,max) and (CLOCK,min).
-proc budget_in {clock low high ports} {
-  set_input_delay -clock $clock -max [expr {$high + $::insertion($clock,max)}] $ports
-  set_input_delay -clock $clock -min [expr {$low + $::insertion($clock,min)}] $ports
+proc budget_in {clock low high ports args} {
+  set_input_delay -clock $clock -max [expr {$high + $::insertion($clock,max)}] {*}$args $ports
+  set_input_delay -clock $clock -min [expr {$low + $::insertion($clock,min)}] {*}$args $ports
 }
 proc budget_out {clock low high ports} {
   set_output_delay -clock $clock -max [expr {$high - $::insertion($clock,min)}] $ports
@@ -51,12 +51,16 @@ foreach {chain clock} {0 clk_core 1 clk_core 2 clk_core 3 clk_core 4 clk_core 5 
   budget_out $clock 0.0 $scan_max [get_ports "scan_out\[$chain\]"]
 }
 
-# resets
+# Resets, released from a register of their own clock. The models carry the recovery and
+# removal checks of each synchronizer as setup and hold, so a release is timed like data.
 foreach {reset clock} {rst_core_n clk_core rst_ref_n clk_ref rst_obs_n clk_obs rst_cfg_n clk_cfg} {
   budget_in $clock 0.0 0.0 [get_ports $reset]
 }
-set reset_inputs [get_ports {rst_core_n rst_ref_n rst_obs_n rst_cfg_n}]
-# The resets are asynchronous and enter through a reset synchronizer, so only their wire is bounded.
-set_max_delay 7.0 -ignore_clock_latency -from $reset_inputs
-# A reset synchronizer has no hold requirement against an asynchronous source.
-set_false_path -hold -from $reset_inputs
+
+# scan enable and test mode, switched from each clock that they reach in shift
+if {$mode eq "shift"} {
+  foreach clock {clk_core clk_ref clk_obs clk_cfg} {
+    budget_in $clock 0.0 0.0 [get_ports scan_en] -add_delay
+  }
+  budget_in clk_core 0.0 0.0 [get_ports test_mode]
+}

@@ -5,15 +5,16 @@ import re
 import sys
 
 
-def drop_arc(text, pin, kind):
-    """The model without the arc of one timing_type at one pin."""
+def drop_arc(text, pin, kind, related=None):
+    """The model without the arc of one timing_type at one pin, against one clock if named."""
     start = text.index(f'    pin("{pin}") {{\n')
     end = text.index("\n    }\n", start) + 1
     body = text[start:end]
     arcs = list(re.finditer(r"^      timing\(\) \{\n.*?^      \}\n", body, re.M | re.S))
-    found = [arc for arc in arcs if f"timing_type : {kind};" in arc.group(0)]
+    found = [arc for arc in arcs if f"timing_type : {kind};" in arc.group(0)
+             and (related is None or f'related_pin : "{related}";' in arc.group(0))]
     if not found:
-        sys.exit(f"break view: {pin} has no {kind} arc")
+        sys.exit(f"break view: {pin} has no {kind} arc{f' against {related}' if related else ''}")
     body = body[:found[0].start()] + body[found[0].end():]
     return text[:start] + body + text[end:]
 
