@@ -3,7 +3,11 @@
 ROUTE_COMMON = flow/corners.tcl flow/timing_summary.tcl tools/layout_settings.tcl $(FLOW_COMMON)
 CLOCK_REPORT_BAD = tests/cases/clock_report_bad
 
-.PHONY: cts route gds final clock-report clock-report-bad hold-share hold-share-bad eco picture-routed clean-route
+# database of the floorplan picture, which can be an ECO's (build/eco1/lestes_orx.def)
+FLOORPLAN_PICTURE_DEF ?= build/eco/lestes_orx.def
+FLOORPLAN_PICTURE ?= build/picture/lestes_orx_floorplan.png
+
+.PHONY: cts route gds final clock-report clock-report-bad hold-share hold-share-bad eco picture-routed picture-floorplan clean-route
 
 cts: build/cts/lestes_orx.def
 route: build/final/lestes_orx.def
@@ -13,6 +17,7 @@ clock-report: build/final/skew_schedule.rst
 hold-share: build/final/hold_share.txt
 eco: build/eco/lestes_orx.def
 picture-routed: build/picture/lestes_orx_routed.png
+picture-floorplan: $(FLOORPLAN_PICTURE)
 
 # register trees, then the SRAM clock pins joined ahead of them
 build/cts/1_tree.sha256: flow/cts.tcl flow/clock_paths.tcl build/place/lestes_orx.def $(ROUTE_COMMON) FORCE
@@ -101,8 +106,19 @@ build/picture/lestes_orx_routed.png: build/picture/routed.sha256
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture_routed.tcl > build/picture/picture_routed.log 2>&1 \
 	  || { tail -25 build/picture/picture_routed.log; exit 1; }
 
+# Floorplan picture of the routed layout without its signal wiring. The labels and
+# highlights need the GUI, so this picture runs with -gui on the offscreen platform.
+$(FLOORPLAN_PICTURE:.png=.sha256): flow/picture_floorplan.tcl $(FLOORPLAN_PICTURE_DEF) FORCE
+	$(call input_stamp,openroad -gui)
+
+$(FLOORPLAN_PICTURE): $(FLOORPLAN_PICTURE:.png=.sha256)
+	FLOORPLAN_PICTURE_DEF=$(FLOORPLAN_PICTURE_DEF) FLOORPLAN_PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -exit flow/picture_floorplan.tcl > $(@:.png=.log) 2>&1 \
+	  || { tail -25 $(@:.png=.log); exit 1; }
+
 clean-route:
-	rm -rf build/cts build/route build/final build/eco build/picture/lestes_orx_routed.png build/picture/routed.sha256
+	rm -rf build/cts build/route build/final build/eco build/picture/lestes_orx_routed.png build/picture/routed.sha256 \
+	  build/picture/lestes_orx_floorplan.png build/picture/lestes_orx_floorplan.sha256 build/picture/lestes_orx_floorplan.log
 
 # Hand-off views in build/views, all from the database after the ECO: copies of the
 # database, DEF, GDS and SPEF, the abstract, a timing model for each mode and corner, the

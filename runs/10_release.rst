@@ -24,3 +24,8 @@ figures equal run 09's (setup +0.348 ns, hold +0.094 ns, IR drop 0.056%,
 mutants 96.7% and 100%), and the record check held all 16 items of the
 committed record. The README's table and the runs table were compared with
 this report and needed no change.
+
+The routed layout of the release, drawn from the database after the ECO
+(``make picture-routed``):
+
+.. image:: 10_routed.png
