@@ -6,7 +6,8 @@ it and working concrete cases through it. A second reading of the plan added
 the cases S1 to S5. Each row gives the failing case, its severity, what the
 plan does about it and the bench case or flow step that covers it. Bench cases
 are named as in the ``+test=`` argument of their run, which may list several. The delay acquisition, added after the
-RTL freeze for case S3, had a review of its own (A1 to A10).
+RTL freeze for case S3, had a review of its own (A1 to A10), and so did the
+ECO for a restart that meets a swap or a load (E1 to E14).
 
 Review of the plan
 ------------------
@@ -272,3 +273,89 @@ alone, with cases at K = 3 worked by pair index.
        tracker's reach and the source behind a reset may restart with
        another latency.
      - ``acquire_reset_obs``
+
+Review of ECO 1
+---------------
+
+The change for a restart that meets a swap or a load was reviewed from the
+requirements and the specification alone, before its RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - A restart that begins late in a swap ends before a two-copy write-back, whose first word then clears the outgoing chain's stale bit, while a one-copy write-back keeps it. With one chain in CHAIN_MASK the chain would load with its stale bit clear and not sweep.
+     - serious
+     - The stale bits are set in every cycle of the restart, and the restart clears the pipelines, so the drain ends a few cycles after it begins and the write-back's first word falls inside it (an assertion in the state store checks this). The incoming load waits for the restart's end, so the one-chain case loads stale and sweeps.
+     - ``swap_restart_obs``, ``swap_restart_ref``, ``swap_restart_hold``
+   * - E2
+     - The next load of the outgoing chain was said to use the written delay, but Reload can take copy 1.
+     - minor
+     - The next load follows Reload and sweeps from the phase of the copy it loads.
+     - ``swap_restart_obs``
+   * - E3
+     - The first cycle of a restart was not given, and nothing said what happens to pairs and to the observation FIFO while one write side is held in reset.
+     - serious
+     - The restart begins when the core sees the request, 5 to 8 core cycles after the release. Pairs stop while a write side writes nothing. A reset of one side held longer than the FIFO's depth of samples is left as a known limit of the release.
+     - ``swap_restart_hold``; the long reset is not covered
+   * - E4
+     - After the switch index is dropped, the first adapting pair was undefined, and words written before the restart could be read as valid.
+     - serious
+     - Words written before a restart are not valid, so pairs adapt again from D + 3 + max(K - 1, c + 2) pairs after it at the earliest.
+     - ``restart_words``, ``restart_blank``
+   * - E5
+     - A lock's delay update made just before a switch, with a restart in the drain, could be read as dropped, leaving a locked write-back at the last step's delay.
+     - serious
+     - A delay that the tracker or a lock has made is kept by the restart, and only updates still in the pipelines are dropped.
+     - ``swap_restart_obs`` (sweep to lock at six offsets)
+   * - E6
+     - The written state after a restart in the drain was free without a rule for the allowed outcomes.
+     - minor
+     - The taps can lack the last 8 LMS updates, the loop state the last loop update and the count the last 8 pairs. The bench found 8, not the 7 first written, at the earliest restart.
+     - ``swap_restart_obs``, ``swap_restart_ref`` (tolerances from the model)
+   * - E7
+     - The interface said the outgoing chain is always written back.
+     - minor
+     - Corrected to the usual write-back rules.
+     - ``swap_restart_obs``
+   * - E8
+     - The end of a blank that a restart meets was given only for a restart in a swap.
+     - minor
+     - Stated for every restart in Load and restart.
+     - ``restart_blank``
+   * - E9
+     - The interface said the delays are the same from the load on, which a later loop update breaks.
+     - minor
+     - They are equal at the first pair after the load.
+     - ``swap_restart_hold``
+   * - E10
+     - A host request waiting in the core when rst_core_n falls has no stated outcome.
+     - serious
+     - Not changed by the ECO, so left open and listed in the release notes.
+     - not covered
+   * - E11
+     - Overlapping core and stream resets leave the STATUS stale bits undefined, and released together has no tolerance.
+     - minor
+     - Not changed by the ECO, so left open and listed in the release notes.
+     - not covered
+   * - E12
+     - A restart in the cycle of n_s, a sweep that starts again from the restart, and both write sides following sw_chain were unclear.
+     - minor
+     - No switch starts while the streams are held, a sweep starts when the restart ends, and only the reference side follows sw_chain.
+     - ``swap_restart_obs``
+   * - E13
+     - A reset of a domain whose clock is stopped cannot begin a restart, which the text implied.
+     - minor
+     - It acts when its clock runs again.
+     - ``swap_restart_stopped``
+   * - E14
+     - The length of a blank after a restart cannot be predicted to the pair from the ports.
+     - minor
+     - The bench leaves that blank out of its blank-length check.
+     - ``swap_restart_obs``

@@ -171,16 +171,18 @@ Host access during a sweep
 
 Restart and swap
     A stream restart that begins in a swap lets the swap finish. The outgoing
-    chain is written back and stays stale (STATUS bits 15:8), its VALID and
-    good bits follow the usual write-back rules, and the incoming chain shown
-    on ``sw_chain`` is active and, with CTRL bit 4 set, sweeps from its load.
-    A core reset in a swap clears VALID, so every chain's next load is cold.
-    The specification's section Restart during a swap gives the details.
+    chain is written back by the usual rules (nothing after a sweep that was
+    dropped or did not lock) and stays stale (STATUS bits 15:8), and the
+    incoming chain shown on ``sw_chain`` is loaded once the restart has ended
+    and, with CTRL bit 4 set, sweeps from that load. A core reset in a swap
+    clears VALID, so every chain's next load is cold. The specification's
+    section Restart during a swap gives the details.
 
 Load and restart
-    When the swap's load falls in a cycle of a restart, the loaded delay is
-    taken, so DELAY, the capture header's delay and the delay that forms the
-    pairs are the same from that cycle on.
+    A load waits for a restart that runs, and a restart waits one cycle for a
+    load that is due, so they never meet. DELAY, the capture header's delay
+    and the delay that forms the pairs are equal at the first pair after the
+    load.
 
 Switch during a swap or a capture
     A SWITCH write during a swap or blank is kept and served at the end of the

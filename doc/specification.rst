@@ -235,36 +235,52 @@ Switch sequence
 
 Restart during a swap
     A stream restart (by ``rst_ref_n``, ``rst_obs_n`` or a write side that
-    leaves its reset) can only begin after ``n_s``, because no switch starts
-    while the streams are held. Whenever it begins, from ``n_s`` through the
-    drain, the write-back and the read, the swap runs to its end and the
-    incoming chain is active afterwards, as ``sw_chain`` shows from ``n_s`` on.
+    leaves its reset) begins in the core cycle in which the core sees the
+    request, which is some 5 to 8 core cycles after the reset is released. No
+    switch starts while the streams are held, so a restart that meets a swap
+    begins after ``n_s``. Whenever it begins, in the drain, the write-back or
+    the read, the swap runs to its end and the incoming chain is active
+    afterwards, as ``sw_chain`` shows from ``n_s`` on. For example, with
+    chains 2 and 3 in CHAIN_MASK, a restart that begins three cycles after
+    ``n_s`` of the switch from 2 to 3 leaves chain 2 written back and stale,
+    and chain 3 loaded and active.
 
-    - The outgoing chain is written back by the usual rules (Write-back), with
-      the state that it holds when the restart begins. The restart drops the
-      dwell's updates that are still in the pipelines then, so the written taps
-      can lack up to the last 7 LMS updates and the loop state the last loop
-      update. The chain's stale bit stays set, because its delay is from before
-      the restart, so with acquisition on its next load sweeps from the written
-      phase ``P[15:0]``, and without it the written delay is used.
-    - The incoming chain is read and loaded by the usual rule (Reload). It is
-      stale, so with acquisition on it sweeps from its load. A restart in a
-      swap starts no sweep of its own before the load, so nothing of the
-      outgoing state is cleared before it is written.
-    - The switch index ``S`` is dropped. Both write sides follow ``sw_chain``
-      while they are held, so every reference word after the restart belongs
-      to the incoming chain.
-    - The blank keeps the pairs that it had left and ends after them, counted
-      from the first pair after the restart. A host state access that waits
-      for the swap runs once it ends, as without a restart.
+    - The outgoing chain is written back by the usual rules (Write-back), so
+      nothing is written after a sweep that was dropped or did not lock. The
+      state written is the one that it holds when the restart begins. The
+      restart drops the dwell's updates that are still in the pipelines then,
+      so the written taps can lack up to the last 8 LMS updates, the loop state
+      the last loop update, and the count of adapting pairs up to the last 8
+      pairs. A delay that the tracker or a sweep's lock has already made is
+      kept. The restart clears the pipelines, so the drain ends a few cycles
+      after it begins and the write-back's first word always falls inside the
+      restart. The stale bits are set in every cycle of the restart, so the
+      outgoing chain stays stale. Its next load follows Reload and, with
+      acquisition on, sweeps from the phase ``P[15:0]`` of the copy that it
+      loads. Without acquisition the loaded delay is used.
+    - The incoming chain is read by the usual rule (Reload). Its load waits
+      for the end of the restart (see Load and restart). It is stale by then,
+      so with acquisition on it sweeps from its load. A restart in a swap
+      starts no sweep before the load, so nothing of the outgoing state is
+      cleared before it is written. With one chain in CHAIN_MASK the incoming
+      chain is the outgoing one, and it is stale and sweeps in the same way.
+    - The switch index ``S`` is dropped. The reference side follows
+      ``sw_chain`` while it is held, so every reference word written after
+      the restart belongs to the incoming chain, and the words written before
+      it are not valid (Stream restart).
+    - A host state access or VALID write that waits for the swap runs once
+      the swap has ended, as without a restart.
 
     A restart in the blank after the swap leaves the swap's result as it is.
-    With acquisition on, the active chain sweeps again from the restart (see
-    Delay acquisition, Start).
+    With acquisition on, the active chain sweeps again when the restart ends
+    (see Delay acquisition, Start).
 
-    The same holds when the sample clocks stop in a swap. The restart then
-    ends only once both write sides have answered, and the swap ends without
-    waiting for pairs, because the restart has cleared the pipelines.
+    A reset of a write side whose sample clock is stopped acts only when that
+    clock runs again, so a restart can begin in a swap whose clocks are
+    stopped only from a reset of the other side or from a request raised
+    before they stopped. Once begun, the restart clears the pipelines and the
+    swap ends without waiting for pairs. The restart itself ends once both
+    write sides have answered.
 
     A core reset in a swap ends it at once. Nothing more is written, the
     valid and good bits clear, so every chain's next load is cold, and no
@@ -440,14 +456,22 @@ Stream restart
     every cycle of the restart, so a write-back in that time leaves its chain
     stale.
 
-Load and restart in one cycle
+Load and restart
     A restart drops the updates in flight and holds the delay, and a load
-    sets the delay, taps and loop state. When a load falls in a cycle of a
-    restart, both take effect and the loaded delay wins: the aligner, the
-    tracker, the read window and the capture header all take it in that
-    cycle. A sweep that starts in that cycle, by the load or by the restart,
-    sets ``D = 2`` with the loaded phase in every one of them, so the delay
-    of the next pair always equals the tracker's after a load or a restart.
+    sets the delay, taps and loop state. The two never fall in one cycle, so
+    every unit that holds a delay (the aligner, the tracker, the read window
+    and the capture header) sees them in the same order. A load that is due
+    while a restart runs waits until the restart has ended, and a restart
+    that would begin in the cycle before a load begins one cycle later. The
+    delay of the first pair after a load therefore always equals the
+    tracker's, and so does the delay after a restart ends.
+
+    A restart clears both counts, and reference words written before it are
+    not valid, so after any restart pairs adapt again only from the first
+    pair whose window holds words written after it, that is ``D + 3 +
+    max(K - 1, c + 2)`` pairs after the restart at the earliest. A blank that
+    a restart meets keeps the pairs that it had left and ends after them,
+    counted from the first pair after the restart.
 
 Resets alone
     ``rst_core_n`` clears the register file, the sequencer, the valid and good
