@@ -87,18 +87,18 @@
   "seconds": 6,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload +seed=1",
-   "+test=switch +seed=1",
-   "+test=swap,swap_stopped +seed=1",
-   "+test=track +seed=1",
-   "+test=capture_stall,meet +seed=1",
-   "+test=reset_core +seed=1",
+   "+test=workload,restart_words +seed=1",
+   "+test=switch,restart_blank,swap_restart_hold +seed=1",
+   "+test=swap,swap_stopped,swap_restart_stopped +seed=1",
+   "+test=track,swap_restart_obs +seed=1",
+   "+test=capture_stall,meet,swap_reset_core +seed=1",
+   "+test=reset_core,acquire_lock_meet +seed=1",
    "+test=reset_ref,reset_cfg +seed=1",
    "+test=reset_obs,acquire_reset_obs +seed=1",
    "+test=reset_all +seed=2",
-   "+test=reset_transfer +seed=1",
+   "+test=reset_transfer,swap_restart_ref +seed=1",
    "+test=acquire_cold,acquire_short,acquire_idle +seed=1",
-   "+test=acquire_muted,acquire_switch +seed=1"
+   "+test=acquire_muted,acquire_switch,acquire_any_peak +seed=1"
   ]
  },
  "spec": "doc/specification.rst",

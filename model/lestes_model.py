@@ -144,6 +144,7 @@ class Aligner:
 
     def load(self, state):
         self.acc = list(state.taps)
+        self.previous_update = None
         self.pending_taps = deque()
         self.delay = state.delay
         self.delay_visible = state.delay
@@ -172,6 +173,9 @@ class Aligner:
         return ChainState(self.acc, self.delay, self.integrator)
 
     def apply_tap_update(self, update):
+        # The last update is kept beside the taps it changed, because a restart in a
+        # swap can still drop it in the RTL, where it lands as the next pair forms.
+        self.previous_update = (list(self.acc), update)
         _, k, delta_i, delta_q = update
         a_i, a_q = self.acc[k]
         self.acc[k] = (saturate(a_i + delta_i, 32), saturate(a_q + delta_q, 32))
@@ -402,17 +406,27 @@ class Block:
         self.reset_registers()
 
     def reset_core_keep(self):
-        """Core reset: RAM contents and the bench's records survive."""
+        """Core reset: RAM contents and the bench's records survive.
+
+        A core reset in a swap ends it at once and writes nothing more. The valid
+        and good bits clear with the register file, so every next load is cold.
+        """
         self.reset_registers()
 
-    def stream_restart(self):
+    def stream_restart(self, first_pair=None, blank_left=0):
         """A restart that the core reset did not cause marks every saved delay stale.
 
         With acquisition on, a restart that ends in a blank or a dwell sweeps the
         active chain again. The dwell counter then keeps the pairs it had left.
+        Given first_pair, the first pair after the restart, reference words before
+        it are not valid, and a blank ends blank_left pairs after it.
         """
         self.stale = 0xFF
         self.aligner.stream_restart()
+        if first_pair is not None:
+            self.restart_from = first_pair
+            if self.mode == "blank":
+                self.blank_end = first_pair + blank_left
         if self.filling is not None:
             self.banks.remove(self.filling)
             self.filling = None
@@ -425,6 +439,55 @@ class Block:
                 self.dwell_end = None
             self.aligner.start_sweep()
             self.outcome = "running"
+
+    def restart_in_swap(self, first_pair, blank_left=0):
+        """A stream restart that begins in the swap of the last switch, after n_s.
+
+        The swap runs to its end. The outgoing chain was written back at n_s by the
+        usual rules, but from the state that it held when the restart began, so the
+        words may lack the updates that the switch lists as in flight (see
+        lacking_tolerance). Its stale bit stays set. The incoming chain keeps its
+        load, and the loaded delay wins over the delay that the restart holds, in
+        every unit. With acquisition on it sweeps from that load with the loaded
+        phase, as does a load that falls in a cycle of the restart.
+
+        The switch index is dropped and reference words before first_pair, the
+        first pair after the restart, are not valid. The blank ends blank_left
+        pairs after first_pair.
+        """
+        switch = self.switches[-1]
+        assert self.mode == "blank" and switch["pair"] == self.switch_pair, switch
+        self.stale = 0xFF
+        self.aligner.stream_restart()
+        self.restart_from = first_pair
+        if self.filling is not None:
+            self.banks.remove(self.filling)
+            self.filling = None
+        self.blank_end = first_pair + blank_left
+        if self.ctrl & 16:
+            self.aligner.start_sweep()
+            self.outcome = "running"
+        switch["restart"] = True
+        switch["sweep"] = self.outcome == "running"
+
+    def lacking_tolerance(self, switch):
+        """Largest difference, tap by tap, between the written-back taps and the
+        same taps without a tail of the LMS updates that were in flight at n_s,
+        and the same for the delay without the last loop update."""
+        taps = list(switch["held"])
+        states = [list(taps)]
+        for _, k, delta_i, delta_q in switch["lacking"]:
+            a_i, a_q = taps[k]
+            taps[k] = (saturate(a_i + delta_i, 32), saturate(a_q + delta_q, 32))
+            states.append(list(taps))
+        full = states[-1]
+        tolerance = []
+        for k in range(self.eq_taps):
+            tolerance.append(max(max(abs(full[k][0] - state[k][0]), abs(full[k][1] - state[k][1]))
+                                 for state in states))
+        # A loop update moves P by at most the step clamp
+        delay_tolerance = 4096 if switch["lacking_loop"] else 0
+        return tolerance, delay_tolerance
 
     def valid_chains(self):
         chains = 0
@@ -465,6 +528,7 @@ class Block:
         self.host_switch = False
         self.enable_pending = False
         self.switch_index = 0
+        self.restart_from = -(1 << 30)
         self.reference_select = [(-(1 << 30), 0)]
         self.aligner.load(ChainState([(0, 0)] * self.eq_taps, 0, 0))
         self.aligner.restart()
@@ -494,7 +558,7 @@ class Block:
         return store_sample(self.obs_tables[chain][n % self.period], True)
 
     def reference(self, m):
-        if m < self.switch_index:
+        if m < self.switch_index or m < self.restart_from:
             return store_sample(0, False), False
         chain = self.chain
         for index, selected in self.reference_select:
@@ -657,6 +721,13 @@ class Block:
         saved = None
         outcome = self.outcome
         written = self.mode != "idle" and outcome not in ("running", "unlocked")
+        held = list(self.aligner.acc)
+        lacking = list(self.aligner.pending_taps)
+        previous = self.aligner.previous_update
+        if previous is not None and previous[1][0] >= n - self.aligner.LMS_LATENCY - 1:
+            held = list(previous[0])
+            lacking = [previous[1]] + lacking
+        lacking_loop = list(self.aligner.pending_delay)
         if written:
             good, saved = self.write_back(outgoing, not self.disturbed, outcome == "locked")
         incoming = self.next_chain()
@@ -673,7 +744,8 @@ class Block:
         self.switches.append({"pair": n, "from": outgoing, "to": incoming, "good": good,
                               "saved": saved, "source": source, "written": written,
                               "outcome": outcome, "sweep": self.outcome == "running",
-                              "blank": clamp(64, 512, self.blank), "disturbed": self.disturbed})
+                              "blank": clamp(64, 512, self.blank), "disturbed": self.disturbed,
+                              "held": held, "lacking": lacking, "lacking_loop": lacking_loop})
         self.disturbed = False
         self.chain = incoming
         self.switch_pair = n

@@ -7,6 +7,7 @@ tables are shared by every case.
 """
 
 import argparse
+import copy
 import math
 import os
 import sys
@@ -43,6 +44,9 @@ WAIT_SETTLE = 0x15
 DELAY_NEAR = 0x16
 REF_IDLE = 0x17
 STOPPED_ACCESS = 0x18
+BRANCH = 0x19
+JUMP = 0x1A
+WRITE_AT = 0x1B
 END = 0xFF
 
 # Actions that the bench runs itself
@@ -57,6 +61,7 @@ CALL_SWEEP_CORE = 8
 CALL_ACCESS_TIMED = 9
 CALL_HOLD_RESET = 10
 CALL_RELEASE_RESET = 11
+CALL_RESET_TIMED = 12
 
 # Registers
 CTRL = 0x01
@@ -370,6 +375,30 @@ class Case:
         assert self.block.chain == chain and abs(delay - true_delay(chain)) <= tolerance, \
             (self.name, "chain %d at %.4f" % (self.block.chain, delay / SAMPLE_DELAY))
         self.op(DELAY_NEAR, tolerance, 0, true_delay(chain))
+
+    def reset_timed(self, reference_side, cycles, after_switch=True, hold=0, stopped=False):
+        """Stream reset a number of core cycles after sw_chain next changes, held hold core cycles longer."""
+        self.call(CALL_RESET_TIMED, (hold << 20) | (stopped << 18) | (after_switch << 17) |
+                  (reference_side << 16) | cycles)
+
+    def write_at(self, address, data, sample):
+        """Register write started while the streams run, once sample is taken."""
+        self.op(WRITE_AT, data, address, extra=sample)
+
+    def check_saved_near(self, switch):
+        """Words that a restart in the swap wrote back, within what it may lack."""
+        chain = switch["from"]
+        tolerance, delay_tolerance = self.block.lacking_tolerance(switch)
+        for copy in (0, 1) if switch["good"] else (0,):
+            base = (copy << 5) | (chain << 2)
+            for k in range(self.block.eq_taps):
+                self.op(TAP_NEAR, tolerance[k], base | k, self.block.tap_ram[base | k])
+            if delay_tolerance:
+                self.op(LOOP_NEAR, delay_tolerance, LOOP_WORD | base, self.block.loop_ram[base])
+            else:
+                self.state_check(LOOP_WORD | base)
+            # The count of adapting pairs may also miss the pairs still in the pipeline
+            self.op(LOOP_NEAR, 8, LOOP_WORD | base | 1, self.block.loop_ram[base | 1])
 
     def call(self, action, argument=0, address=0):
         if self.free_accesses is not None:
@@ -1265,10 +1294,407 @@ def case_swap_stopped():
     return case
 
 
+# Restarts that meet a swap
+
+SWAP_OUT = 5
+SWAP_IN = 6
+PRELOADED = (1 << (2 * SWAP_OUT + 1)) | (1 << (2 * SWAP_IN + 1))
+# Dwell of the outgoing chain. The dwell counter ends it while the streams run,
+# so the bench can time a reset from the change of sw_chain.
+OUT_DWELL = 500
+# The bench takes some hundred samples to see the restart end, so the renumbering
+# comes well after it.
+RESYNC_PAIRS = 500
+
+
+def swap_restart_prologue(case):
+    # GOOD_SHIFT 15 keeps every dwell from being good, so a write-back never
+    # touches copy 1 and the host can make the next load exact again.
+    case.configure(mask=(1 << SWAP_OUT) | (1 << SWAP_IN), dwell=OUT_DWELL, step=STEP_ACQUIRE | (15 << 24))
+    case.load_coefficients()
+    for chain in (SWAP_OUT, SWAP_IN):
+        case.preload(chain, 1, true_delay(chain), converged_taps(chain))
+    case.write(VALID, PRELOADED)
+    case.valid_from(1000)
+    case.ready(1)
+    case.write(CTRL, ENABLE_ALL)
+    case.run(case.n + 100)
+
+
+def restart_gap(case, start, first):
+    """Reference gap from start over the renumbering at first and any blank left after it.
+
+    No window then holds a word that the bench numbered before the renumbering,
+    and no pair can adapt before the blank has ended, wherever the restart fell.
+    """
+    case.gap("ref", start, first + 512 + 8 - start)
+
+
+def swap_restart(case, reference_side, cycles, acquire, sweep=False, hold=0):
+    """A stream reset timed from the switch out of the adapting chain."""
+    block = case.block
+    assert block.chain == SWAP_OUT and block.mode == "dwell" and block.aligner.sweep is None
+    case.write(DWELL, 60000)
+    case.write(CTRL, ENABLE_ALL | (16 if acquire else 0))
+    switch_pair = block.dwell_end
+    case.run(switch_pair - 30)
+    first = switch_pair + RESYNC_PAIRS
+    restart_gap(case, switch_pair + 2, first)
+    case.reset_timed(reference_side, cycles, hold=hold)
+    switch = case.run_to_switch()
+    assert switch["pair"] == switch_pair and switch["from"] == SWAP_OUT and switch["lacking"], switch
+    block.restart_in_swap(first)
+    case.sync(first)
+    case.run(first + 150)
+
+    # Outgoing chain written back and stale, incoming chain active
+    case.full_status()
+    case.read(VALID)
+    case.read(DELAY)
+    case.check_saved_near(switch)
+    case.write(VALID, block.valid & ~(1 << (2 * SWAP_OUT)))
+
+    if sweep:
+        assert case.check_decision()["locked"]
+        case.run(block.aligner.adapt_from + 600)
+        case.read(DELAY)
+    elif not acquire:
+        # The incoming chain forms its pairs at the loaded delay
+        case.run(first + 1000)
+        case.read(DELAY)
+    case.write(DWELL, OUT_DWELL)
+    case.write(CTRL, ENABLE_ALL)
+    case.write(SWITCH, 1)
+    case.run(case.n + 100)
+    assert block.chain == SWAP_OUT and block.switches[-1]["source"] == "copy1", block.switches[-1]
+
+
+def swap_restart_case(name, reference_side, sweeps=()):
+    case = Case(name)
+    swap_restart_prologue(case)
+    # Every core cycle of the swap and a little of the blank after it, first
+    # with acquisition off and then on
+    for acquire in (False, True):
+        for cycles in range(45):
+            swap_restart(case, reference_side, cycles, acquire, acquire and cycles in sweeps)
+    case.capture_wait()
+    case.check_saved()
+    case.finish()
+    return case
+
+
+def case_swap_restart_hold():
+    case = Case("swap_restart_hold")
+    swap_restart_prologue(case)
+    # The restart begins in the drain and its end moves across the read and the
+    # load, one core cycle at a time
+    for hold in range(41):
+        swap_restart(case, 0, 2, hold % 4 == 3, hold=hold)
+    case.capture_wait()
+    case.check_saved()
+    case.finish()
+    return case
+
+
+def swap_restart_stopped(case, hold, acquire):
+    """A reset made while the sample clocks are stopped just after n_s, with the swap waiting for them."""
+    block = case.block
+    assert block.chain == SWAP_OUT and block.mode == "dwell" and block.aligner.sweep is None
+    case.write(DWELL, 60000)
+    case.write(CTRL, ENABLE_ALL | (16 if acquire else 0))
+    switch_pair = block.dwell_end
+    first = switch_pair + RESYNC_PAIRS
+    restart_gap(case, switch_pair + 3, first)
+    case.run(switch_pair + 2, swap_pause=True)
+    switch = block.switches[-1]
+    assert switch["pair"] == switch_pair and switch["from"] == SWAP_OUT and switch["lacking"], switch
+    case.reset_timed(0, 4, after_switch=False, hold=hold, stopped=True)
+    block.restart_in_swap(first)
+    case.sync(first)
+    case.run(first + 150)
+    case.full_status()
+    case.read(VALID)
+    case.read(DELAY)
+    case.check_saved_near(switch)
+    case.write(VALID, block.valid & ~(1 << (2 * SWAP_OUT)))
+    if not acquire:
+        case.run(first + 1000)
+        case.read(DELAY)
+    case.write(DWELL, OUT_DWELL)
+    case.write(CTRL, ENABLE_ALL)
+    case.write(SWITCH, 1)
+    case.run(case.n + 100)
+
+
+def case_swap_restart_stopped():
+    case = Case("swap_restart_stopped")
+    swap_restart_prologue(case)
+    for hold in range(24):
+        swap_restart_stopped(case, hold, hold % 4 == 3)
+    case.capture_wait()
+    case.check_saved()
+    case.finish()
+    return case
+
+
+def case_swap_restart_obs():
+    return swap_restart_case("swap_restart_obs", 0, sweeps=range(4, 45, 8))
+
+
+def case_swap_restart_ref():
+    return swap_restart_case("swap_restart_ref", 1, sweeps=range(0, 45, 8))
+
+
+def swap_reset_core(case, cycles, acquire):
+    block = case.block
+    assert block.chain == SWAP_OUT and block.mode == "dwell"
+    switch_pair = block.dwell_end
+    case.run(switch_pair - 30)
+    case.lenient()
+    case.call(CALL_RESET_CORE, cycles)
+    switch = case.run_to_switch()
+    assert switch["pair"] == switch_pair and switch["to"] == SWAP_IN, switch
+    block.reset_core_keep()
+    case.sync(case.n + 3000)
+    case.run(case.n + 200)
+    for address in (CTRL, VALID):
+        case.read(address)
+    case.full_status()
+
+
+def case_swap_reset_core():
+    case = Case("swap_reset_core")
+    swap_restart_prologue(case)
+    block = case.block
+    for index, cycles in enumerate(range(0, 36, 4)):
+        acquire = bool(index & 1)
+        swap_reset_core(case, cycles, acquire)
+
+        # Every next load is cold
+        case.configure(mask=(1 << SWAP_OUT) | (1 << SWAP_IN), dwell=800, step=STEP_ACQUIRE | (15 << 24))
+        case.strict_again()
+        case.write(CTRL, ENABLE_FIXED | (16 if acquire else 0))
+        case.run(case.n + 200)
+        assert block.switches[-1]["source"] == "cold", block.switches[-1]
+        case.full_status()
+        case.read(DELAY)
+        case.read(VALID)
+        if not acquire:
+            case.run(case.n + 400)
+        case.capture_wait()
+
+        # The host trusts the preloaded copies again
+        case.write(CTRL, ENABLE_FIXED & ~1)
+        case.write(DWELL, OUT_DWELL)
+        case.write(VALID, PRELOADED)
+        case.write(CTRL, ENABLE_FIXED)
+        case.run(case.n + 100)
+        assert block.chain == SWAP_OUT and block.switches[-1]["source"] == "copy1", block.switches[-1]
+
+    case.finish()
+    return case
+
+
+def case_restart_blank():
+    case = Case("restart_blank")
+    swap_restart_prologue(case)
+    case.write(DWELL, 60000)
+    case.write(BLANK, 128)
+    block = case.block
+    for acquire in (False, True):
+        case.write(CTRL, ENABLE_FIXED | (16 if acquire else 0))
+        case.write(SWITCH, 1)
+        switch_pair = case.n - 1
+        case.run(switch_pair + 60)
+        assert block.mode == "blank" and block.switches[-1]["pair"] == switch_pair
+        first = case.n + RESYNC_PAIRS
+        restart_gap(case, case.n + 1, first)
+        case.reset_timed(0, 0, after_switch=False)
+        block.stream_restart(first_pair=first)
+        case.sync(first)
+        case.run(first + 150)
+        # The swap's result stands, and acquisition sweeps the active chain again
+        case.full_status()
+        case.read(DELAY)
+        case.check_saved([SWAP_OUT])
+        case.write(VALID, block.valid & ~(1 << (2 * SWAP_OUT)))
+        if acquire:
+            assert case.check_decision()["locked"]
+            case.run(block.aligner.adapt_from + 600)
+        else:
+            case.run(first + 1000)
+        case.read(DELAY)
+        case.write(CTRL, ENABLE_FIXED)
+        case.write(SWITCH, 1)
+        case.run(case.n + 400)
+    case.capture_wait()
+    case.check_saved()
+    case.finish()
+    return case
+
+
+def case_restart_words():
+    case = Case("restart_words")
+    # Chain 0 runs at D = 245, so for about 248 pairs after a restart its window
+    # reaches addresses that still hold words from before it.
+    case.configure(mask=0x01, dwell=60000, step=STEP_ACQUIRE | (15 << 24))
+    case.load_coefficients(used_phases(0x0A00 << 10, true_delay(0)))
+    case.preload(0, 1, true_delay(0), converged_taps(0))
+    case.write(VALID, 1 << 1)
+    case.valid_from(1000)
+    case.ready(1)
+    case.write(CTRL, ENABLE_FIXED)
+    block = case.block
+    case.run(case.n + 700)
+    for acquire in (False, True):
+        case.write(CTRL, ENABLE_FIXED | (16 if acquire else 0))
+        # The reference stays valid up to the reset and the observation after it.
+        # The gap keeps the words that the bench numbers before the renumbering
+        # out of every window, which the restart does for the older words too.
+        # The observation gap leaves no update in flight when the restart begins.
+        pause = case.n + 300
+        case.gap("obs", pause - 20, 32)
+        case.run(pause)
+        first = pause + RESYNC_PAIRS
+        case.gap("ref", pause + 1, first + 20 - (pause + 1))
+        case.reset_timed(0, 0, after_switch=False)
+        block.stream_restart(first_pair=first)
+        case.sync(first)
+        case.full_status()
+        case.read(DELAY)
+        if acquire:
+            assert case.check_decision()["locked"]
+            case.run(block.aligner.adapt_from + 600)
+        else:
+            case.run(first + 1100)
+        case.read(DELAY)
+    case.capture_wait()
+    case.finish()
+    return case
+
+
+# LOCK_SHIFT at a sweep without its peak
+
+LOCK_CHAIN = 6
+
+
+def mute_peak(case, steps=4):
+    """Mute the observation over the sweep steps around the true lag, found by a dry run."""
+    trial = copy.deepcopy(case.block)
+    true_step = (int(true_delay(LOCK_CHAIN) >> 16) + 1 - 2) // 3
+    n = case.pair_next
+    start = None
+    while trial.aligner.sweep is None or trial.aligner.sweep.step <= true_step + steps:
+        trial.pair(n)
+        if start is None and trial.aligner.sweep is not None and trial.aligner.sweep.step == true_step - steps:
+            start = n
+        n += 1
+    case.mute(LOCK_CHAIN, start, n - start)
+
+
+def lock_prologue(case, lock_shift, control):
+    case.configure(mask=1 << LOCK_CHAIN, dwell=2000, step=STEP_TUNED | (lock_shift << 28))
+    case.load_coefficients()
+    case.valid_from(1000)
+    case.ready(1)
+    case.write(CTRL, control)
+    case.run(case.n + 100)
+    assert case.block.aligner.sweep is not None
+    mute_peak(case)
+
+
+def case_acquire_any_peak():
+    case = Case("acquire_any_peak")
+    lock_prologue(case, 8, ENABLE_ACQUIRE)
+    # LOCK_SHIFT 8 and 15 lock on the largest lag that is left, where 6 does not
+    trial = copy.deepcopy(case)
+    trial.block.write(STEP, STEP_TUNED | (6 << 28))
+    assert not trial.check_decision()["locked"]
+    decision = case.check_decision()
+    assert decision["locked"], decision
+    case.run(case.block.aligner.adapt_from + 600)
+    case.read(DELAY)
+    case.run(case.block.dwell_end + 150)
+    case.full_status()
+    case.check_saved([LOCK_CHAIN])
+
+    # Enabled again with no valid copy, the chain sweeps from cold
+    case.write(CTRL, ENABLE_ACQUIRE & ~1)
+    case.write(STEP, STEP_TUNED | (15 << 28))
+    case.write(VALID, 0)
+    case.write(CTRL, ENABLE_ACQUIRE)
+    case.run(case.n + 100)
+    assert case.block.aligner.sweep is not None
+    mute_peak(case)
+    decision = case.check_decision()
+    assert decision["locked"], decision
+    case.run(case.block.aligner.adapt_from + 600)
+    case.read(DELAY)
+    case.capture_wait()
+    case.finish()
+    return case
+
+
+def case_acquire_lock_meet():
+    case = Case("acquire_lock_meet")
+    # No capture, so that the two outcomes expect the same blocks
+    lock_prologue(case, 6, ENABLE_ACQUIRE & ~8)
+    trial = copy.deepcopy(case)
+    trial.run_until(lambda: trial.next_decision() is not None)
+    decision_pair = trial.next_decision()
+    case.run(decision_pair - 300)
+    # The write of LOCK_SHIFT 8 is acknowledged around the decision pair, so it
+    # may count for this decision or only for the next one.
+    new_step = STEP_TUNED | (8 << 28)
+    case.write_at(STEP, new_step, decision_pair - 20)
+    counted = copy.deepcopy(case)
+    for n in range(counted.pair_next, decision_pair):
+        counted.block.pair(n)
+    counted.pair_next = decision_pair
+    counted.block.write(STEP, new_step)
+    missed = copy.deepcopy(case)
+    for n in range(missed.pair_next, decision_pair + 1):
+        missed.block.pair(n)
+    missed.pair_next = decision_pair + 1
+    missed.block.write(STEP, new_step)
+    stop = decision_pair + 200
+    for outcome in (counted, missed):
+        outcome.advance(stop)
+    locked = [outcome.block.decisions[-1]["locked"] for outcome in (counted, missed)]
+    assert locked == [True, False], locked
+    case.op(RUN, stop)
+
+    # Branch on the chain's lock-failed bit
+    mask = 1 << (24 + LOCK_CHAIN)
+    case.op(MASK, mask)
+    case.op(BRANCH, counted.block.status() & mask, STATUS, extra=missed.block.status() & mask)
+    jump = len(case.ops)
+    case.op(JUMP, 0, 1)
+    for outcome in (counted, missed):
+        outcome.ops = []
+        outcome.full_status()
+        outcome.read(DELAY)
+        outcome.read(STEP)
+        outcome.run(outcome.block.dwell_end + 50)
+        outcome.full_status()
+        outcome.read(VALID)
+        outcome.check_saved([LOCK_CHAIN])
+        outcome.leave_blank()
+        outcome.finish()
+        assert not outcome.expected
+    case.ops[jump] = (JUMP << 56) | (1 << 40) | (len(case.ops) + len(counted.ops))
+    case.ops.extend(counted.ops)
+    case.ops.extend(missed.ops)
+    return case
+
+
 CASES = [case_workload, case_switch, case_swap, case_track, case_capture_stall, case_meet,
          case_reset_core, case_reset_ref, case_reset_obs, case_reset_cfg, case_reset_all,
          case_reset_transfer, case_acquire_cold, case_acquire_reset_obs, case_acquire_muted,
-         case_acquire_switch, case_acquire_short, case_acquire_idle, case_swap_stopped]
+         case_acquire_switch, case_acquire_short, case_acquire_idle, case_swap_stopped,
+         case_swap_restart_obs, case_swap_restart_ref, case_swap_restart_hold,
+         case_swap_restart_stopped, case_swap_reset_core, case_restart_blank,
+         case_restart_words, case_acquire_any_peak, case_acquire_lock_meet]
 
 
 def main():
