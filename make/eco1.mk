@@ -3,11 +3,16 @@
 
 ECO1 = build/eco1
 ECO1_PATCH = eco/eco1.patch
+ECO1_SIGNALS = eco/eco1.signals
 ECO1_RTL = $(patsubst rtl/%,$(ECO1)/src/rtl/%,$(RTL))
 
-.PHONY: eco1-src
+.PHONY: eco1-src eco1-synth eco1-edits eco1 eco1-final eco1-frozen eco1-signoff
+ECO1_SIGNOFF_FLAGS ?= --release
 
 eco1-src: $(ECO1)/src/applied
+eco1-synth: $(ECO1)/synth/lestes_orx.v
+eco1-edits: $(ECO1)/edits/edits.tcl
+eco1: $(ECO1)/final/lestes_orx.def
 
 # The patch applies to a copy of the frozen RTL and bench, so that the release 1.0 build
 # keeps its own sources.
@@ -22,3 +27,60 @@ $(ECO1)/src/applied: $(ECO1)/src/inputs.sha256
 	  || { cat patch.log; exit 1; }
 	@grep -c "^patching file" $(ECO1)/src/patch.log | sed 's/^/eco1: patched files: /'
 	touch $@
+
+# synthesis of the patched RTL with the release's script and constraints
+$(ECO1)/synth/inputs.sha256: $(ECO1)/src/applied $(ECO1_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
+	$(call input_stamp,$(SYNTHESIZE) $(EQ_TAPS) $(ECO1_RTL))
+
+$(ECO1)/synth/lestes_orx.v: $(ECO1)/synth/inputs.sha256
+	$(SYNTHESIZE) $@ constraints/func.sdc $(EQ_TAPS) $(ECO1_RTL) > $(ECO1)/synth/synth.log 2>&1 \
+	  || { tail -25 $(ECO1)/synth/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(ECO1)/synth/synth.log
+
+# netlist edits from the patched synthesis against the routed database of release 1.0
+ECO1_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+$(ECO1)/edits/inputs.sha256: scripts/eco_netlist.py $(ECO1_SIGNALS) $(ECO1)/synth/lestes_orx.v build/eco/lestes_orx.def FORCE
+	$(call input_stamp,python3)
+
+$(ECO1)/edits/edits.tcl: $(ECO1)/edits/inputs.sha256
+	python3 scripts/eco_netlist.py --new $(ECO1)/synth/lestes_orx.v --layout build/eco/lestes_orx.v --def build/eco/lestes_orx.def \
+	  --signals $(ECO1_SIGNALS) --liberty $(ECO1_LIBERTY) --tcl $@ --report $(ECO1)/edits/report.txt
+
+# the ECO stage on the routed database
+$(ECO1)/final/inputs.sha256: flow/eco1.tcl $(ECO1)/edits/edits.tcl build/eco/lestes_orx.def $(ROUTE_COMMON) FORCE
+	$(call input_stamp,$(LAYOUT))
+
+$(ECO1)/final/lestes_orx.def: private TOOL_THREADS = 8
+$(ECO1)/final/lestes_orx.def: $(ECO1)/final/inputs.sha256
+	$(call layout_step,flow/eco1.tcl,placement routed route_violations antennas clocked,$(ECO1)/final/eco1.log)
+	@grep -E "^eco1" $(ECO1)/final/eco1.log
+
+# GDS of the ECO database, and the frozen table of its sign-off configuration, which is
+# committed because the configuration includes it
+$(ECO1)/final/lestes_orx.odb $(ECO1)/final/lestes_orx.v $(ECO1)/reports/removed.txt: $(ECO1)/final/lestes_orx.def ;
+
+$(ECO1)/final/gds.sha256: scripts/gds.py $(ECO1)/final/lestes_orx.def FORCE
+	$(call input_stamp,$(PYTHON_EXE))
+
+$(ECO1)/final/lestes_orx.gds: $(ECO1)/final/gds.sha256
+	$(PYTHON_EXE) scripts/gds.py --def $(ECO1)/final/lestes_orx.def --top lestes_orx --out $@ \
+	  > $(ECO1)/final/gds.log 2>&1 || { tail -25 $(ECO1)/final/gds.log; exit 1; }
+	@grep -E "^gds" $(ECO1)/final/gds.log
+
+eco1-frozen: $(ECO1)/final/lestes_orx.def
+	python3 scripts/eco_frozen.py --removed $(ECO1)/reports/removed.txt --start build/eco/lestes_orx.def \
+	  --out signoff/lestes_orx_eco1.frozen.toml
+
+eco1-final: $(ECO1)/final/lestes_orx.gds
+
+# Sign-off of the ECO in its own folder. The frozen table must be the one that this
+# build's ECO stage gives.
+eco1-signoff: eco1-final
+	python3 scripts/eco_frozen.py --removed $(ECO1)/reports/removed.txt --start build/eco/lestes_orx.def \
+	  --out $(ECO1)/frozen.toml
+	@cmp -s $(ECO1)/frozen.toml signoff/lestes_orx_eco1.frozen.toml \
+	  || { echo "eco1: signoff/lestes_orx_eco1.frozen.toml differs from this build's removed cells"; exit 1; }
+	signoff run signoff/lestes_orx_eco1.toml $(ECO1_SIGNOFF_FLAGS) -j 10 --out build/signoff/lestes_orx_eco1

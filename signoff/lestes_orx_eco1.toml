@@ -1,12 +1,31 @@
 # Lestes-ORX ECO 1 on the routed database of release 1.0; the limits are the specification's
 name = "lestes_orx-eco1"
-include = ["signoff/lestes_orx.limits.toml", "signoff/lestes_orx.feed.toml"]
+include = ["signoff/lestes_orx.limits.toml", "signoff/lestes_orx.feed.toml", "signoff/lestes_orx_eco1.frozen.toml"]
 design = "eco/lestes_orx_eco1.json"
 
 [files]
 synth = "build/eco1/synth/lestes_orx.v"
 def = "build/eco1/final/lestes_orx.def"
 gds = "build/eco1/final/lestes_orx.gds"
+
+# The ECO's own bounds, set from the size of the change before its first sign-off run:
+# 321 gates from the edit and about 30 repair buffers, 231 gates that lost their loads,
+# no start cell moved, and the 738 nets whose pins the edit and its repairs changed.
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 260
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 900
 
 # Sign-off leaves the kit's extra DRC rules out of every run of a block over 10,000 cells,
 # a release included. They are run on their own with a copy of this file that sets them on
