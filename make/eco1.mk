@@ -50,7 +50,7 @@ $(ECO1)/edits/edits.tcl: $(ECO1)/edits/inputs.sha256
 	  --signals $(ECO1_SIGNALS) --liberty $(ECO1_LIBERTY) --tcl $@ --report $(ECO1)/edits/report.txt
 
 # the ECO stage on the routed database
-$(ECO1)/final/inputs.sha256: flow/eco1.tcl $(ECO1)/edits/edits.tcl build/eco/lestes_orx.def $(ROUTE_COMMON) FORCE
+$(ECO1)/final/inputs.sha256: flow/eco1.tcl eco/eco1_start.tcl $(ECO1)/edits/edits.tcl build/eco/lestes_orx.def $(ROUTE_COMMON) FORCE
 	$(call input_stamp,$(LAYOUT))
 
 $(ECO1)/final/lestes_orx.def: private TOOL_THREADS = 8
@@ -84,3 +84,31 @@ eco1-signoff: eco1-final
 	@cmp -s $(ECO1)/frozen.toml signoff/lestes_orx_eco1.frozen.toml \
 	  || { echo "eco1: signoff/lestes_orx_eco1.frozen.toml differs from this build's removed cells"; exit 1; }
 	signoff run signoff/lestes_orx_eco1.toml $(ECO1_SIGNOFF_FLAGS) -j 10 --out build/signoff/lestes_orx_eco1
+
+# Hand-off views and the project's own checks of the ECO database. They run the
+# release's targets in a tree of their own, whose build folder holds the ECO's database,
+# GDS and parasitics where the release keeps its own, its patched RTL and synthesis,
+# and the release's placement for the scan chains, which the ECO leaves as they are.
+# The database and GDS are marked old there, so that make builds nothing before them.
+ECO1_TREE = $(ECO1)/tree
+ECO1_HANDOFF = final equiv-final views views-check views-check-bad clock-report-bad hold-share-bad \
+  scan-sim-final reset-sim reset-sim-bad
+ECO1_REPORT ?= $(CURDIR)/build/signoff/lestes_orx_eco1/report.json
+
+.PHONY: eco1-handoff
+
+eco1-handoff: eco1-final
+	rm -rf $(ECO1_TREE)
+	mkdir -p $(ECO1_TREE)/build/eco $(ECO1_TREE)/build/final
+	for item in Makefile make flow scripts tools constraints tests signoff design.json model eco doc; do \
+	  ln -s $(CURDIR)/$$item $(ECO1_TREE)/$$item; done
+	ln -s $(CURDIR)/$(ECO1)/src/rtl $(ECO1_TREE)/rtl
+	ln -s $(CURDIR)/$(ECO1)/src/tb $(ECO1_TREE)/tb
+	ln -s $(CURDIR)/$(ECO1)/synth $(ECO1_TREE)/build/synth
+	ln -s $(CURDIR)/build/place $(ECO1_TREE)/build/place
+	for file in lestes_orx.odb lestes_orx.def lestes_orx.v; do \
+	  ln -s $(CURDIR)/$(ECO1)/final/$$file $(ECO1_TREE)/build/eco/$$file; done
+	ln -s $(CURDIR)/$(ECO1)/parasitics $(ECO1_TREE)/build/eco/parasitics
+	ln -s $(CURDIR)/$(ECO1)/final/lestes_orx.gds $(ECO1_TREE)/build/final/lestes_orx.gds
+	$(MAKE) -C $(ECO1_TREE) -o build/eco/lestes_orx.def -o build/final/lestes_orx.gds -o build/synth/lestes_orx.v \
+	  -o build/place/lestes_orx.def $(ECO1_HANDOFF) SIGNOFF_REPORT=$(ECO1_REPORT)

@@ -25,8 +25,6 @@ with open(args.out, "w") as handle:
     handle.write("except = [\n")
     for name in sorted(names):
         handle.write('  "%s",\n' % name.replace("\\", "\\\\").replace('"', '\\"'))
-    handle.write('  "FILLER_*",\n')
     handle.write("]\n")
-    handle.write('reason = "the gates listed lost their last load when the patch\'s logic replaced them and were removed; '
-                 'fill cells were taken out where the new gates stand and put back around them"\n')
+    handle.write('reason = "the gates listed lost their last load when the patch\'s logic replaced them, and were removed"\n')
 print("eco frozen: %d removed cells excepted" % len(names))

@@ -350,6 +350,9 @@ def main():
                 places[found.group(1).replace("\\", "")] = (int(found.group(2)), int(found.group(3)))
     new_words = Signatures(new, functions, args.width, args.seed)
     layout_words = Signatures(layout, functions, args.width, args.seed)
+    # A second draw of words confirms every net that the new logic takes over.
+    new_check = Signatures(new, functions, args.width, args.seed + 1)
+    layout_check = Signatures(layout, functions, args.width, args.seed + 1)
     mask = (1 << args.width) - 1
 
     # Clock pins, and the scan pins and outputs that the layout stitched, are not compared.
@@ -364,7 +367,8 @@ def main():
 
     def mismatches():
         return [point for point in points
-                if new_words.word(new_points[point]) != layout_words.word(layout_points[point])]
+                if new_words.word(new_points[point]) != layout_words.word(layout_points[point])
+                or new_check.word(new_points[point]) != layout_check.word(layout_points[point])]
 
     changed = mismatches()
     first_changed = list(changed)
@@ -426,28 +430,48 @@ def main():
             line = line.strip()
             if not line or line.startswith("#"):
                 continue
-            label, old_text, new_text = [part.strip() for part in line.split("::")]
-            values = {"R": lambda name: layout_words.leaf_word("register:%s/Q" % name), "M": mask}
-            old_word = eval(old_text, {}, values) & mask
-            new_word = eval(new_text, {}, values) & mask
-            sources = [n for n in new.drivers if new.kind(new.drivers[n][0]) == "gate" and new_words.word(n) == new_word]
+            fields = [part.strip() for part in line.split("::")]
+            if len(fields) not in (3, 4):
+                sys.exit("eco netlist: unparsed line in %s: %s" % (args.signals, line))
+            label, old_text, new_text = fields[:3]
+            written = fields[3] if len(fields) == 4 else None
+            words = []
+            for draw in (layout_words, layout_check):
+                values = {"R": lambda name, draw=draw: draw.leaf_word("register:%s/Q" % name), "M": mask}
+                words.append((eval(old_text, {}, values) & mask, eval(new_text, {}, values) & mask))
+            (old_word, new_word), (old_second, new_second) = words
+            sources = [n for n in new.drivers if new.kind(new.drivers[n][0]) == "gate"
+                       and new_words.word(n) == new_word and new_check.word(n) == new_second]
             if not sources:
                 sys.exit("eco netlist: signal %s: the synthesis has no net of its new value" % label)
-            for invert, value in ((False, old_word), (True, ~old_word & mask)):
-                targets = [n for n in layout.drivers if layout_logic(n) and layout_words.word(n) == value]
-                hinted.append((label, targets, sorted(sources)[0], invert))
+            for invert in (False, True):
+                flip = mask if invert else 0
+                targets = [n for n in layout.drivers if layout_logic(n) and layout_words.word(n) == old_word ^ flip
+                           and layout_check.word(n) == old_second ^ flip]
+                hinted.append((label, targets, sorted(sources)[0], invert, written))
             if not any(entry[1] for entry in hinted[-2:]):
                 sys.exit("eco netlist: signal %s: the layout has no net of its old value" % label)
-    for label, targets, source, invert in hinted:
+    # A signal whose new driver is written out by hand (the fourth field names the
+    # script) is substituted at its earliest net only, and the script drives that net.
+    written_scripts = []
+    for label, targets, source, invert, written in hinted:
         wanted = (~new_words.word(source) & mask) if invert else new_words.word(source)
         for net in sorted(targets, key=lambda name: (copy_depth(name), name)):
-            if layout_words.word(net) == wanted:
+            if layout_words.word(net) == wanted or (written and written in written_scripts):
                 continue
             for follower in layout_graph.cone_after(net):
                 layout_words.words.pop(follower, None)
             layout_words.words[net] = wanted
+            for follower in layout_graph.cone_after(net):
+                layout_check.words.pop(follower, None)
+            checked = new_check.word(source)
+            layout_check.words[net] = (~checked & mask) if invert else checked
             after = mismatches()
-            substitutions.append((net, source, invert, len(changed) - len(after)))
+            if written:
+                written_scripts.append(written)
+                substitutions.append((net, None, written, len(changed) - len(after)))
+            else:
+                substitutions.append((net, source, invert, len(changed) - len(after)))
             changed = after
 
     while changed:
@@ -498,15 +522,20 @@ def main():
         accepted = None
         for _, distance, net, candidate, invert in sorted(set(trials))[:80]:
             saved = dict(layout_words.words)
+            saved_check = dict(layout_check.words)
             for follower in layout_graph.cone_after(net):
                 layout_words.words.pop(follower, None)
+                layout_check.words.pop(follower, None)
             value = new_words.word(candidate)
             layout_words.words[net] = (~value & mask) if invert else value
+            value = new_check.word(candidate)
+            layout_check.words[net] = (~value & mask) if invert else value
             after = mismatches()
             if set(after) < set(changed):
                 accepted = (net, candidate, invert, after)
                 break
             layout_words.words = saved
+            layout_check.words = saved_check
         if accepted is None:
             break
         net, candidate, invert, after = accepted
@@ -529,6 +558,25 @@ def main():
     built = {}
     order = []
 
+    # A net whose word is constant may only be a rarely set signal (a wide compare), so
+    # constant words are taken only from tie cells.
+    def usable(name, word):
+        if word not in (0, mask):
+            return True
+        driver = layout.drivers.get(name)
+        return driver is not None and layout.kind(driver[0]) == "tie"
+
+    def drop_constants(table):
+        for word in (0, mask):
+            if word in table:
+                kept = [name for name in table[word] if usable(name, word)]
+                if kept:
+                    table[word] = kept
+                else:
+                    del table[word]
+
+    drop_constants(by_word)
+
     # Of the nets that carry a value, the one whose driver lies nearest the logic that
     # needs it is taken, so that the new gates stay beside the endpoints that they feed.
     def nearest(names, target, earliest=False):
@@ -549,7 +597,8 @@ def main():
             if current in nets:
                 stack.pop()
                 continue
-            sources = table.get(new_words.word(current))
+            sources = [name for name in table.get(new_words.word(current), [])
+                       if layout_check.word(name) == new_check.word(current)]
             if sources:
                 nets[current] = ("layout", nearest(sources, target, earliest))
                 stack.pop()
@@ -581,14 +630,19 @@ def main():
     changing = set()
     for net, candidate, invert, mended in substitutions:
         changing |= layout_graph.cone_after(net)
+    written_nets = []
     table_before = {}
     for word, names in words_before.items():
         kept = sorted((name for name in names if name not in changing), key=lambda name: (copy_depth(name), name))
         if kept:
             table_before[word] = kept
+    drop_constants(table_before)
     driver_nets = {}
     redriven = []
     for net, candidate, invert, mended in substitutions:
+        if candidate is None:
+            written_nets.append((net, invert))
+            continue
         driver = layout.drivers.get(net)
         # A substituted signal feeds many registers, so its new logic takes the
         # earliest copy of each input, whatever its place.
@@ -643,6 +697,8 @@ def main():
                 handle.write("[$inst findITerm %s] connect [eco_net {%s}]\n" % (pin, target))
                 handle.write("lappend eco_touched_nets {%s}\n" % target)
         handle.write("\n# substituted nets, driven anew\n")
+        for net, script in written_nets:
+            handle.write("source {%s}\nlappend eco_touched_nets {%s}\n" % (script, net))
         for net, source, pin in redriven:
             handle.write("eco_redrive {%s} {%s} %s\nlappend eco_touched_nets {%s}\n"
                          % (net, source, pin if pin else "-", net))
@@ -656,7 +712,10 @@ def main():
         handle.write("eco netlist: %d endpoints changed, %d mended by %d substituted nets, %d rewired, %d gates added\n"
                      % (len(first_changed), len(first_changed) - len(changed), len(substitutions), len(rewires), len(added)))
         for net, candidate, invert, mended in substitutions:
-            handle.write("substituted %s by %s%s, %d endpoints\n" % (net, "not " if invert else "", candidate, mended))
+            if candidate is None:
+                handle.write("substituted %s by the gates of %s, %d endpoints\n" % (net, invert, mended))
+            else:
+                handle.write("substituted %s by %s%s, %d endpoints\n" % (net, "not " if invert else "", candidate, mended))
         for point in changed:
             handle.write("rewired endpoint %s/%s\n" % point)
         for name in order:
