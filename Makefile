@@ -135,10 +135,13 @@ extra-drc: final
 	@grep -q '^extra_rules = true$$' build/extra_drc/lestes_orx.toml || { echo "extra-drc: the copy does not set extra_rules"; exit 1; }
 	signoff run build/extra_drc/lestes_orx.toml --only drc -j 4 --out build/signoff-extra-drc
 
-# Continuous integration: the bench checks, then the flow through placement with its own
-# checks, the equivalence proof of the placed netlist and the early sign-off run.
+# Continuous integration: the bench checks of the release and of ECO 1 on its patched
+# copy, then the flow through placement with its own checks, the equivalence proof of
+# the placed netlist and the early sign-off run.
 ci:
 	signoff run signoff/lestes_orx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
+	$(MAKE) eco1-src
+	signoff run signoff/lestes_orx_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-eco1
 	$(MAKE) model-check model-check-bad
 	$(MAKE) place flow-check flow-check-bad
 	$(MAKE) equiv equiv-bad
