@@ -4,6 +4,7 @@
 ECO1 = build/eco1
 ECO1_PATCH = eco/eco1.patch
 ECO1_SIGNALS = eco/eco1.signals
+ECO1_REBUILD = eco/eco1.rebuild
 ECO1_RTL = $(patsubst rtl/%,$(ECO1)/src/rtl/%,$(RTL))
 
 .PHONY: eco1-src eco1-synth eco1-edits eco1 eco1-final eco1-frozen eco1-signoff
@@ -42,12 +43,12 @@ ECO1_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
   $(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-$(ECO1)/edits/inputs.sha256: scripts/eco_netlist.py $(ECO1_SIGNALS) $(ECO1)/synth/lestes_orx.v build/eco/lestes_orx.def FORCE
+$(ECO1)/edits/inputs.sha256: scripts/eco_netlist.py $(ECO1_SIGNALS) $(ECO1_REBUILD) $(ECO1)/synth/lestes_orx.v build/eco/lestes_orx.def FORCE
 	$(call input_stamp,python3)
 
 $(ECO1)/edits/edits.tcl: $(ECO1)/edits/inputs.sha256
 	python3 scripts/eco_netlist.py --new $(ECO1)/synth/lestes_orx.v --layout build/eco/lestes_orx.v --def build/eco/lestes_orx.def \
-	  --signals $(ECO1_SIGNALS) --liberty $(ECO1_LIBERTY) --tcl $@ --report $(ECO1)/edits/report.txt
+	  --signals $(ECO1_SIGNALS) --rebuild $(ECO1_REBUILD) --liberty $(ECO1_LIBERTY) --tcl $@ --report $(ECO1)/edits/report.txt
 
 # the ECO stage on the routed database
 $(ECO1)/final/inputs.sha256: flow/eco1.tcl eco/eco1_start.tcl $(ECO1)/edits/edits.tcl build/eco/lestes_orx.def $(ROUTE_COMMON) FORCE

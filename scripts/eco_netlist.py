@@ -179,18 +179,20 @@ class Signatures:
         self.compiled = {}
 
     def leaf_word(self, name):
-        # Half the words are fair coins, the other half lean to 0 or to 1, so that
-        # wide compares and counts near their ends are reached too.
+        # The lanes of a word lean by turns to 0 and to 1, down to one bit in 256,
+        # so that a compare of a state or of several flags at once is reached too.
         generator = random.Random("%d:%s" % (self.seed, name))
+        lanes = 16
+        share = self.width // lanes
         word = 0
-        quarter = self.width // 4
-        for lane in range(4):
-            bits = generator.getrandbits(quarter)
-            if lane == 2:
-                bits &= generator.getrandbits(quarter) & generator.getrandbits(quarter)
-            if lane == 3:
-                bits |= generator.getrandbits(quarter) | generator.getrandbits(quarter)
-            word |= bits << (lane * quarter)
+        for lane in range(lanes):
+            bits = generator.getrandbits(share)
+            for _ in range(lane // 2):
+                if lane % 2:
+                    bits |= generator.getrandbits(share)
+                else:
+                    bits &= generator.getrandbits(share)
+            word |= bits << (lane * share)
         return word
 
     def leaf(self, net):
@@ -332,7 +334,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--signals", help="signals that the patch changes, with their old and new values")
-    parser.add_argument("--width", type=int, default=1024)
+    parser.add_argument("--rebuild", help="registers whose next state is rebuilt from registers and ports alone")
+    parser.add_argument("--width", type=int, default=16384)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
@@ -590,7 +593,7 @@ def main():
             return min(names, key=lambda name: (copy_depth(name), distance(name), name))
         return min(names, key=lambda name: (distance(name), copy_depth(name), name))
 
-    def realize(net, table=by_word, nets=nets, target=None, earliest=False):
+    def realize(net, table=by_word, nets=nets, target=None, earliest=False, built=built, tag=""):
         stack = [net]
         while stack:
             current = stack[-1]
@@ -616,10 +619,10 @@ def main():
             if missing:
                 stack.extend(missing)
                 continue
-            name = args.prefix + instance.strip("_")
+            name = args.prefix + tag + instance.strip("_")
             added[name] = (cell, dict(pins), nets)
             order.append(name)
-            nets[current] = ("new", args.prefix + current.strip("_").replace("[", "_").replace("]", ""))
+            nets[current] = ("new", args.prefix + "net_" + tag + current.strip("_").replace("[", "_").replace("]", ""))
             built[current] = nets[current]
             stack.pop()
         return nets[net]
@@ -656,15 +659,41 @@ def main():
             nets[candidate] = ("layout", net)
             redriven.append((net, source, None))
 
+    # Registers that a proof of an earlier ECO netlist found wrong, where equal words
+    # hid a difference, take the new cone built from register outputs and ports alone.
+    leaves = {}
+    for net in sorted(layout.drivers):
+        driver = layout.drivers[net]
+        if layout.kind(driver[0]) in ("register", "macro", "clock_gate", "tie") and not net.startswith("clknet"):
+            leaves.setdefault(layout_words.word(net), []).append(net)
+    for net in sorted(layout.inputs):
+        leaves.setdefault(layout_words.word(net), []).append(net)
+    rebuilt = set()
+    if args.rebuild:
+        for line in open(args.rebuild):
+            name = line.split("#")[0].strip()
+            if not name:
+                continue
+            found = [point for point in points if point[0] == "register:" + name]
+            if not found:
+                sys.exit("eco netlist: %s names no register: %s" % (args.rebuild, name))
+            rebuilt.update(found)
+    leaf_nets = {}
+    leaf_built = {}
+
     rewires = []
     layout_register = {register_name(instance): instance for instance in layout.cells
                        if layout.kind(instance) == "register"}
     problems = []
-    for name, pin in changed:
+    for name, pin in sorted(set(changed) | rebuilt):
         if name.startswith("register:"):
             target = places.get(layout_register.get(name[len("register:"):]))
         else:
             target = places.get(name)
+        if (name, pin) in rebuilt:
+            realize(new_points[(name, pin)], leaves, leaf_nets, target, built=leaf_built, tag="r_")
+            rewires.append((layout_register[name[len("register:"):]], pin, leaf_nets[new_points[(name, pin)]]))
+            continue
         realize(new_points[(name, pin)], target=target)
         if name == "port":
             problems.append("output port %s changes, which this script does not edit" % pin)
@@ -682,7 +711,7 @@ def main():
         handle.write("set block [ord::get_db_block]\nset db [ord::get_db]\n")
         handle.write("set eco_new_instances {}\nset eco_touched_nets {}\n\n")
         handle.write("# new nets\n")
-        for kind, net in sorted(set(nets.values()) | set(driver_nets.values())):
+        for kind, net in sorted(set(nets.values()) | set(driver_nets.values()) | set(leaf_nets.values())):
             if kind == "new":
                 handle.write("odb::dbNet_create $block {%s}\nlappend eco_touched_nets {%s}\n" % (net, net))
         handle.write("\n# new gates\n")
