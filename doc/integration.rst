@@ -9,6 +9,18 @@ Lestes-ORX interface document and the function in the Lestes-ORX
 specification. Figures below come from run 09, the sign-off of the released
 layout, unless another run is named.
 
+Release 1.1
+-----------
+
+Release 1.1 (ECO 1) changes what the block does when a stream restart meets a
+swap or a load (the specification's Restart during a swap and Load and
+restart). The boundary is that of release 1.0: the same ports, pin shapes and
+pin order, outline, clock tree and cell places, which sign-off's [frozen]
+check holds against 1.0's routed DEF. The chip needs no new floorplan or pin
+plan. The timing models gain the reset and scan arcs below, so a chip that
+timed the resets and scan_en by its own bounds can use the arcs instead.
+Release 1.1 is not signed off yet (release notes).
+
 Views
 -----
 

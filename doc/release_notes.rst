@@ -1,6 +1,58 @@
 Lestes-ORX release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1 on the routed database of release 1.0. It fixes the two
+faults of a stream restart that 1.0 lists, and keeps the boundary: ports, pin
+shapes and order, the outline, the clock tree and the place of every cell of
+1.0 (the sign-off configuration's [frozen] table). It holds:
+
+- the decisions in the specification (Restart during a swap, Load and
+  restart) and their review (design review, E1 to E14);
+- the RTL and bench change as a patch on 1.0's sources (``eco/eco1.patch``):
+  a restart in a swap starts no sweep before the load, the stale bits are set
+  in every cycle of a restart, a load waits for a restart's end and a restart
+  waits one cycle for a due load, and two assertions check the delays and the
+  write-back;
+- ten new bench cases, in the same twelve runs as before;
+- the ECO stage (``make eco1``), whose netlist edits are derived from a
+  synthesis of the patched RTL, on the routed database with no start cell
+  moved;
+- timing models with reset and scan arcs, and a floorplan picture in the
+  README.
+
+Faults fixed
+    A stream restart during a swap's drain left the outgoing chain without a
+    write-back when acquisition was on, and cleared its stale bit when it was
+    off. The outgoing chain is now written back and stays stale, and the
+    incoming chain is active and sweeps from its load. A load and a restart
+    in one core cycle could leave the aligner's and the tracker's delays
+    apart. They now never meet.
+
+Status
+    Release 1.1 is not signed off. Run 11 (``runs/11_eco1.rst``) gives the
+    state: the ECO's netlist, the sign-off checks that ran on it and the open
+    items. Its setup in the kit's Liberty misses by about 0.3 ns on the path
+    from the state store to the sweep's start, and the ECO's own size goals
+    were set before the edit derivation was corrected and are missed.
+
+Known limits of release 1.1
+    Those of release 1.0 below, but for the two faults fixed and the timing
+    model arcs, and:
+
+    - A host request that the core holds when ``rst_core_n`` falls, and the
+      stale bits after overlapping core and stream resets, have no stated
+      outcome (review E10 and E11).
+    - A reset of one write side held for longer than the observation FIFO's
+      depth of samples can overflow it (review E3).
+    - No case reached the load-and-restart fault on 1.0 from the ports. The
+      patch removes it by construction and the assertion ``delays_agree``
+      checks it in every run.
+    - A CTRL bit 4 write in the last cycle of a restart starts a sweep whose
+      first step can run at the old delay, as in 1.0. No case drives it.
+
 Release 1.0
 -----------
 

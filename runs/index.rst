@@ -19,6 +19,7 @@ Run    Date        EQ_TAPS  Stage reached        WNS     TNS    Hold    Overflow
 08     2026-12-23  3        ECO, GDS, partial    +0.348  0.000  +0.094  0         --     910,067
 09     2026-12-23  3        ECO, GDS, sign-off   +0.348  0.000  +0.094  0         0      910,067
 10     2026-12-23  3        release run          +0.348  0.000  +0.094  0         0      910,067
+11     2026-12-23  3        ECO 1, partial       see 11  see 11  see 11  --        see 11  see 11
 =====  ==========  =======  ===================  ======  =====  ======  ========  =====  ========
 
 From run 05 on, the figures are sign-off's, on extracted parasitics, and the
@@ -41,3 +42,4 @@ Records
    08_acquisition_closure
    09_signoff_record
    10_release
+   11_eco1
