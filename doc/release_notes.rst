@@ -32,11 +32,13 @@ Faults fixed
     apart. They now never meet.
 
 Status
-    Release 1.1 is not signed off. Run 11 (``runs/11_eco1.rst``) gives the
-    state: the ECO's netlist, the sign-off checks that ran on it and the open
-    items. Its setup in the kit's Liberty misses by about 0.3 ns on the path
-    from the state store to the sweep's start, and the ECO's own size goals
-    were set before the edit derivation was corrected and are missed.
+    Release 1.1 is not signed off. In run 11 (``runs/11_eco1.rst``) sign-off
+    passed 28 checks on the ECO database, equivalence with the patched RTL,
+    the bench on the final netlist, DRC, LVS, IR drop and the [frozen] table
+    among them, and failed two. Setup at the slow corner misses by 0.533 ns on
+    170 endpoints of the rebuilt LMS and adapted-count cones, and the ECO's own
+    size goals, set before the edit derivation was corrected, are missed. Both
+    stand in the sign-off's pending list.
 
 Known limits of release 1.1
     Those of release 1.0 below, but for the two faults fixed and the timing
