@@ -98,46 +98,82 @@ proc driver_iterm {net} {
   return ""
 }
 
-# A substituted net keeps its wires to its loads and takes the new logic as its driver.
-# The new logic's own net is merged into it.
-proc eco_redrive {name source pin} {
-  set net [eco_net $name]
-  set old [driver_iterm $net]
-  if {$old ne ""} {
-    lappend ::eco_orphans [[$old getInst] getName]
-    $old disconnect
-  }
-  if {$pin ne "-"} {
-    [[eco_instance $source] findITerm $pin] connect $net
-    return
-  }
-  set other [eco_net $source]
-  if {[string match $::prefix* [[[driver_iterm $other] getInst] getName]]} {
-    foreach iterm [$other getITerms] {
-      $iterm disconnect
-      $iterm connect $net
+# The four commands of the edit script. A net that an edit names and the database
+# lacks is made only under the ECO's own prefix, so that a misspelt start net stops
+# the stage.
+proc eco_net_or_new {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
     }
-    odb::dbNet_destroy $other
-    return
   }
+  if {![string match ${::prefix}net_* $name]} {
+    error "eco1: no net $name"
+  }
+  return [odb::dbNet_create $block $name]
+}
 
-  # A net of the start database already carries the new value: the loads move onto it.
-  if {[llength [$net getBTerms]]} {
-    error "eco1: $name, which is to take the value of $source, is a port"
+proc eco_gate {name master pins} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    error "eco1: no cell $master"
   }
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $other
+  set inst [odb::dbInst_create $block $cell $name]
+  foreach {pin net_name} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco1: $master has no pin $pin"
+    }
+    $iterm connect [eco_net_or_new $net_name]
+    lappend ::eco_touched_nets $net_name
   }
-  lappend ::eco_touched_nets $source
+  lappend ::eco_new_instances $name
+}
+
+proc eco_connect {name pin net_name} {
+  set iterm [[eco_instance $name] findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+    error "eco1: $name has no input pin $pin"
+  }
+  lappend ::eco_touched_nets [[$iterm getNet] getName] $net_name
+  $iterm disconnect
+  $iterm connect [eco_net_or_new $net_name]
+}
+
+proc eco_split {net_name new_name} {
+  set net [eco_net $net_name]
+  set driver [driver_iterm $net]
+  if {$driver eq ""} {
+    error "eco1: $net_name has no driver"
+  }
+  set target [eco_net_or_new $new_name]
+  $driver disconnect
+  $driver connect $target
+  lappend ::eco_touched_nets $net_name $new_name
+}
+
+proc eco_undrive {net_name} {
+  set net [eco_net $net_name]
+  set driver [driver_iterm $net]
+  if {$driver eq ""} {
+    error "eco1: $net_name has no driver"
+  }
+  lappend ::eco_orphans [[$driver getInst] getName]
+  $driver disconnect
+  lappend ::eco_touched_nets $net_name
 }
 
 set pins_before [net_pins]
 set eco_orphans {}
+set eco_new_instances {}
+set eco_touched_nets {}
 global_route -start_incremental
 
-# netlist edits
-source build/eco1/edits/edits.tcl
+# netlist edits, written out by hand and checked against the patched synthesis
+source eco/eco1_edits.tcl
 puts "eco1: [llength $eco_new_instances] gates added by the edits"
 
 # Gates whose outputs no longer reach a load go, from the nets that the edits left.

@@ -3,16 +3,15 @@
 
 ECO1 = build/eco1
 ECO1_PATCH = eco/eco1.patch
-ECO1_SIGNALS = eco/eco1.signals
-ECO1_REBUILD = eco/eco1.rebuild
+ECO1_EDITS = eco/eco1_edits.tcl
 ECO1_RTL = $(patsubst rtl/%,$(ECO1)/src/rtl/%,$(RTL))
 
-.PHONY: eco1-src eco1-synth eco1-edits eco1 eco1-final eco1-frozen eco1-signoff
+.PHONY: eco1-src eco1-synth eco1-edits eco1-edits-bad eco1 eco1-final eco1-frozen eco1-signoff
 ECO1_SIGNOFF_FLAGS ?= --release
 
 eco1-src: $(ECO1)/src/applied
 eco1-synth: $(ECO1)/synth/lestes_orx.v
-eco1-edits: $(ECO1)/edits/edits.tcl
+eco1-edits: $(ECO1)/edits/report.txt
 eco1: $(ECO1)/final/lestes_orx.def
 
 # The patch applies to a copy of the frozen RTL and bench, so that the release 1.0 build
@@ -38,20 +37,33 @@ $(ECO1)/synth/lestes_orx.v: $(ECO1)/synth/inputs.sha256
 	  || { tail -25 $(ECO1)/synth/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(ECO1)/synth/synth.log
 
-# netlist edits from the patched synthesis against the routed database of release 1.0
+# The netlist edits are written out by hand. Their check applies them to the netlist of
+# release 1.0's routed database and compares every register input with the synthesis
+# of the patched RTL by simulated words; it must fail on the edits without one line.
 ECO1_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+ECO1_CHECK = python3 scripts/eco_edits.py --new $(ECO1)/synth/lestes_orx.v --layout build/eco/lestes_orx.v \
+  --liberty $(ECO1_LIBERTY)
 
-$(ECO1)/edits/inputs.sha256: scripts/eco_netlist.py $(ECO1_SIGNALS) $(ECO1_REBUILD) $(ECO1)/synth/lestes_orx.v build/eco/lestes_orx.def FORCE
+$(ECO1)/edits/inputs.sha256: scripts/eco_edits.py $(ECO1_EDITS) $(ECO1)/synth/lestes_orx.v build/eco/lestes_orx.def FORCE
 	$(call input_stamp,python3)
 
-$(ECO1)/edits/edits.tcl: $(ECO1)/edits/inputs.sha256
-	python3 scripts/eco_netlist.py --new $(ECO1)/synth/lestes_orx.v --layout build/eco/lestes_orx.v --def build/eco/lestes_orx.def \
-	  --signals $(ECO1_SIGNALS) --rebuild $(ECO1_REBUILD) --liberty $(ECO1_LIBERTY) --tcl $@ --report $(ECO1)/edits/report.txt
+$(ECO1)/edits/report.txt: $(ECO1)/edits/inputs.sha256
+	$(ECO1_CHECK) --edits $(ECO1_EDITS) --report $(ECO1)/edits/check.txt
+	cp $(ECO1)/edits/check.txt $@
+
+eco1-edits-bad: $(ECO1)/synth/lestes_orx.v build/eco/lestes_orx.def
+	@mkdir -p $(ECO1)/edits
+	grep -v '^eco_connect {u_restart.restarted' $(ECO1_EDITS) > $(ECO1)/edits/bad_edits.tcl
+	@if $(ECO1_CHECK) --edits $(ECO1)/edits/bad_edits.tcl --report $(ECO1)/edits/bad_check.txt \
+	  > $(ECO1)/edits/bad_check.log 2>&1; then echo "eco1-edits-bad: the check passed edits without the restart's rewire"; exit 1; fi
+	@grep -qx 'differs register:u_restart.restarted/D' $(ECO1)/edits/bad_check.txt \
+	  || { echo "eco1-edits-bad: the check failed for another reason"; tail -5 $(ECO1)/edits/bad_check.log; exit 1; }
+	@echo "eco1-edits-bad: failed as expected"
 
 # the ECO stage on the routed database
-$(ECO1)/final/inputs.sha256: flow/eco1.tcl eco/eco1_start.tcl $(ECO1)/edits/edits.tcl build/eco/lestes_orx.def $(ROUTE_COMMON) FORCE
+$(ECO1)/final/inputs.sha256: flow/eco1.tcl $(ECO1_EDITS) $(ECO1)/edits/report.txt build/eco/lestes_orx.def $(ROUTE_COMMON) FORCE
 	$(call input_stamp,$(LAYOUT))
 
 $(ECO1)/final/lestes_orx.def: private TOOL_THREADS = 8
@@ -72,7 +84,7 @@ $(ECO1)/final/lestes_orx.gds: $(ECO1)/final/gds.sha256
 	@grep -E "^gds" $(ECO1)/final/gds.log
 
 eco1-frozen: $(ECO1)/final/lestes_orx.def
-	python3 scripts/eco_frozen.py --removed $(ECO1)/reports/removed.txt --start build/eco/lestes_orx.def \
+	python3 scripts/eco_frozen.py --removed $(ECO1)/reports/removed.txt --reasons eco/eco1.removed --start build/eco/lestes_orx.def \
 	  --out signoff/lestes_orx_eco1.frozen.toml
 
 eco1-final: $(ECO1)/final/lestes_orx.gds
@@ -80,7 +92,7 @@ eco1-final: $(ECO1)/final/lestes_orx.gds
 # Sign-off of the ECO in its own folder. The frozen table must be the one that this
 # build's ECO stage gives.
 eco1-signoff: eco1-final
-	python3 scripts/eco_frozen.py --removed $(ECO1)/reports/removed.txt --start build/eco/lestes_orx.def \
+	python3 scripts/eco_frozen.py --removed $(ECO1)/reports/removed.txt --reasons eco/eco1.removed --start build/eco/lestes_orx.def \
 	  --out $(ECO1)/frozen.toml
 	@cmp -s $(ECO1)/frozen.toml signoff/lestes_orx_eco1.frozen.toml \
 	  || { echo "eco1: signoff/lestes_orx_eco1.frozen.toml differs from this build's removed cells"; exit 1; }
