@@ -120,12 +120,17 @@ feed-points: build/eco/lestes_orx.def
 # slack. Sign-off writes its record only in a run that is not a release, and a release run
 # holds the figures to the committed record, so a new layout is first signed off with
 # SIGNOFF_FLAGS=--record, the record is committed, and the release run follows.
+# ECO 1 follows in the same build: the check of its edits, its stage on the routed
+# database, its sign-off in a folder of its own with ECO1_SIGNOFF_FLAGS, and the same own
+# checks and views on its database (eco1-handoff).
 SIGNOFF_FLAGS ?= --release
 signoff: final feed-points views
 	$(MAKE) flow-check flow-check-bad model-check model-check-bad clock-report clock-report-bad \
 	  hold-share hold-share-bad equiv equiv-bad scan-sim scan-sim-final scan-sim-bad reset-sim reset-sim-bad
 	signoff run signoff/lestes_orx.toml $(SIGNOFF_FLAGS) -j 10 --out build/signoff/lestes_orx
 	$(MAKE) views-check views-check-bad SIGNOFF_REPORT=build/signoff/lestes_orx/report.json
+	$(MAKE) eco1-edits eco1-edits-bad eco1-signoff
+	$(MAKE) eco1-handoff
 
 # The kit's extra DRC rules, which sign-off leaves out at this size, on the final GDS
 # with a copy of the configuration that turns them on. They run on one core for a long time.

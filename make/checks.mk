@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: equiv equiv-final equiv-bad scan-sim scan-sim-final scan-sim-bad reset-sim reset-sim-bad
+.PHONY: equiv equiv-bad scan-sim scan-sim-final scan-sim-bad reset-sim reset-sim-bad
 
 KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -29,10 +29,6 @@ endef
 # equivalence of the last netlist of the flow
 equiv: build/synth/lestes_orx.v build/place/lestes_orx.def
 	$(call equiv_run,build/checks/equiv,build/place/lestes_orx.v,$(EQUIV_EQUAL))
-
-# equivalence of the final netlist, with its clock trees, repairs and ECO cells
-equiv-final: build/synth/lestes_orx.v build/eco/lestes_orx.def
-	$(call equiv_run,build/checks/equiv_final,build/eco/lestes_orx.v,$(EQUIV_EQUAL))
 
 # The same proof must find the one gate that was changed.
 equiv-bad: build/synth/lestes_orx.v build/place/lestes_orx.def

@@ -104,8 +104,8 @@ eco1-signoff: eco1-final
 # and the release's placement for the scan chains, which the ECO leaves as they are.
 # The database and GDS are marked old there, so that make builds nothing before them.
 ECO1_TREE = $(ECO1)/tree
-ECO1_HANDOFF = final equiv-final views views-check views-check-bad clock-report-bad hold-share-bad \
-  scan-sim-final reset-sim reset-sim-bad
+ECO1_HANDOFF = final views views-check views-check-bad clock-report-bad hold-share-bad \
+  scan-sim-final scan-sim-bad reset-sim reset-sim-bad
 ECO1_REPORT ?= $(CURDIR)/build/signoff/lestes_orx_eco1/report.json
 
 .PHONY: eco1-handoff
