@@ -157,6 +157,9 @@ equivalence                pass            pass
 Not done in this run
 --------------------
 
+Run 12 (``runs/12_eco1_signoff.rst``) replaced the derivation by edits written out
+by hand and closed each of the points below.
+
 The setup miss is open: the next step is to take the reset and the other
 early terms of the rebuilt cones from copies beside the taps, or to name the
 LMS clear condition as a signal of its own so that those cones are not

@@ -13,3 +13,17 @@ lestes_orx,setup_slack_ns,0.347951
 lestes_orx,synth_cells,57329
 lestes_orx,timed_endpoints,23682
 lestes_orx,wire_length_um,3.76547e+06
+lestes_orx-eco1,bench_aligned_per_valid_cycle,1
+lestes_orx-eco1,cell_area_um2,910143
+lestes_orx-eco1,core_area_um2,2.49807e+06
+lestes_orx-eco1,die_area_um2,2.57191e+06
+lestes_orx-eco1,excepted_endpoints,584
+lestes_orx-eco1,exceptions,8
+lestes_orx-eco1,hold_slack_ns,0.094337
+lestes_orx-eco1,max_delays_ns,7
+lestes_orx-eco1,period_ns,7.272
+lestes_orx-eco1,power_mw,50.2395
+lestes_orx-eco1,setup_slack_ns,0.347951
+lestes_orx-eco1,synth_cells,57328
+lestes_orx-eco1,timed_endpoints,23682
+lestes_orx-eco1,wire_length_um,3.7689e+06
