@@ -19,7 +19,9 @@ pin order, outline, clock tree and cell places, which sign-off's [frozen]
 check holds against 1.0's routed DEF. The chip needs no new floorplan or pin
 plan. The timing models gain the reset and scan arcs below, so a chip that
 timed the resets and scan_en by its own bounds can use the arcs instead.
-Release 1.1 is not signed off yet (release notes).
+Release 1.1 is signed off (release notes, Status). Its views are built by
+``make eco1-handoff`` into ``build/eco1/tree/build/views/`` with the same names
+as 1.0's below, from the ECO's database, and read back as 1.0's are.
 
 Views
 -----

@@ -119,7 +119,8 @@ Address  Name          Type  Reset     Fields
 0x0C     STAT_CYCLES   RO    0         core cycles in which both memories held a sample and
                                        the sequencer was not blanking; a write to 0x0B or
                                        0x0C clears both
-0x0D     DELAY         RO    0         23:0 delay P of the active chain
+0x0D     DELAY         RO    020000    23:0 delay P of the active chain, 8.16 (2.0 samples, the
+                                       least delay, after a core reset)
 0x10     COEF_ADDR     RW    0         5:0 phase
 0x11     COEF_LO       RW    0         9:0 c0, 25:16 c1
 0x12     COEF_HI       RW    0         9:0 c2, 25:16 c3

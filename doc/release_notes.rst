@@ -16,12 +16,15 @@ shapes and order, the outline, the clock tree and the place of every cell of
   in every cycle of a restart, a load waits for a restart's end and a restart
   waits one cycle for a due load, and two assertions check the delays and the
   write-back;
-- ten new bench cases, in the same twelve runs as before;
-- the ECO stage (``make eco1``), whose netlist edits are derived from a
-  synthesis of the patched RTL, on the routed database with no start cell
-  moved;
-- timing models with reset and scan arcs, and a floorplan picture in the
-  README.
+- nine new bench cases, in the same twelve runs as before (28 cases in all);
+- the ECO stage (``make eco1``) on the routed database: netlist edits written
+  out by hand (``eco/eco1_edits.tcl``), checked against a synthesis of the
+  patched RTL and proved by sign-off's equivalence check, 10 cells added, 2
+  removed, none of 1.0's moved and 28 nets routed again;
+- the hand-off views of the ECO database (``make eco1-handoff``), read back
+  as for 1.0, whose timing models gain bounds for the four resets and arcs for
+  ``scan_en`` and ``test_mode`` in shift mode;
+- a floorplan picture in the README.
 
 Faults fixed
     A stream restart during a swap's drain left the outgoing chain without a
@@ -32,13 +35,13 @@ Faults fixed
     apart. They now never meet.
 
 Status
-    Release 1.1 is not signed off. In run 11 (``runs/11_eco1.rst``) sign-off
-    passed 28 checks on the ECO database, equivalence with the patched RTL,
-    the bench on the final netlist, DRC, LVS, IR drop and the [frozen] table
-    among them, and failed two. Setup at the slow corner misses by 0.533 ns on
-    170 endpoints of the rebuilt LMS and adapted-count cones, and the ECO's own
-    size goals, set before the edit derivation was corrected, are missed. Both
-    stand in the sign-off's pending list.
+    Release 1.1 is signed off. Run 13 (``runs/13_release.rst``), the release
+    run of ``make signoff`` on a clean checkout of commit 4fa2d77, gave
+    SIGNOFF PASS for release 1.0's configuration, unchanged, and for ECO 1's,
+    with nothing pending, and every own check passed on the same build, on
+    each release's database. The ECO's record was written by run 12. Its
+    timing, clock tree and hold-buffer figures equal 1.0's, and its IR drop is
+    0.057% against 0.056% (README).
 
 Known limits of release 1.1
     Those of release 1.0 below, but for the two faults fixed and the timing
@@ -54,6 +57,12 @@ Known limits of release 1.1
       checks it in every run.
     - A CTRL bit 4 write in the last cycle of a restart starts a sweep whose
       first step can run at the old delay, as in 1.0. No case drives it.
+    - DELAY reads 0x020000 (2.0 samples) after a core reset in both releases,
+      where the interface's register table gave 0 until release 1.1's
+      notes; the table now gives the block's value.
+    - Sign-off's power figure (50.2 mW) is over the bench run that now also
+      holds the case restart_words, and is not comparable with 1.0's 38.1 mW
+      over the workload alone.
 
 Release 1.0
 -----------

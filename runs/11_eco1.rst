@@ -12,7 +12,7 @@ copy of the sources under ``build/eco1/src``.
 The new cases on release 1.0
 ----------------------------
 
-The ten new cases were run once on the 1.0 RTL with the new testbench, before
+The nine new cases were run once on the 1.0 RTL with the new testbench, before
 the RTL change. The swap cases fail there, which is the reason for the change:
 
 ========================  ===========================================================

@@ -139,7 +139,10 @@ restart_words, so the two are not comparable. The ECO's own checks on its
 database all passed: the clock report and the hold share (each with its bad case),
 the scan flush of all eight chains on the final netlist, the reset simulation and
 its bad case, the timing models with their reset, scan_en and test_mode arcs, and
-the view read-back (@VIEWS@).
+the view read-back against this run's
+report (``slack check: PASS, 20 figures within 2.0% of the period``,
+``boundary check: PASS, 3716 port checks``, the abstract and GDS checks), with
+each broken view rejected by ``make views-check-bad``.
 
 What changed in the project
 ---------------------------

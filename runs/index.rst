@@ -19,8 +19,9 @@ Run    Date        EQ_TAPS  Stage reached        WNS     TNS    Hold    Overflow
 08     2026-12-23  3        ECO, GDS, partial    +0.348  0.000  +0.094  0         --     910,067
 09     2026-12-23  3        ECO, GDS, sign-off   +0.348  0.000  +0.094  0         0      910,067
 10     2026-12-23  3        release run          +0.348  0.000  +0.094  0         0      910,067
-11     2026-12-23  3        ECO 1, partial       see 11  see 11  see 11  --        see 11  see 11
+11     2026-12-23  3        ECO 1, partial       -0.533  --     +0.094  --        0      --
 12     2026-12-23  3        ECO 1, sign-off      +0.348  0.000  +0.094  0         0      910,143
+13     2026-12-23  3        release run, both    +0.348  0.000  +0.094  0         0      see 13
 =====  ==========  =======  ===================  ======  =====  ======  ========  =====  ========
 
 From run 05 on, the figures are sign-off's, on extracted parasitics, and the
@@ -45,3 +46,4 @@ Records
    10_release
    11_eco1
    12_eco1_signoff
+   13_release
