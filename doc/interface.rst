@@ -195,9 +195,47 @@ Capture with both banks busy
     Pairs are dropped and counted, and the next block starts at the first
     adapting pair after a bank is free.
 
+Host access and core reset
+    A request that waits for its acknowledge when ``rst_core_n`` falls gets
+    no acknowledge during the reset. It runs again once the reset has ended,
+    on the reset registers, and is acknowledged once, with the read data of
+    that run, so a write takes effect after the reset. Only the acknowledge
+    of an access that the core had finished before the fall can still reach
+    the port, up to 3 clk_cfg cycles after it, with that access's read data.
+    The specification's section Register port and resets gives each phase.
+
+Host access and configuration reset
+    ``rst_cfg_n`` drops ``cfg_ack`` and ``cfg_rdata`` at the next clk_cfg
+    edge. A request that had been passed to the core (``cfg_req`` seen high
+    at two rising edges with the port idle) still runs, so its write takes
+    effect, and one that had not never runs. A reset within one clk_cfg
+    cycle of the passing edge may give either.
+
+Stale bits after overlapping resets
+    When ``rst_core_n`` and a stream reset are low together, in either order
+    or released in the same cycle, STATUS bits 15:8 read 0 once bit 6 has
+    cleared. A stream reset that falls 32 or more core cycles after
+    ``rst_core_n`` rises sets them all. Within those 32 cycles either outcome
+    is allowed.
+
+Acquire and a restart
+    A restart that sees CTRL bit 4 set in any of its cycles, the last one
+    included, starts a sweep whose step 0 runs at delay 2 from the first pair
+    after the restart. A write of bit 4 made while STATUS bit 6 is set can
+    give that sweep or none until the next start, and nothing else.
+
+One stream stopped or held in reset
+    While one write side is held in reset, the other side's samples are
+    dropped until the restart ends, however long the reset lasts, and both
+    counts start again at 0. If ``clk_ref`` stops while ``clk_obs`` runs, the
+    block starts a stream restart when the observation FIFO holds 240
+    samples, sets every stale bit, and holds the observation side until the
+    reference side runs again.
+
 First cycle after a reset
     The reference and observation ports drop samples until the restart ends
-    (STATUS bit 6 reads 0). The register port acknowledges nothing while
-    either of its resets is low, and a request raised in the first clk_cfg
-    cycle after both are high is served. ``cap_valid`` is 0 from the core
-    reset until a new block is ready.
+    (STATUS bit 6 reads 0). The register port acknowledges nothing for an
+    access that the core ran in reset (see Host access and core reset), and
+    a request raised in the first clk_cfg cycle after both its resets are
+    high is served. ``cap_valid`` is 0 from the core reset until a new block
+    is ready.

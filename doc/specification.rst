@@ -236,7 +236,8 @@ Switch sequence
 Restart during a swap
     A stream restart (by ``rst_ref_n``, ``rst_obs_n`` or a write side that
     leaves its reset) begins in the core cycle in which the core sees the
-    request, which is some 5 to 8 core cycles after the reset is released. No
+    request. A write side raises it at the first edge of its own clock in
+    reset, and the core sees it 2 to 3 core cycles later. No
     switch starts while the streams are held, so a restart that meets a swap
     begins after ``n_s``. Whenever it begins, in the drain, the write-back or
     the read, the swap runs to its end and the incoming chain is active
@@ -313,7 +314,14 @@ Start
     loaded that has no valid copy to reload (cold defaults) or whose stale
     bit is set, or a stream restart ends while the sequencer is in a blank or
     a dwell, which makes the active chain stale. A sweep that is running when
-    a restart ends starts again from step 0. A restart drops every LMS,
+    a restart ends starts again from step 0. A restart starts the sweep when
+    CTRL bit 4 is set in any of its cycles, the last one included, and step 0
+    then runs at ``D_0 = 2`` from the first pair after the restart. A CTRL
+    write that sets bit 4 in the first cycle after the restart starts no
+    sweep until the next start. The host cannot see a restart's last cycle,
+    so for a write of bit 4 that it makes while STATUS bit 6 is set both
+    outcomes are allowed, and no other (a sweep whose step 0 runs at another
+    delay is a fault). A restart drops every LMS,
     tracker and delay update in flight, so nothing from before it reaches
     the new sweep. A restart in a swap starts no sweep until the load, and
     the incoming chain, which the restart has made stale, sweeps from its
@@ -456,6 +464,30 @@ Stream restart
     every cycle of the restart, so a write-back in that time leaves its chain
     stale.
 
+One write side held in reset
+    A write side raises its request on the first edge of its clock in reset
+    and keeps it up until the reset ends, so the restart begins while the
+    reset is still held. The other side sees the core's hold 2 to 3 cycles of
+    its own clock after the core raises it, writes nothing from then on and
+    waits, however long the reset lasts. The few samples that it wrote
+    after the fall of the reset are discarded with the rest of the FIFO when
+    the restart clears the pointers, as in any restart, so the FIFO cannot
+    overflow and no sample is read out of order. Samples at the other side's port are
+    dropped for the whole restart, as STATUS bit 6 shows. Once the reset ends
+    both sides start again at index 0 on their first edge after the release,
+    the first pair is pair 0 of both new counts, and pairs adapt again from
+    ``D + 3 + max(K - 1, c + 2)`` pairs on (Load and restart). The FIFO
+    depth plays no part, so a reset of 1 sample behaves as one of 1,024.
+
+    The observation FIFO needs the reference clock. While ``clk_ref`` is
+    stopped no pair is formed, and if ``clk_obs`` runs on, the observation
+    side keeps writing. The core therefore watches the FIFO's fill level and
+    starts a stream restart when it holds 240 samples or more, which is at
+    least 10 samples before a write could reach an unread word. The restart
+    holds the observation side until the reference side answers, which it
+    does once its clock runs again, and it sets every stale bit as any
+    stream restart that the core reset did not cause.
+
 Load and restart
     A restart drops the updates in flight and holds the delay, and a load
     sets the delay, taps and loop state. The two never fall in one cycle, so
@@ -479,8 +511,65 @@ Resets alone
     restarts the streams. ``rst_ref_n`` and ``rst_obs_n`` clear their write
     side and restart the streams. The reference side takes the current chain
     again from the core's level after its reset. ``rst_cfg_n`` clears the host
-    side of the register port. A request that the core had already taken
-    completes in the register file, and its acknowledge is dropped.
+    side of the register port. Its effect on an access in flight is given
+    in Register port and resets below.
+
+Register port and resets
+    The host side passes a request to the core as a level and the core
+    answers with a two-bit Gray state, idle, busy, acknowledge and clear in
+    turn, one bit changing at a time. The core leaves clear for idle only
+    once it sees the request low. A core reset takes the core state to
+    clear, through idle when it was busy, and leaves the held read data as
+    it is. A host side that waits for an answer and sees clear withdraws its
+    request and passes it again once the core is idle, with the command that
+    the host still holds on the port. The host therefore sees the following
+    for a core reset, in each phase of a read or a write:
+
+    =====================================  =======================================================
+    Phase when ``rst_core_n`` falls        What the host sees
+    =====================================  =======================================================
+    ``cfg_req`` low, port idle             nothing. A request raised during the reset waits and
+                                           is served after it.
+    request crossing, or waiting in the    ``cfg_ack`` stays low through the reset. The access
+    core (busy, a STATE_CMD held by a      runs again after the reset, once, on the reset
+    swap, say)                             register file, and is acknowledged with the read data
+                                           of that run. A write takes effect after the reset.
+    core done, acknowledge crossing        either the acknowledge of the access done before the
+                                           reset, with its read data, up to 3 clk_cfg cycles
+                                           after the fall, or the outcome of the row above.
+    ``cfg_ack`` high, or ``cfg_req``       nothing. The access took effect before the reset,
+    dropped and ``cfg_ack`` still high     which then clears a register that it wrote.
+    =====================================  =======================================================
+
+    No acknowledge is given for an access that the core started, ran or
+    answered while in reset. A STATE_CMD or COEF_CMD write that runs again
+    writes the same word twice. The first request after the core reset ends,
+    raised in the first clk_cfg cycle after ``rst_core_n`` rises, is served
+    on the reset register file.
+
+    ``rst_cfg_n`` alone clears the host side at the first clk_cfg edge after
+    it falls, so ``cfg_ack`` and ``cfg_rdata`` fall to 0 and the request is
+    withdrawn. The host side passes a request to the core on the second
+    rising clk_cfg edge at which ``cfg_req`` is high while the port is idle.
+    A request passed before the reset runs in the core to its end, so a
+    write takes effect, and its acknowledge is dropped. A request not yet
+    passed never runs. For a reset that falls within one clk_cfg cycle of the
+    passing edge, either outcome is allowed. After the reset the host side
+    waits until the core is idle, so a request raised in the first clk_cfg
+    cycle after ``rst_cfg_n`` rises is served once the core has finished a
+    passed request.
+
+Stale bits and overlapping resets
+    A core reset clears every stale bit, and the restart that it causes sets
+    none. A stream reset whose request reaches the core while that restart
+    still holds the write sides joins it. So when ``rst_core_n`` and
+    ``rst_ref_n`` or ``rst_obs_n`` are low together at any time, in either
+    order, and also when they are released in the same cycle, every stale bit
+    reads 0 once STATUS bit 6 has cleared. A stream reset that falls after
+    ``rst_core_n`` has risen begins a restart of its own, which sets every
+    stale bit, when it falls 32 or more core cycles after the rise with both
+    sample clocks running. Within those 32 cycles either outcome is allowed,
+    because it depends on the synchronizers.
 
 Minimum reset length
     Each reset must be held low for at least 4 cycles of its own clock, and
