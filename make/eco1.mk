@@ -63,12 +63,13 @@ eco1-edits-bad: $(ECO1)/synth/lestes_orx.v build/eco/lestes_orx.def
 	@echo "eco1-edits-bad: failed as expected"
 
 # the ECO stage on the routed database
-$(ECO1)/final/inputs.sha256: flow/eco1.tcl $(ECO1_EDITS) $(ECO1)/edits/report.txt build/eco/lestes_orx.def $(ROUTE_COMMON) FORCE
+$(ECO1)/final/inputs.sha256: flow/functional_eco.tcl $(ECO1_EDITS) $(ECO1)/edits/report.txt build/eco/lestes_orx.def $(ROUTE_COMMON) FORCE
 	$(call input_stamp,$(LAYOUT))
 
 $(ECO1)/final/lestes_orx.def: private TOOL_THREADS = 8
 $(ECO1)/final/lestes_orx.def: $(ECO1)/final/inputs.sha256
-	$(call layout_step,flow/eco1.tcl,placement routed route_violations antennas clocked,$(ECO1)/final/eco1.log)
+	ECO_NAME=eco1 ECO_START=build/eco/lestes_orx.odb ECO_EDITS=$(ECO1_EDITS) \
+	  $(call layout_step,flow/functional_eco.tcl,placement routed route_violations antennas clocked,$(ECO1)/final/eco1.log)
 	@grep -E "^eco1" $(ECO1)/final/eco1.log
 
 # GDS of the ECO database, and the frozen table of its sign-off configuration, which is

@@ -1,16 +1,20 @@
-# ECO 1 on the routed database of release 1.0: netlist edits, placement of the new cells
-# in free sites, incremental routing of the touched nets, and repair where the edit cost slack
+# A functional ECO on a routed database: netlist edits, placement of the new cells in
+# free sites, incremental routing of the touched nets, and repair where the edit cost
+# slack. ECO_NAME names the ECO and its build folder, ECO_START the routed database that
+# it starts from and ECO_EDITS its edit script.
 
 source flow/corners.tcl
 source flow/timing_summary.tcl
-read_db build/eco/lestes_orx.odb
+set eco $::env(ECO_NAME)
+set eco_folder build/$eco
+read_db $::env(ECO_START)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 source tools/layout_settings.tcl
 set_wire_rc -signal -layers {Metal2 Metal3}
 set_wire_rc -clock -layers {Metal4 Metal5}
-file mkdir build/eco1/reports
+file mkdir $eco_folder/reports
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.5
@@ -20,14 +24,14 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set prefix eco1_
+set prefix ${eco}_
 
 # start database
 set start_instances {}
 foreach inst [$block getInsts] {
   dict set start_instances [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
-puts "eco1: start database with [dict size $start_instances] instances"
+puts "$::eco: start database with [dict size $start_instances] instances"
 
 # start cells that moved or changed size
 proc start_changes {} {
@@ -75,7 +79,7 @@ proc eco_net {name} {
       return $net
     }
   }
-  error "eco1: no net $name"
+  error "$::eco: no net $name"
 }
 
 proc eco_instance {name} {
@@ -86,7 +90,7 @@ proc eco_instance {name} {
       return $inst
     }
   }
-  error "eco1: no instance $name"
+  error "$::eco: no instance $name"
 }
 
 proc driver_iterm {net} {
@@ -110,7 +114,7 @@ proc eco_net_or_new {name} {
     }
   }
   if {![string match ${::prefix}net_* $name]} {
-    error "eco1: no net $name"
+    error "$::eco: no net $name"
   }
   return [odb::dbNet_create $block $name]
 }
@@ -119,13 +123,13 @@ proc eco_gate {name master pins} {
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster $master]
   if {$cell eq "NULL"} {
-    error "eco1: no cell $master"
+    error "$::eco: no cell $master"
   }
   set inst [odb::dbInst_create $block $cell $name]
   foreach {pin net_name} $pins {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
-      error "eco1: $master has no pin $pin"
+      error "$::eco: $master has no pin $pin"
     }
     $iterm connect [eco_net_or_new $net_name]
     lappend ::eco_touched_nets $net_name
@@ -136,7 +140,7 @@ proc eco_gate {name master pins} {
 proc eco_connect {name pin net_name} {
   set iterm [[eco_instance $name] findITerm $pin]
   if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
-    error "eco1: $name has no input pin $pin"
+    error "$::eco: $name has no input pin $pin"
   }
   lappend ::eco_touched_nets [[$iterm getNet] getName] $net_name
   $iterm disconnect
@@ -147,7 +151,7 @@ proc eco_split {net_name new_name} {
   set net [eco_net $net_name]
   set driver [driver_iterm $net]
   if {$driver eq ""} {
-    error "eco1: $net_name has no driver"
+    error "$::eco: $net_name has no driver"
   }
   set target [eco_net_or_new $new_name]
   $driver disconnect
@@ -159,7 +163,7 @@ proc eco_undrive {net_name} {
   set net [eco_net $net_name]
   set driver [driver_iterm $net]
   if {$driver eq ""} {
-    error "eco1: $net_name has no driver"
+    error "$::eco: $net_name has no driver"
   }
   lappend ::eco_orphans [[$driver getInst] getName]
   $driver disconnect
@@ -173,8 +177,8 @@ set eco_touched_nets {}
 global_route -start_incremental
 
 # netlist edits, written out by hand and checked against the patched synthesis
-source eco/eco1_edits.tcl
-puts "eco1: [llength $eco_new_instances] gates added by the edits"
+source $::env(ECO_EDITS)
+puts "$::eco: [llength $eco_new_instances] gates added by the edits"
 
 # Gates whose outputs no longer reach a load go, from the nets that the edits left.
 # Registers, macros, clock cells and the tree are never taken.
@@ -225,8 +229,8 @@ foreach net [$block getNets] {
     odb::dbNet_destroy $net
   }
 }
-puts "eco1: [dict size $removed] gates removed that lost their loads"
-set channel [open build/eco1/reports/removed.txt w]
+puts "$::eco: [dict size $removed] gates removed that lost their loads"
+set channel [open $::eco_folder/reports/removed.txt w]
 dict for {name master} $removed {
   puts $channel "$name $master"
 }
@@ -273,7 +277,7 @@ for {set round 0} {$round < 12} {incr round} {
     set centre [pin_centre $inst]
     if {$centre eq ""} {
       if {$round > 0} {
-        error "eco1: $name connects to nothing that is placed"
+        error "$::eco: $name connects to nothing that is placed"
       }
       continue
     }
@@ -306,8 +310,8 @@ foreach name $eco_new_instances {
     dict set fill_rows $row $kept
   }
 }
-puts "eco1: $fill_removed fill cells taken out around the new gates"
-puts "eco1: after fill removal, start cells moved and resized: [start_changes]"
+puts "$::eco: $fill_removed fill cells taken out around the new gates"
+puts "$::eco: after fill removal, start cells moved and resized: [start_changes]"
 
 # Repairs touch only the new gates, the nets whose pins the edit changed and buffers of
 # their own: every other cell and net of the start database is held as it is, because
@@ -328,7 +332,7 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-puts "eco1: [dict size $eco_nets] nets open to repair"
+puts "$::eco: [dict size $eco_nets] nets open to repair"
 
 proc reroute_touched {pins_before} {
   set touched 0
@@ -341,7 +345,7 @@ proc reroute_touched {pins_before} {
     incr touched
   }
   global_route -end_incremental
-  detailed_route -output_drc build/eco1/reports/drc.rpt -bottom_routing_layer Metal1 \
+  detailed_route -output_drc $::eco_folder/reports/drc.rpt -bottom_routing_layer Metal1 \
     -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
   return $touched
 }
@@ -364,15 +368,15 @@ foreach inst [$block getInsts] {
 # electrical repair of the new drivers on estimated wires, then the first route
 estimate_parasitics -placement
 repair_design -cap_margin 5 -slew_margin 5 -buffer_gain 0
-puts "eco1: before repair, start cells moved and resized: [start_changes]"
+puts "$::eco: before repair, start cells moved and resized: [start_changes]"
 legalize_new
 set rerouted [reroute_touched $pins_before]
-puts "eco1: after legalize, start cells moved and resized: [start_changes]"
-puts "eco1: $rerouted nets routed again"
+puts "$::eco: after legalize, start cells moved and resized: [start_changes]"
+puts "$::eco: $rerouted nets routed again"
 
 # timing on the extracted wires, and one round of repair where the edit missed
-extract_corners build/eco1/parasitics_routed
-timing_summary "eco1 routed"
+extract_corners $::eco_folder/parasitics_routed
+timing_summary "$eco routed"
 proc worst_slack {delay scenes} {
   set worst 1e9
   foreach scene $scenes {
@@ -384,8 +388,8 @@ proc worst_slack {delay scenes} {
 }
 set worst_setup [worst_slack max slow]
 set worst_hold [worst_slack min {slow fast}]
-report_checks -scene slow -path_delay max -path_group clk_core -group_path_count 3 -digits 3 -fields {fanout cap slew} > build/eco1/reports/setup_routed.rpt
-puts [format "eco1: routed setup %.3f ns, hold %.3f ns" $worst_setup $worst_hold]
+report_checks -scene slow -path_delay max -path_group clk_core -group_path_count 3 -digits 3 -fields {fanout cap slew} > $::eco_folder/reports/setup_routed.rpt
+puts [format "$::eco: routed setup %.3f ns, hold %.3f ns" $worst_setup $worst_hold]
 # Up to three rounds of repair where the edit missed, each on the extracted wires of
 # the last route. Only the new gates and the nets of the edit are open to it.
 for {set round 1} {$round <= 3 && ($worst_setup < 0.0 || $worst_hold < 0.0)} {incr round} {
@@ -398,10 +402,10 @@ for {set round 1} {$round <= 3 && ($worst_setup < 0.0 || $worst_hold < 0.0)} {in
   set_case_analysis 0 [get_ports scan_en]
   legalize_new
   set again [reroute_touched $pins_routed]
-  extract_corners build/eco1/parasitics_routed
+  extract_corners $::eco_folder/parasitics_routed
   set worst_setup [worst_slack max slow]
   set worst_hold [worst_slack min {slow fast}]
-  puts [format "eco1: repair round %d, %d nets routed again, setup %.3f ns, hold %.3f ns" $round $again $worst_setup $worst_hold]
+  puts [format "$::eco: repair round %d, %d nets routed again, setup %.3f ns, hold %.3f ns" $round $again $worst_setup $worst_hold]
 }
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
@@ -416,8 +420,8 @@ foreach name $held {
 # fill and supplies
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-check_placement -verbose -report_file_name build/eco1/reports/check_placement.rpt
-check_antennas -report_file build/eco1/reports/antenna.rpt
+check_placement -verbose -report_file_name $::eco_folder/reports/check_placement.rpt
+check_antennas -report_file $::eco_folder/reports/antenna.rpt
 
 # no start cell moved
 set moved 0
@@ -439,8 +443,8 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-puts "eco1: $added cells added, [dict size $removed] removed, $moved moved, $resized resized"
-set channel [open build/eco1/reports/changed_cells.txt w]
+puts "$::eco: $added cells added, [dict size $removed] removed, $moved moved, $resized resized"
+set channel [open $::eco_folder/reports/changed_cells.txt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start_instances $name]} continue
@@ -451,19 +455,19 @@ foreach inst [$block getInsts] {
 }
 close $channel
 if {$moved} {
-  error "eco1: $moved cells of the start database moved"
+  error "$::eco: $moved cells of the start database moved"
 }
 
-write_db build/eco1/final/lestes_orx.odb
-write_def build/eco1/final/lestes_orx.def
-write_verilog build/eco1/final/lestes_orx.v
+write_db $::eco_folder/final/lestes_orx.odb
+write_def $::eco_folder/final/lestes_orx.def
+write_verilog $::eco_folder/final/lestes_orx.v
 
 # timing after the ECO
-extract_corners build/eco1/parasitics
-timing_summary eco1
+extract_corners $::eco_folder/parasitics
+timing_summary $eco
 foreach scene {slow fast} {
-  report_checks -scene $scene -path_delay max -group_path_count 5 -digits 3 > build/eco1/reports/setup_$scene.rpt
-  report_checks -scene $scene -path_delay min -group_path_count 5 -digits 3 > build/eco1/reports/hold_$scene.rpt
+  report_checks -scene $scene -path_delay max -group_path_count 5 -digits 3 > $::eco_folder/reports/setup_$scene.rpt
+  report_checks -scene $scene -path_delay min -group_path_count 5 -digits 3 > $::eco_folder/reports/hold_$scene.rpt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > build/eco1/reports/electrical.rpt
-puts [format "eco1: %.0f um2 of standard cells" [cell_area]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::eco_folder/reports/electrical.rpt
+puts [format "$::eco: %.0f um2 of standard cells" [cell_area]]
