@@ -52,8 +52,8 @@ Reference and observation
 Capture
     ``cap_data`` moves on a rising edge of clk_core at which ``cap_valid``
     and ``cap_ready`` are both high. ``cap_valid`` never falls without a
-    transfer, and ``cap_data`` holds while ``cap_valid`` is high and
-    ``cap_ready`` low. Each block is one header word followed by 256 pair
+    transfer, except at a core reset, and ``cap_data`` holds while
+    ``cap_valid`` is high and ``cap_ready`` low. Each block is one header word followed by 256 pair
     words. ``cap_ready`` may stay low for any time: the aligner does not stall,
     and pairs that find both banks busy are dropped and counted in CAP_DROPS.
 
@@ -196,27 +196,29 @@ Capture with both banks busy
     adapting pair after a bank is free.
 
 Host access and core reset
-    A request that waits for its acknowledge when ``rst_core_n`` falls gets
-    no acknowledge during the reset. It runs again once the reset has ended,
-    on the reset registers, and is acknowledged once, with the read data of
-    that run, so a write takes effect after the reset. Only the acknowledge
-    of an access that the core had finished before the fall can still reach
-    the port, up to 3 clk_cfg cycles after it, with that access's read data.
-    The specification's section Register port and resets gives each phase.
+    A request that waits for its acknowledge when ``rst_core_n`` falls is
+    dropped. It gets its acknowledge once the core is idle after the reset,
+    with ``cfg_rdata`` 0, and it never runs after the reset. Only the
+    acknowledge of an access that the core had finished before the fall can
+    reach the port during the reset, up to 3 clk_cfg cycles after the fall,
+    with that access's read data. The specification's section Register port
+    and resets gives each phase.
 
 Host access and configuration reset
     ``rst_cfg_n`` drops ``cfg_ack`` and ``cfg_rdata`` at the next clk_cfg
     edge. A request that had been passed to the core (``cfg_req`` seen high
     at two rising edges with the port idle) still runs, so its write takes
     effect, and one that had not never runs. A reset within one clk_cfg
-    cycle of the passing edge may give either.
+    cycle of the passing edge may give either. The host must drop
+    ``cfg_req`` during ``rst_cfg_n``, because a request still held when the
+    reset ends is passed again.
 
 Stale bits after overlapping resets
-    When ``rst_core_n`` and a stream reset are low together, in either order
-    or released in the same cycle, STATUS bits 15:8 read 0 once bit 6 has
-    cleared. A stream reset that falls 32 or more core cycles after
-    ``rst_core_n`` rises sets them all. Within those 32 cycles either outcome
-    is allowed.
+    When a stream reset falls while ``rst_core_n`` is low, up to 6 core
+    cycles before it rises, STATUS bits 15:8 read 0 once bit 6 has cleared,
+    in either order and when both are released in the same cycle. A stream
+    reset that falls 32 or more core cycles after ``rst_core_n`` rises sets
+    them all. In between either outcome is allowed.
 
 Acquire and a restart
     A restart that sees CTRL bit 4 set in any of its cycles, the last one
@@ -227,10 +229,10 @@ Acquire and a restart
 One stream stopped or held in reset
     While one write side is held in reset, the other side's samples are
     dropped until the restart ends, however long the reset lasts, and both
-    counts start again at 0. If ``clk_ref`` stops while ``clk_obs`` runs, the
-    block starts a stream restart when the observation FIFO holds 240
-    samples, sets every stale bit, and holds the observation side until the
-    reference side runs again.
+    counts start again at 0. If one sample clock stops while the other runs,
+    the block starts a stream restart once the two write counts are 8
+    samples apart, sets every stale bit, and holds the running side until the
+    stopped one runs again. A stop of fewer than 8 samples is not detected.
 
 First cycle after a reset
     The reference and observation ports drop samples until the restart ends

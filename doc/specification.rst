@@ -321,7 +321,10 @@ Start
     sweep until the next start. The host cannot see a restart's last cycle,
     so for a write of bit 4 that it makes while STATUS bit 6 is set both
     outcomes are allowed, and no other (a sweep whose step 0 runs at another
-    delay is a fault). A restart drops every LMS,
+    delay is a fault). Without the sweep the active chain's stale bit clears
+    at its next write-back, so it is not swept at its next load either, and
+    a host that wants the sweep clears the chain's VALID bits. A restart
+    drops every LMS,
     tracker and delay update in flight, so nothing from before it reaches
     the new sweep. A restart in a swap starts no sweep until the load, and
     the incoming chain, which the restart has made stale, sweeps from its
@@ -472,21 +475,28 @@ One write side held in reset
     waits, however long the reset lasts. The few samples that it wrote
     after the fall of the reset are discarded with the rest of the FIFO when
     the restart clears the pointers, as in any restart, so the FIFO cannot
-    overflow and no sample is read out of order. Samples at the other side's port are
-    dropped for the whole restart, as STATUS bit 6 shows. Once the reset ends
-    both sides start again at index 0 on their first edge after the release,
-    the first pair is pair 0 of both new counts, and pairs adapt again from
-    ``D + 3 + max(K - 1, c + 2)`` pairs on (Load and restart). The FIFO
-    depth plays no part, so a reset of 1 sample behaves as one of 1,024.
+    overflow and no sample is read out of order. Samples at the other side's
+    port are dropped for the whole restart, as STATUS bit 6 shows, and every
+    stale bit is set. Once the reset ends both sides start again at index 0
+    on their first edge after the release, the first pair is pair 0 of both
+    new counts, and pairs adapt again from ``D + 3 + max(K - 1, c + 2)``
+    pairs on (Load and restart). The FIFO depth plays no part, so a reset of
+    the minimum length behaves as one of 1,024 samples.
 
-    The observation FIFO needs the reference clock. While ``clk_ref`` is
-    stopped no pair is formed, and if ``clk_obs`` runs on, the observation
-    side keeps writing. The core therefore watches the FIFO's fill level and
-    starts a stream restart when it holds 240 samples or more, which is at
-    least 10 samples before a write could reach an unread word. The restart
-    holds the observation side until the reference side answers, which it
-    does once its clock runs again, and it sets every stale bit as any
-    stream restart that the core reset did not cause.
+One sample clock stopped
+    Pairs match observation sample n with reference sample n, so both
+    streams must keep step. While both clocks run the two synchronized write
+    counts stay within a few samples of each other (two at the start of a
+    restart and one for each synchronizer). If one clock stops while the
+    other runs, the counts come apart, and when the observation count is 8
+    or more samples ahead of the reference count, or the reference count 9
+    or more ahead, the core starts a stream restart. It sets every stale bit
+    as any stream restart that the core reset did not cause, and it holds
+    the running side until the stopped side answers, which it does once its
+    clock runs again. The observation FIFO therefore holds at most about 16
+    samples when clk_ref stops, and it cannot overflow. A stop of fewer than
+    8 samples is not seen, and the pairs after it are shifted by the samples
+    that were missed, so the chip must stop both sample clocks together.
 
 Load and restart
     A restart drops the updates in flight and holds the delay, and a load
@@ -521,19 +531,21 @@ Register port and resets
     once it sees the request low. A core reset takes the core state to
     clear, through idle when it was busy, and leaves the held read data as
     it is. A host side that waits for an answer and sees clear withdraws its
-    request and passes it again once the core is idle, with the command that
-    the host still holds on the port. The host therefore sees the following
-    for a core reset, in each phase of a read or a write:
+    request. Once the core is idle after its reset, the host side
+    acknowledges the dropped access with read data 0. The access never runs
+    after the reset, because it would run on the reset registers (a
+    COEF_CMD would then write zeros to phase 0). The host therefore sees the
+    following for a core reset, in each phase of a read or a write:
 
     =====================================  =======================================================
     Phase when ``rst_core_n`` falls        What the host sees
     =====================================  =======================================================
-    ``cfg_req`` low, port idle             nothing. A request raised during the reset waits and
-                                           is served after it.
-    request crossing, or waiting in the    ``cfg_ack`` stays low through the reset. The access
-    core (busy, a STATE_CMD held by a      runs again after the reset, once, on the reset
-    swap, say)                             register file, and is acknowledged with the read data
-                                           of that run. A write takes effect after the reset.
+    ``cfg_req`` low, port idle             nothing. A request raised once the host side sees the
+                                           reset waits and is served after it.
+    request crossing, or waiting in the    ``cfg_ack`` stays low until the core is idle after the
+    core (busy, a STATE_CMD held by a      reset, then rises with ``cfg_rdata`` 0. A write has no
+    swap, say)                             effect after the reset. A RAM word that a STATE_CMD or
+                                           COEF_CMD wrote before the reset stays written.
     core done, acknowledge crossing        either the acknowledge of the access done before the
                                            reset, with its read data, up to 3 clk_cfg cycles
                                            after the fall, or the outcome of the row above.
@@ -541,11 +553,13 @@ Register port and resets
     dropped and ``cfg_ack`` still high     which then clears a register that it wrote.
     =====================================  =======================================================
 
-    No acknowledge is given for an access that the core started, ran or
-    answered while in reset. A STATE_CMD or COEF_CMD write that runs again
-    writes the same word twice. The first request after the core reset ends,
-    raised in the first clk_cfg cycle after ``rst_core_n`` rises, is served
-    on the reset register file.
+    No acknowledge is given while the core is in reset, except that of an
+    access finished before the fall, and none carries data of an access that
+    the reset dropped. The host cannot tell a dropped write from one that ran
+    and was cleared by the reset, and needs not, because the reset clears
+    the registers either way. The first request after the core reset ends,
+    raised in the first clk_cfg cycle after ``rst_core_n`` rises, is served on
+    the reset registers.
 
     ``rst_cfg_n`` alone clears the host side at the first clk_cfg edge after
     it falls, so ``cfg_ack`` and ``cfg_rdata`` fall to 0 and the request is
@@ -554,28 +568,37 @@ Register port and resets
     A request passed before the reset runs in the core to its end, so a
     write takes effect, and its acknowledge is dropped. A request not yet
     passed never runs. For a reset that falls within one clk_cfg cycle of the
-    passing edge, either outcome is allowed. After the reset the host side
-    waits until the core is idle, so a request raised in the first clk_cfg
-    cycle after ``rst_cfg_n`` rises is served once the core has finished a
-    passed request.
+    passing edge, either outcome is allowed. The host side's copy of the core
+    state resets to clear, so after the reset it waits until the core is
+    idle, and a request raised in the first clk_cfg cycle after ``rst_cfg_n``
+    rises is served once the core has finished a passed request. The host
+    must drop ``cfg_req`` while it holds ``rst_cfg_n`` low (its own reset does).
+    A request still held when ``rst_cfg_n`` rises is passed again, so a
+    passed write then runs twice.
 
 Stale bits and overlapping resets
     A core reset clears every stale bit, and the restart that it causes sets
     none. A stream reset whose request reaches the core while that restart
-    still holds the write sides joins it. So when ``rst_core_n`` and
-    ``rst_ref_n`` or ``rst_obs_n`` are low together at any time, in either
-    order, and also when they are released in the same cycle, every stale bit
-    reads 0 once STATUS bit 6 has cleared. A stream reset that falls after
-    ``rst_core_n`` has risen begins a restart of its own, which sets every
-    stale bit, when it falls 32 or more core cycles after the rise with both
-    sample clocks running. Within those 32 cycles either outcome is allowed,
-    because it depends on the synchronizers.
+    still holds the write sides joins it. So when a stream reset
+    (``rst_ref_n`` or ``rst_obs_n``) falls while ``rst_core_n`` is low and
+    more than 6 core cycles before it rises, in either order and also when
+    both are released in the same cycle, every stale bit reads 0 once STATUS
+    bit 6 has cleared. A stream reset that falls 32 or more core cycles after
+    ``rst_core_n`` rises begins a restart of its own, which sets every stale
+    bit, with both sample clocks running. For a stream reset that falls from
+    6 cycles before the rise to 32 cycles after it, either outcome is
+    allowed, because it depends on the synchronizers. A stale bit clears at
+    the first word of the chain's next write-back, and a write-back whose
+    first word falls in a restart leaves it set (Restart during a swap).
 
 Minimum reset length
     Each reset must be held low for at least 4 cycles of its own clock, and
     for at least 160 ns (4 cycles of clk_cfg) when it is released together with
-    another reset. The restart handshake is level based, so a reset of that
-    length is seen by every other domain however it falls against a transfer.
+    another reset. Each reset synchronizer asserts its output as soon as the
+    port falls and releases it after two edges of its clock, so a reset of
+    that length reaches its domain's logic at the first clock edge. The
+    restart handshake is level based, so a reset of that length is seen by
+    every other domain however it falls against a transfer.
 
 Modes
     In ``func`` the clocks run at the periods above with ``scan_en`` and
