@@ -158,3 +158,4 @@ ci:
 include make/checks.mk
 include make/views.mk
 include make/eco1.mk
+include make/eco2.mk

@@ -1,0 +1,126 @@
+{
+ "top": "lestes_orx",
+ "files": [
+  "build/eco2/src/rtl/aligner.sv",
+  "build/eco2/src/rtl/capture.sv",
+  "build/eco2/src/rtl/cfg_port.sv",
+  "build/eco2/src/rtl/cfg_regs.sv",
+  "build/eco2/src/rtl/clock_gate.sv",
+  "build/eco2/src/rtl/coef_store.sv",
+  "build/eco2/src/rtl/delay_sweep.sv",
+  "build/eco2/src/rtl/delay_tracker.sv",
+  "build/eco2/src/rtl/equalizer.sv",
+  "build/eco2/src/rtl/fd_filter.sv",
+  "build/eco2/src/rtl/lestes_orx.sv",
+  "build/eco2/src/rtl/lms_update.sv",
+  "build/eco2/src/rtl/obs_fifo.sv",
+  "build/eco2/src/rtl/ref_delay_line.sv",
+  "build/eco2/src/rtl/ref_select.sv",
+  "build/eco2/src/rtl/ref_window.sv",
+  "build/eco2/src/rtl/reset_sync.sv",
+  "build/eco2/src/rtl/residual.sv",
+  "build/eco2/src/rtl/restart_control.sv",
+  "build/eco2/src/rtl/sample_encode.sv",
+  "build/eco2/src/rtl/sequencer.sv",
+  "build/eco2/src/rtl/sram_1p_256x64.sv",
+  "build/eco2/src/rtl/sram_1p_64x64.sv",
+  "build/eco2/src/rtl/sram_2p_256x32.sv",
+  "build/eco2/src/rtl/stat_counter.sv",
+  "build/eco2/src/rtl/state_store.sv",
+  "build/eco2/src/rtl/stream_restart.sv",
+  "build/eco2/src/rtl/sync_2ff.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_core",
+   "period_ns": 7.272,
+   "target_ns": 7.272
+  },
+  {
+   "port": "clk_ref",
+   "period_ns": 8.138,
+   "target_ns": 8.138
+  },
+  {
+   "port": "clk_obs",
+   "period_ns": 8.138,
+   "target_ns": 8.138
+  },
+  {
+   "port": "clk_cfg",
+   "period_ns": 40.0,
+   "target_ns": 40.0
+  }
+ ],
+ "reset": {
+  "port": "rst_core_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "rst_ref_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rst_obs_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rst_cfg_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "lestes_orx_tb",
+  "files": [
+   "build/eco2/src/tb/lestes_orx_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 6,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=workload,restart_words +seed=1",
+   "+test=switch,restart_blank,swap_restart_hold +seed=1",
+   "+test=swap,swap_stopped,swap_restart_stopped +seed=1",
+   "+test=track,swap_restart_obs +seed=1",
+   "+test=capture_stall,meet,swap_reset_core +seed=1",
+   "+test=reset_core,acquire_lock_meet +seed=1",
+   "+test=reset_ref,reset_cfg +seed=1",
+   "+test=reset_obs,acquire_reset_obs +seed=1",
+   "+test=reset_all +seed=2",
+   "+test=reset_transfer,swap_restart_ref +seed=1",
+   "+test=acquire_cold,acquire_short,acquire_idle +seed=1",
+   "+test=acquire_muted,acquire_switch,acquire_any_peak +seed=1"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/lestes_model.py",
+ "macros": [
+  "RM_IHPSG13_2P_256x32_c2_bm_bist",
+  "RM_IHPSG13_1P_64x64_c2_bm_bist",
+  "RM_IHPSG13_1P_256x64_c2_bm_bist"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": null,
+  "sdc": [
+   "constraints/func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_aligned_per_valid_cycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
