@@ -232,7 +232,8 @@ One stream stopped or held in reset
     counts start again at 0. If one sample clock stops while the other runs,
     the block starts a stream restart once the two write counts are 8
     samples apart, sets every stale bit, and holds the running side until the
-    stopped one runs again. A stop of fewer than 8 samples is not detected.
+    stopped one runs again. A stop of 4 samples or fewer is never detected
+    and one of 13 or more always is.
 
 First cycle after a reset
     The reference and observation ports drop samples until the restart ends

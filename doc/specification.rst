@@ -494,9 +494,12 @@ One sample clock stopped
     as any stream restart that the core reset did not cause, and it holds
     the running side until the stopped side answers, which it does once its
     clock runs again. The observation FIFO therefore holds at most about 16
-    samples when clk_ref stops, and it cannot overflow. A stop of fewer than
-    8 samples is not seen, and the pairs after it are shifted by the samples
-    that were missed, so the chip must stop both sample clocks together.
+    samples when clk_ref stops, and it cannot overflow. Counted at the ports,
+    where the counts may start up to 3 samples apart, a stop of 4 samples or
+    fewer is never seen and one of 13 or more always restarts the streams,
+    and in between either outcome is allowed. A stop that is not seen leaves
+    the pairs shifted by the samples that were missed, so the chip must stop
+    both sample clocks together.
 
 Load and restart
     A restart drops the updates in flight and holds the delay, and a load
