@@ -413,6 +413,18 @@ class Block:
         """
         self.reset_registers()
 
+    def reset_core_in_access(self, address, data, served=False):
+        """Core reset while a host write waits for its acknowledge.
+
+        A write that the host side had passed to the core is dropped and has
+        no effect after the reset. One that the host side holds back because
+        it has seen the reset is served once the reset has ended, on the reset
+        registers, so a STATE_CMD then writes a zero word at tap RAM address 0.
+        """
+        self.reset_core_keep()
+        if served:
+            self.write(address, data)
+
     def stream_restart(self, first_pair=None, blank_left=0):
         """A restart that the core reset did not cause marks every saved delay stale.
 

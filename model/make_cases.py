@@ -1688,13 +1688,657 @@ def case_acquire_lock_meet():
     return case
 
 
+# Held stream resets, a stopped sample clock, and acquire at the end of a restart
+
+CALL_WIDE = 0x20
+CALL_HOLD_FALL = 30
+CALL_HOLD_RISE = 31
+CALL_STOP_REF = 32
+CALL_RESUME_REF = 33
+CALL_ACQUIRE_END = 34
+CALL_STOP_OBS = 35
+CALL_RESUME_OBS = 36
+DELAY_FREE = 0x21
+CLOCK_CALLS = {"ref": (CALL_STOP_REF, CALL_RESUME_REF), "obs": (CALL_STOP_OBS, CALL_RESUME_OBS)}
+RESTART_BUSY = 0x40
+SWEEP_RUNNING = 0x80
+HOLD_CHAIN = 5
+# A reset of one sample is below the stated minimum of four, and comes last so
+# that it cannot disturb the others.
+HOLD_LENGTHS = (4, 255, 256, 257, 1024, 1)
+# The reads after a release (the ID read in the first host cycle and the
+# STATUS polls) take some 200 samples, so the renumbering comes 600 pairs later.
+HOLD_RESYNC = 600
+ACQUIRE_END_OFFSETS = list(range(-8, 40, 4))
+
+
+def call_wide(case, action, argument, control=0):
+    """A bench action numbered above 15, with an 8-bit CTRL value beside its argument."""
+    if case.free_accesses is not None:
+        case.free_accesses += 2
+    case.ops.append((CALL_WIDE << 56) | (action << 40) | ((control & 0xFF) << 32) | (argument & 0xFFFFFFFF))
+
+
+def hold_prologue(case, control=ENABLE_ALL):
+    """Chain 5 alone, warm at its true delay, in a dwell that outlasts the case."""
+    case.configure(mask=1 << HOLD_CHAIN, dwell=0xFFFFF, step=STEP_ACQUIRE)
+    case.load_coefficients()
+    case.preload(HOLD_CHAIN, 1, true_delay(HOLD_CHAIN), converged_taps(HOLD_CHAIN))
+    case.write(VALID, 1 << (2 * HOLD_CHAIN + 1))
+    case.valid_from(1000)
+    case.ready(1)
+    case.write(CTRL, control)
+    case.run(case.n + 1500)
+
+
+def quiet_restart_point(case, hold):
+    """Pause with no update in flight, and blank the reference up to the renumbering.
+
+    The observation gap keeps the last pairs before the restart from adapting,
+    and the reference gap keeps every word that the bench numbers before the
+    renumbering out of the windows after it. Returns the first pair after it.
+    """
+    pause = case.n + 300
+    case.gap("obs", pause - 20, 32)
+    case.run(pause)
+    first = pause + hold + HOLD_RESYNC
+    case.gap("ref", pause + 1, first + 20 - (pause + 1))
+    return first
+
+
+def settled_delay(case):
+    """DELAY read at a pause after some 24 pairs without adaptation.
+
+    A loop update is still on its way to P for some pairs after it is made,
+    and the pipeline moves only with the pairs, so a read at a pause right
+    after one would depend on where the pause falls.
+    """
+    pause = case.n + 300
+    case.gap("obs", pause - 26, 28)
+    case.run(pause)
+    assert case.block.aligner.delay_stable()
+    case.read(DELAY)
+
+
+def hold_in_dwell(case, reference_side, samples):
+    block = case.block
+    first = quiet_restart_point(case, samples)
+    call_wide(case, CALL_HOLD_FALL, reference_side << 16)
+    block.stream_restart(first_pair=first)
+    if samples >= 200:
+        case.read(STATUS, expected=block.status() | RESTART_BUSY)
+    call_wide(case, CALL_HOLD_RISE, samples)
+    case.sync(first)
+    case.full_status()
+    case.read(DELAY)
+    case.run(first + 1100)
+    settled_delay(case)
+
+
+def hold_in_swap(case, reference_side, cycles, samples):
+    """A stream reset that falls cycles core cycles into the switch out of chain 5."""
+    block = case.block
+    assert block.chain == SWAP_OUT and block.mode == "dwell" and block.aligner.sweep is None
+    case.write(DWELL, 60000)
+    switch_pair = block.dwell_end
+    case.run(switch_pair - 30)
+    first = switch_pair + samples + HOLD_RESYNC
+    restart_gap(case, switch_pair + 2, first)
+    call_wide(case, CALL_HOLD_FALL, (1 << 17) | (reference_side << 16) | cycles)
+    switch = case.run_to_switch()
+    assert switch["pair"] == switch_pair and switch["from"] == SWAP_OUT, switch
+    block.restart_in_swap(first)
+    if samples >= 200:
+        case.read(STATUS, 0xFFFFFF40, expected=block.status() | RESTART_BUSY)
+    call_wide(case, CALL_HOLD_RISE, samples)
+    case.sync(first)
+    case.run(first + 150)
+    case.full_status()
+    case.read(VALID)
+    case.read(DELAY)
+    case.check_saved_near(switch)
+    case.write(VALID, block.valid & ~(1 << (2 * SWAP_OUT)))
+    case.run(first + 1400)
+    settled_delay(case)
+    case.write(DWELL, OUT_DWELL)
+    case.write(SWITCH, 1)
+    case.run(case.n + 100)
+    assert block.chain == SWAP_OUT and block.switches[-1]["source"] == "copy1", block.switches[-1]
+
+
+def hold_case(name, reference_side):
+    case = Case(name)
+    hold_prologue(case)
+    for samples in HOLD_LENGTHS:
+        hold_in_dwell(case, reference_side, samples)
+    case.capture_wait()
+    case.check_saved()
+    case.finish()
+    return case
+
+
+def hold_swap_case(name, reference_side, cycles):
+    case = Case(name)
+    swap_restart_prologue(case)
+    for samples, offset in zip(HOLD_LENGTHS, cycles):
+        hold_in_swap(case, reference_side, offset, samples)
+    case.capture_wait()
+    case.check_saved()
+    case.finish()
+    return case
+
+
+def case_hold_ref():
+    return hold_case("hold_ref", 1)
+
+
+def case_hold_obs():
+    return hold_case("hold_obs", 0)
+
+
+def case_hold_swap_ref():
+    return hold_swap_case("hold_swap_ref", 1, (3, 9, 15, 21, 6, 12))
+
+
+def case_hold_swap_obs():
+    return hold_swap_case("hold_swap_obs", 0, (21, 15, 9, 3, 12, 6))
+
+
+def stop_fill(case, samples, wait=0, side="ref"):
+    """One sample clock stopped long enough for the block to restart the streams.
+
+    With wait given, STATUS is read twice from wait samples into the stop,
+    while the restart holds the running side.
+    """
+    block = case.block
+    stop, resume = CLOCK_CALLS[side]
+    first = quiet_restart_point(case, samples)
+    call_wide(case, stop, (wait << 16) | samples)
+    block.stream_restart(first_pair=first)
+    if wait:
+        case.read(STATUS, expected=block.status() | RESTART_BUSY)
+        case.read(STATUS, expected=block.status() | RESTART_BUSY)
+    call_wide(case, resume, 1)
+    case.sync(first)
+    case.full_status()
+    case.read(DELAY)
+    case.run(first + 1100)
+    settled_delay(case)
+
+
+def stop_unseen(case, side, samples):
+    """One sample clock stopped too briefly to be seen, with the counts in step before it.
+
+    No restart begins, so STATUS bit 6 stays clear, the stale bits keep their
+    value and the pairs keep their indices. The stopped side has missed its
+    samples, though, so the path delay that the pairs see has moved by that
+    many. DELAY, the tracker and the aligned reference are therefore not held
+    to the model until the next core reset.
+    """
+    stop, resume = CLOCK_CALLS[side]
+    pause = case.n + 300
+    case.run(pause)
+    case.op(DELAY_FREE, 1)
+    call_wide(case, stop, samples)
+    call_wide(case, resume, 0)
+    case.read(STATUS)
+    case.run(pause + 300)
+    case.read(STATUS)
+    delivered = len(case.block.delivered)
+    case.run(pause + 1400)
+    # The bench follows these blocks by pair index alone, so every pair in them must adapt
+    banks = case.block.delivered[delivered:]
+    assert len(banks) >= 3
+    for bank in banks:
+        for offset, word in enumerate(bank["words"]):
+            assert word >> 32 == case.block.obs_word(bank["chain"], bank["first"] + offset)
+
+
+def stop_realign(case):
+    """All four resets, then chain 5 warm again from its preloaded copy.
+
+    The core reset brings both counts back in step and clears the stale bits
+    without setting them, and the coefficient and state RAMs keep their words.
+    """
+    case.lenient()
+    case.free()
+    case.call(CALL_RESET_ALL)
+    case.block.reset_core_keep()
+    case.sync(case.n + 4000)
+    case.op(DELAY_FREE, 0)
+    case.configure(mask=1 << HOLD_CHAIN, dwell=0xFFFFF, step=STEP_ACQUIRE)
+    case.write(VALID, 1 << (2 * HOLD_CHAIN + 1))
+    case.strict_again()
+    case.write(CTRL, ENABLE_ALL)
+    case.run(case.n + 1500)
+    case.full_status()
+    case.read(DELAY)
+
+
+def stop_case(name, side):
+    case = Case(name, full_blocks=True)
+    hold_prologue(case)
+    for samples in (13, 20, 100):
+        stop_fill(case, samples, side=side)
+    for samples in (1, 2, 4):
+        stop_realign(case)
+        stop_unseen(case, side, samples)
+    case.capture_wait()
+    case.check_saved()
+    case.finish()
+    return case
+
+
+def case_stop_ref_fill():
+    case = Case("stop_ref_fill", full_blocks=True)
+    hold_prologue(case)
+    stop_fill(case, 300)
+    stop_fill(case, 1000, wait=400)
+    case.capture_wait()
+    case.check_saved()
+    case.finish()
+    return case
+
+
+def case_stop_ref_short():
+    return stop_case("stop_ref_short", "ref")
+
+
+def case_stop_obs():
+    return stop_case("stop_obs", "obs")
+
+
+def acquire_end_once(case, reference_side, offset, length=4, cycles=None):
+    """A CTRL write of bit 4 timed offset ns against a stream reset's release.
+
+    The write lands near the end of the restart, so it either counts for it,
+    and the chain sweeps from the restart's end with step 0 at delay 2, or it
+    does not, and no sweep starts until the next one. The bench takes the
+    outcome from STATUS bit 7 and checks it against the model. Both outcomes
+    end with the aligner disabled at the same pair, where they meet again.
+    With cycles given, the reset falls that many core cycles into the switch
+    out of chain 5, and the sweep starts at the incoming chain's load.
+    """
+    block = case.block
+    control = block.ctrl | 16
+    argument = (reference_side << 27) | (length << 12) | (offset & 0xFFF)
+    if cycles is None:
+        first = quiet_restart_point(case, 0)
+        call_wide(case, CALL_ACQUIRE_END, argument, control)
+    else:
+        assert block.chain == SWAP_OUT and block.mode == "dwell"
+        case.write(DWELL, 60000)
+        switch_pair = block.dwell_end
+        case.run(switch_pair - 30)
+        first = switch_pair + HOLD_RESYNC
+        restart_gap(case, switch_pair + 2, first)
+        call_wide(case, CALL_ACQUIRE_END, argument | (1 << 26) | (cycles << 20), control)
+        switch = case.run_to_switch()
+        assert switch["pair"] == switch_pair and switch["to"] == SWAP_IN, switch
+
+    outcomes = []
+    for counted in (True, False):
+        outcome = copy.deepcopy(case)
+        outcome.ops = []
+        if counted:
+            outcome.block.write(CTRL, control)
+        if cycles is None:
+            outcome.block.stream_restart(first_pair=first)
+        else:
+            outcome.block.restart_in_swap(first)
+        if not counted:
+            outcome.block.write(CTRL, control)
+        assert (outcome.block.aligner.sweep is not None) == counted
+        outcome.sync(first)
+        if cycles is not None:
+            # The blank's last pairs after the restart go by before the renumbering
+            outcome.run(first + 150)
+        outcome.full_status()
+        outcome.read(DELAY)
+        if counted:
+            assert outcome.block.aligner.delay >> 16 == 2
+            assert outcome.check_decision()["locked"]
+            outcome.run(outcome.block.aligner.adapt_from + 300)
+        else:
+            outcome.run(first + 1100)
+        settled_delay(outcome)
+        outcome.write(CTRL, control & ~0x11)
+        outcomes.append(outcome)
+    meet = max(outcome.n for outcome in outcomes) + 100
+    for outcome in outcomes:
+        outcome.run(meet)
+    swept, missed = outcomes
+    for name in ("ctrl", "valid", "good", "stale", "lock_failed", "tap_ram", "loop_ram", "mode"):
+        assert getattr(swept.block, name) == getattr(missed.block, name), name
+    assert [s["pair"] for s in swept.block.switches] == [s["pair"] for s in missed.block.switches]
+
+    assert swept.block.status() & SWEEP_RUNNING == 0
+    case.op(MASK, SWEEP_RUNNING)
+    case.op(BRANCH, SWEEP_RUNNING, STATUS, extra=0)
+    jump = len(case.ops)
+    case.op(JUMP, 0, 1)
+    case.ops.extend(swept.ops)
+    skip = len(case.ops)
+    case.op(JUMP, 0, 0x100)
+    case.ops[jump] = (JUMP << 56) | (1 << 40) | len(case.ops)
+    case.ops.extend(missed.ops)
+    case.ops[skip] = (JUMP << 56) | (0x100 << 40) | len(case.ops)
+    ops = case.ops
+    case.__dict__.update(swept.__dict__)
+    case.ops = ops
+
+
+def case_acquire_end_dwell():
+    case = Case("acquire_end_dwell")
+    control = ENABLE_ALL & ~8
+    hold_prologue(case, control)
+    for index, offset in enumerate(ACQUIRE_END_OFFSETS):
+        acquire_end_once(case, index & 1, offset, length=4 if index % 4 < 2 else 40)
+        case.write(CTRL, control)
+        case.run(case.n + 1500)
+    case.finish()
+    return case
+
+
+def case_acquire_end_swap():
+    case = Case("acquire_end_swap")
+    swap_restart_prologue(case)
+    control = ENABLE_ALL & ~8
+    case.write(CTRL, control)
+    for index, offset in enumerate(ACQUIRE_END_OFFSETS):
+        acquire_end_once(case, index & 1, offset, cycles=4 + 3 * (index % 7))
+        case.write(VALID, PRELOADED)
+        case.write(DWELL, OUT_DWELL)
+        case.write(CTRL, control)
+        case.run(case.n + 100)
+        last = case.block.switches[-1]
+        assert case.block.chain == SWAP_OUT and last["source"] == "copy1", last
+    case.finish()
+    return case
+
+
+# Register port and overlapping resets
+
+PORT_CALL = 0x1C
+CALL_PORT_CORE_SWEEP = 20
+CALL_PORT_CORE_FIRST = 21
+CALL_PORT_CFG_SWEEP = 22
+CALL_PORT_HELD_CORE = 23
+CALL_PORT_HELD_CFG = 24
+CALL_STALE_RESETS = 25
+
+# Core reset lengths in clk_core cycles and host reset lengths in clk_cfg cycles
+PORT_CORE_SHORTEST = 4
+PORT_CORE_LONGER = 40
+PORT_HOST_SHORTEST = 4
+PORT_HOST_LONGER = 12
+PORT_CHAINS = 0x0C
+# Copy 1, chain 5, tap 1, which no swap of chains 2 and 3 touches
+PORT_WORD = 0x35
+PORT_OLD = 0x1111222233334444
+PORT_ZERO_OLD = 0x5555666677770001
+PORT_NEW = 0x0BADF00D12345678
+PORT_VALID = 0xFC00
+# Accesses that a core reset sweep meets: a DWELL write, a DWELL read and a STATE_CMD write
+PORT_WRITE = 0
+PORT_READ = 1
+PORT_STATE = 2
+
+
+def port_call(case, action, data=0, argument=0):
+    if case.free_accesses is not None:
+        case.free_accesses += 2
+    case.op_wide(PORT_CALL, (action << 8) | argument, data)
+
+
+def port_idle_check(case):
+    """Registers that the sweeps touch read their reset values afterwards."""
+    case.block.reset_core_keep()
+    for address in (0x00, CTRL, DWELL, STATE_ADDR, STATE_LO, STATE_HI, VALID):
+        case.read(address)
+    case.status()
+
+
+def port_core_sweep(case, kind, length, offsets, lead=6, count=19):
+    port_call(case, CALL_PORT_CORE_SWEEP, (count << 24) | (lead << 16) | (offsets << 8) | length, kind)
+
+
+def case_port_core_reset_write():
+    case = Case("port_core_reset_write")
+    port_core_sweep(case, PORT_WRITE, PORT_CORE_SHORTEST, 6)
+    port_core_sweep(case, PORT_WRITE, PORT_CORE_LONGER, 2)
+    port_core_sweep(case, PORT_STATE, PORT_CORE_SHORTEST, 2)
+    port_core_sweep(case, PORT_STATE, PORT_CORE_LONGER, 1)
+    port_call(case, CALL_PORT_CORE_FIRST, PORT_CORE_SHORTEST)
+    port_call(case, CALL_PORT_CORE_FIRST, PORT_CORE_LONGER)
+    port_idle_check(case)
+    case.finish()
+    return case
+
+
+def case_port_core_reset_read():
+    case = Case("port_core_reset_read")
+    port_core_sweep(case, PORT_READ, PORT_CORE_SHORTEST, 6)
+    port_core_sweep(case, PORT_READ, PORT_CORE_LONGER, 2)
+    port_idle_check(case)
+    case.finish()
+    return case
+
+
+def case_port_cfg_reset():
+    case = Case("port_cfg_reset")
+    for read in (0, 1):
+        for length in (PORT_HOST_SHORTEST, PORT_HOST_LONGER):
+            port_call(case, CALL_PORT_CFG_SWEEP, (14 << 8) | length, read)
+    port_idle_check(case)
+    case.finish()
+    return case
+
+
+def port_swap(case):
+    """Chains 2 and 3 from cold, with the sample clocks stopped just after the
+    first pair of the switch from 2 to 3. The LMS updates still in flight then
+    hold the swap, and a state or VALID write waits for it."""
+    block = case.block
+    case.configure(mask=PORT_CHAINS, dwell=100, step=STEP_TUNED)
+    case.write(VALID, 0)
+    case.state_write(0, PORT_ZERO_OLD)
+    case.state_write(PORT_WORD, PORT_OLD)
+    case.write(STATE_LO, PORT_NEW & 0xFFFFFFFF)
+    case.write(STATE_HI, PORT_NEW >> 32)
+    case.write(CTRL, ENABLE_ALL & ~8)
+    count = len(block.switches)
+    switch_pair = case.run_until(lambda: len(block.switches) >= count + 2)
+    case.run(switch_pair + 2, swap_pause=True)
+    switch = block.switches[-1]
+    assert switch["pair"] == switch_pair and switch["from"] == 2 and switch["to"] == 3, switch
+
+
+def port_swap_words(case):
+    case.read(VALID)
+    case.state_check(0)
+    case.state_check(PORT_WORD)
+
+
+def port_branch(case, address, values):
+    """Read a register that holds either of two values, and jump on the second.
+
+    Returns the index of the jump, which port_land points at its target.
+    """
+    case.op(BRANCH, values[0], address, extra=values[1])
+    case.op(JUMP, 0, 1)
+    return len(case.ops) - 1
+
+
+def port_skip(case):
+    case.op(JUMP, 0, 0x100)
+    return len(case.ops) - 1
+
+
+def port_land(case, jump):
+    case.ops[jump] = (case.ops[jump] & ~0xFFFFFFFF) | len(case.ops)
+
+
+def port_state_word(case, address, word):
+    case.block.write(STATE_ADDR, address)
+    case.block.write(STATE_CMD, 2)
+    case.op(STATE, 0, address, word)
+
+
+def port_word_either(case, address, words):
+    """A tap word that reads as either of two whole words."""
+    case.write(STATE_ADDR, address)
+    case.write(STATE_CMD, 2)
+    jump = port_branch(case, STATE_LO, [word & 0xFFFFFFFF for word in words])
+    case.read(STATE_HI, expected=words[0] >> 32)
+    skip = port_skip(case)
+    port_land(case, jump)
+    case.read(STATE_HI, expected=words[1] >> 32)
+    port_land(case, skip)
+
+
+def port_dropped_or_served(case, address):
+    """A held write met by a core reset that fell about when it was raised.
+
+    Dropped, it has no effect after the reset, and a STATE_CMD may have
+    written its word before it. Served after the reset, a STATE_CMD writes a
+    zero word at address 0 from the reset registers.
+    """
+    if address == VALID:
+        case.op(BRANCH, 0, VALID, extra=PORT_VALID)
+        case.state_check(0)
+        case.state_check(PORT_WORD)
+        return
+    case.read(VALID)
+    case.write(STATE_ADDR, 0)
+    case.write(STATE_CMD, 2)
+    jump = port_branch(case, STATE_LO, (PORT_ZERO_OLD & 0xFFFFFFFF, 0))
+    case.read(STATE_HI, expected=PORT_ZERO_OLD >> 32)
+    port_word_either(case, PORT_WORD, (PORT_OLD, PORT_NEW))
+    skip = port_skip(case)
+    port_land(case, jump)
+    case.read(STATE_HI, expected=0)
+    port_state_word(case, PORT_WORD, PORT_OLD)
+    port_land(case, skip)
+
+
+def case_port_swap_core_reset():
+    case = Case("port_swap_core_reset")
+    case.load_coefficients()
+    case.valid_from(1000)
+    # A core reset at position 0 falls just after the request is raised, and
+    # from position 3 on the request has passed and waits in the core.
+    for index, position in enumerate((0, 3, 4, 6, 9, 12)):
+        for length in (PORT_CORE_SHORTEST, PORT_CORE_LONGER):
+            for address, data in ((STATE_CMD, 1), (VALID, PORT_VALID)):
+                port_swap(case)
+                field = (length << 24) | ((index % 6) << 21) | (position << 16) | data
+                port_call(case, CALL_PORT_HELD_CORE, field, address)
+                case.block.reset_core_in_access(address, data)
+                case.sync(case.n + 3000)
+                if position == 0:
+                    port_dropped_or_served(case, address)
+                else:
+                    case.read(VALID)
+                    case.state_check(0)
+                    # The reset ends the swap, so the held write may have run before it
+                    port_word_either(case, PORT_WORD, (PORT_OLD, PORT_NEW))
+    case.finish()
+    return case
+
+
+def case_port_swap_cfg_reset():
+    case = Case("port_swap_cfg_reset")
+    case.load_coefficients()
+    case.valid_from(1000)
+    # The request passes at edge 2. A host reset before edge 1 keeps the write
+    # from running, and one after edge 3 lets it run once the swap has ended.
+    for position, offset in ((0, 2), (0, 38), (3, 2), (4, 20), (6, 38), (10, 20)):
+        for length in (PORT_HOST_SHORTEST, PORT_HOST_LONGER):
+            for address, data in ((STATE_CMD, 1), (VALID, PORT_VALID)):
+                port_swap(case)
+                # No switch while the streams run free after the access
+                case.write(DWELL, 60000)
+                field = (length << 27) | (offset << 21) | (position << 16) | data
+                port_call(case, CALL_PORT_HELD_CFG, field, address)
+                if position >= 3:
+                    case.block.write(address, data)
+                case.sync(case.n + 3000)
+                case.write(CTRL, 0)
+                port_swap_words(case)
+    case.finish()
+    return case
+
+
+def stale_field(core_from, core_length, stream_from, stream_length):
+    return (stream_length << 24) | (stream_from << 16) | (core_length << 8) | core_from
+
+
+# Core and stream resets low together, as (core from, core length, stream from,
+# stream length) in clk_core cycles. A stream reset of 5 cycles is its shortest
+# (4 cycles of clk_ref), and 23 cycles is over 160 ns for a release in one cycle.
+STALE_OVERLAPS = [
+    (0, 8, 1, 5), (0, 4, 2, 5), (2, 4, 0, 5), (1, 4, 0, 8), (0, 26, 3, 23), (3, 23, 0, 26),
+    (0, 40, 20, 40), (0, 80, 20, 40), (20, 40, 0, 40), (20, 40, 0, 80), (0, 100, 30, 70), (30, 70, 0, 100),
+    (0, 40, 39, 5), (0, 4, 2, 250), (0, 40, 30, 200), (150, 4, 0, 200), (100, 40, 0, 250),
+]
+# Stream reset falling these many clk_core cycles after the core reset rises
+STALE_LATE = (0, 3, 12, 31, 32, 40, 64, 150)
+
+
+def stale_reset_alone(case, reference_side):
+    case.call(CALL_RESET_REF if reference_side else CALL_RESET_OBS)
+    case.block.stream_restart()
+    case.read(STATUS, 0xFF00)
+
+
+def stale_either(case):
+    """Stale bits all 0 (joined to the core's restart) or all set (a restart of its own)."""
+    case.op(MASK, 0xFF00)
+    case.op(BRANCH, 0, STATUS, extra=0xFF00)
+
+
+def case_stale_overlap():
+    case = Case("stale_overlap")
+    block = case.block
+    for reference_side in (0, 1):
+        for core_from, core_length, stream_from, stream_length in STALE_OVERLAPS:
+            stale_reset_alone(case, reference_side)
+            field = stale_field(core_from, core_length, stream_from, stream_length)
+            port_call(case, CALL_STALE_RESETS, field, reference_side)
+            block.reset_core_keep()
+            # A stream reset that falls in the last 6 cycles of the core reset may also
+            # begin a restart of its own.
+            if stream_from > core_from and core_from + core_length - stream_from <= 6:
+                stale_either(case)
+            else:
+                case.read(STATUS, 0xFF00)
+        for core_length in (PORT_CORE_SHORTEST, PORT_CORE_LONGER):
+            for late in STALE_LATE:
+                stale_reset_alone(case, reference_side)
+                field = stale_field(0, core_length, core_length + late, 5 if core_length == PORT_CORE_SHORTEST else 40)
+                port_call(case, CALL_STALE_RESETS, field, reference_side)
+                block.reset_core_keep()
+                if late >= 32:
+                    block.stream_restart()
+                    case.read(STATUS, 0xFF00)
+                else:
+                    stale_either(case)
+    case.finish()
+    return case
+
+
 CASES = [case_workload, case_switch, case_swap, case_track, case_capture_stall, case_meet,
          case_reset_core, case_reset_ref, case_reset_obs, case_reset_cfg, case_reset_all,
          case_reset_transfer, case_acquire_cold, case_acquire_reset_obs, case_acquire_muted,
          case_acquire_switch, case_acquire_short, case_acquire_idle, case_swap_stopped,
          case_swap_restart_obs, case_swap_restart_ref, case_swap_restart_hold,
          case_swap_restart_stopped, case_swap_reset_core, case_restart_blank,
-         case_restart_words, case_acquire_any_peak, case_acquire_lock_meet]
+         case_restart_words, case_acquire_any_peak, case_acquire_lock_meet,
+         case_hold_ref, case_hold_obs, case_hold_swap_ref, case_hold_swap_obs, case_stop_ref_fill,
+         case_stop_ref_short, case_stop_obs, case_acquire_end_dwell, case_acquire_end_swap,
+         case_port_core_reset_write, case_port_core_reset_read, case_port_cfg_reset,
+         case_port_swap_core_reset, case_port_swap_cfg_reset, case_stale_overlap]
 
 
 def main():
