@@ -7,7 +7,8 @@ the cases S1 to S5. Each row gives the failing case, its severity, what the
 plan does about it and the bench case or flow step that covers it. Bench cases
 are named as in the ``+test=`` argument of their run, which may list several. The delay acquisition, added after the
 RTL freeze for case S3, had a review of its own (A1 to A10), and so did the
-ECO for a restart that meets a swap or a load (E1 to E14).
+ECO for a restart that meets a swap or a load (E1 to E14), and ECO 2 for the
+outcomes of a reset of one domain (E15 to E23).
 
 Review of the plan
 ------------------
@@ -302,8 +303,8 @@ requirements and the specification alone, before its RTL.
    * - E3
      - The first cycle of a restart was not given, and nothing said what happens to pairs and to the observation FIFO while one write side is held in reset.
      - serious
-     - The restart begins when the core sees the request, 5 to 8 core cycles after the release. Pairs stop while a write side writes nothing. A reset of one side held longer than the FIFO's depth of samples is left as a known limit of the release.
-     - ``swap_restart_hold``; the long reset is not covered
+     - The restart begins when the core sees the request, which the write side raises at the first edge of its clock in reset (the 5 to 8 cycles after the release first written here were wrong). Pairs stop while a write side writes nothing. ECO 2 states that the other side is held for the whole restart, however long the reset, so the FIFO cannot overflow, and the first pair after it is pair 0 of both new counts.
+     - ``swap_restart_hold``, ``hold_ref``, ``hold_obs``, ``hold_swap_ref``, ``hold_swap_obs``
    * - E4
      - After the switch index is dropped, the first adapting pair was undefined, and words written before the restart could be read as valid.
      - serious
@@ -337,13 +338,13 @@ requirements and the specification alone, before its RTL.
    * - E10
      - A host request waiting in the core when rst_core_n falls has no stated outcome.
      - serious
-     - Not changed by the ECO, so left open and listed in the release notes.
-     - not covered
+     - Fixed by ECO 2. A core reset walks the port's core state to clear, a waiting host side withdraws its request and acknowledges it with data 0 once the core is idle, and the access never runs after the reset. The read data keeps its value through the reset, so an acknowledge already crossing carries its own data.
+     - ``port_core_reset_write``, ``port_core_reset_read``, ``port_swap_core_reset``
    * - E11
      - Overlapping core and stream resets leave the STATUS stale bits undefined, and released together has no tolerance.
      - minor
-     - Not changed by the ECO, so left open and listed in the release notes.
-     - not covered
+     - ECO 2 states the outcome, which the RTL already gave. A stream reset that overlaps the core reset and falls more than 6 core cycles before it ends joins its restart, and the stale bits read 0. One that falls 32 or more cycles after the core reset ends sets them all, and in between either outcome is allowed.
+     - ``stale_overlap``
    * - E12
      - A restart in the cycle of n_s, a sweep that starts again from the restart, and both write sides following sw_chain were unclear.
      - minor
@@ -359,3 +360,66 @@ requirements and the specification alone, before its RTL.
      - minor
      - The bench leaves that blank out of its blank-length check.
      - ``swap_restart_obs``
+
+Review of ECO 2
+---------------
+
+The outcomes of a reset of one domain in mid-traffic (rows E3, E10 and E11
+above) were decided in the specification and reviewed from the requirements
+and the specification alone, before the RTL. E23 was found by reasoning over
+release 1.1's RTL and confirmed by the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E15
+     - The first decision ran a request that a core reset met again after the reset, on the reset registers. A COEF_CMD write then wrote zeros to phase 0, which every cold chain uses (COLD_DELAY 40.0), so no sweep could lock again.
+     - serious
+     - A dropped access is acknowledged with data 0 once the core is idle and never runs after the reset.
+     - ``port_core_reset_write``, ``port_core_reset_read``
+   * - E16
+     - With clk_ref stopped below the first decision's 240-sample fill level, the pairs resumed shifted by the missed samples with no sign, and with clk_obs stopped no pair adapted again.
+     - serious
+     - The streams restart when the two write counts come 8 samples apart, in either direction, which sets every stale bit. A stop of 4 samples or fewer is not seen, and the chip must stop both clocks together.
+     - ``stop_ref_fill``, ``stop_ref_short``, ``stop_obs``
+   * - E17
+     - A request that the host still holds when rst_cfg_n rises is passed again, so a SWITCH write that ran before the reset runs twice and skips a chain.
+     - serious
+     - The host must drop cfg_req in a configuration reset (its own reset does), and the specification states that a held request runs again.
+     - ``port_cfg_reset``
+   * - E18
+     - A stale bit that a write-back clears at its end could clear after a short restart that it met.
+     - minor
+     - The bit clears at the write-back's first word, which falls inside the restart (row E1). The specification now says so.
+     - ``swap_restart_obs``, ``swap_restart_ref``
+   * - E19
+     - A stream reset that falls a few nanoseconds before the core reset ends can still begin a restart of its own, against the first tolerance.
+     - minor
+     - The tolerance starts 6 core cycles before the core reset ends.
+     - ``stale_overlap``
+   * - E20
+     - Outcomes at the first edge after a reset falls need synchronizers that assert at once, which the specification did not state, and it spoke of a reset of one sample.
+     - minor
+     - Stated under Minimum reset length, and the one-sample sentence is gone.
+     - ``reset_core``, ``hold_ref``
+   * - E21
+     - After rst_cfg_n a host side whose copy of the core state reset to idle could pass a new request while the core was still busy with the old one.
+     - minor
+     - The copy resets to clear, and the host side waits for idle. Now stated.
+     - ``port_cfg_reset``
+   * - E22
+     - cap_valid falls in the middle of a block at a core reset, against the rule that it never falls without a transfer.
+     - minor
+     - The interface makes the core reset the exception.
+     - ``reset_core``
+   * - E23
+     - A CTRL bit 4 write that takes effect in a restart's last cycle started a sweep whose step 0 ran at the old delay (the aligner took the tracker's delay before the start set it to 2).
+     - serious
+     - The restart term of the aligner's delay takes D = 2 when a sweep starts in that cycle.
+     - ``acquire_end_dwell``, ``acquire_end_swap``

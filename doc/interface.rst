@@ -214,9 +214,10 @@ Host access and configuration reset
     reset ends is passed again.
 
 Stale bits after overlapping resets
-    When a stream reset falls while ``rst_core_n`` is low, up to 6 core
-    cycles before it rises, STATUS bits 15:8 read 0 once bit 6 has cleared,
-    in either order and when both are released in the same cycle. A stream
+    When a stream reset and ``rst_core_n`` are low together, whichever fell
+    first, and the stream reset fell more than 6 core cycles before
+    ``rst_core_n`` rises, STATUS bits 15:8 read 0 once bit 6 has cleared,
+    also when both are released in the same cycle. A stream
     reset that falls 32 or more core cycles after ``rst_core_n`` rises sets
     them all. In between either outcome is allowed.
 

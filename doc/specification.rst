@@ -583,10 +583,11 @@ Stale bits and overlapping resets
     A core reset clears every stale bit, and the restart that it causes sets
     none. A stream reset whose request reaches the core while that restart
     still holds the write sides joins it. So when a stream reset
-    (``rst_ref_n`` or ``rst_obs_n``) falls while ``rst_core_n`` is low and
-    more than 6 core cycles before it rises, in either order and also when
-    both are released in the same cycle, every stale bit reads 0 once STATUS
-    bit 6 has cleared. A stream reset that falls 32 or more core cycles after
+    (``rst_ref_n`` or ``rst_obs_n``) and ``rst_core_n`` are low together,
+    whichever fell first, and the stream reset fell more than 6 core cycles
+    before ``rst_core_n`` rises, every stale bit reads 0 once STATUS bit 6
+    has cleared. That holds too when both are released in the same cycle. A
+    stream reset that falls 32 or more core cycles after
     ``rst_core_n`` rises begins a restart of its own, which sets every stale
     bit, with both sample clocks running. For a stream reset that falls from
     6 cycles before the rise to 32 cycles after it, either outcome is
