@@ -122,15 +122,23 @@ feed-points: build/eco/lestes_orx.def
 # SIGNOFF_FLAGS=--record, the record is committed, and the release run follows.
 # ECO 1 follows in the same build: the check of its edits, its stage on the routed
 # database, its sign-off in a folder of its own with ECO1_SIGNOFF_FLAGS, and the same own
-# checks and views on its database (eco1-handoff).
+# checks and views on its database (eco1-handoff). ECO 2 follows on ECO 1's database in
+# the same way, with ECO2_SIGNOFF_FLAGS. Each part prints its start time.
 SIGNOFF_FLAGS ?= --release
 signoff: final feed-points views
+	@date -u +"signoff: release 1.0 checks from %H:%M:%S"
 	$(MAKE) flow-check flow-check-bad model-check model-check-bad clock-report clock-report-bad \
 	  hold-share hold-share-bad equiv equiv-bad scan-sim scan-sim-final scan-sim-bad reset-sim reset-sim-bad
+	@date -u +"signoff: release 1.0 sign-off from %H:%M:%S"
 	signoff run signoff/lestes_orx.toml $(SIGNOFF_FLAGS) -j 10 --out build/signoff/lestes_orx
 	$(MAKE) views-check views-check-bad SIGNOFF_REPORT=build/signoff/lestes_orx/report.json
+	@date -u +"signoff: ECO 1 from %H:%M:%S"
 	$(MAKE) eco1-edits eco1-edits-bad eco1-signoff
 	$(MAKE) eco1-handoff
+	@date -u +"signoff: ECO 2 from %H:%M:%S"
+	$(MAKE) eco2-edits eco2-edits-bad eco2-signoff
+	$(MAKE) eco2-handoff
+	@date -u +"signoff: done at %H:%M:%S"
 
 # The kit's extra DRC rules, which sign-off leaves out at this size, on the final GDS
 # with a copy of the configuration that turns them on. They run on one core for a long time.
@@ -140,13 +148,15 @@ extra-drc: final
 	@grep -q '^extra_rules = true$$' build/extra_drc/lestes_orx.toml || { echo "extra-drc: the copy does not set extra_rules"; exit 1; }
 	signoff run build/extra_drc/lestes_orx.toml --only drc -j 4 --out build/signoff-extra-drc
 
-# Continuous integration: the bench checks of the release and of ECO 1 on its patched
-# copy, then the flow through placement with its own checks, the equivalence proof of
-# the placed netlist and the early sign-off run.
+# Continuous integration: the bench checks of the release and of ECOs 1 and 2 on their
+# patched copies, then the flow through placement with its own checks, the equivalence
+# proof of the placed netlist and the early sign-off run.
 ci:
 	signoff run signoff/lestes_orx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
 	$(MAKE) eco1-src
 	signoff run signoff/lestes_orx_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-eco1
+	$(MAKE) eco2-src
+	signoff run signoff/lestes_orx_eco2.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-eco2
 	$(MAKE) model-check model-check-bad
 	$(MAKE) place flow-check flow-check-bad
 	$(MAKE) equiv equiv-bad
