@@ -27,3 +27,17 @@ lestes_orx-eco1,setup_slack_ns,0.347951
 lestes_orx-eco1,synth_cells,57328
 lestes_orx-eco1,timed_endpoints,23682
 lestes_orx-eco1,wire_length_um,3.7689e+06
+lestes_orx-eco2,bench_aligned_per_valid_cycle,1
+lestes_orx-eco2,cell_area_um2,910558
+lestes_orx-eco2,core_area_um2,2.49807e+06
+lestes_orx-eco2,die_area_um2,2.57191e+06
+lestes_orx-eco2,excepted_endpoints,584
+lestes_orx-eco2,exceptions,8
+lestes_orx-eco2,hold_slack_ns,0.094352
+lestes_orx-eco2,max_delays_ns,7
+lestes_orx-eco2,period_ns,7.272
+lestes_orx-eco2,power_mw,38.1469
+lestes_orx-eco2,setup_slack_ns,0.26924
+lestes_orx-eco2,synth_cells,57455
+lestes_orx-eco2,timed_endpoints,23682
+lestes_orx-eco2,wire_length_um,3.77331e+06
