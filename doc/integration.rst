@@ -9,6 +9,36 @@ Lestes-ORX interface document and the function in the Lestes-ORX
 specification. Figures below come from run 09, the sign-off of the released
 layout, unless another run is named.
 
+Release 1.2
+-----------
+
+Release 1.2 (ECO 2) keeps the boundary of 1.0 and 1.1: the same ports, pin
+shapes and pin order, outline, clock tree and cell places, which sign-off's
+[frozen] check holds against 1.1's routed DEF. The chip needs no new
+floorplan or pin plan, and its views are built by ``make eco2-handoff`` into
+``build/eco2/tree/build/views/`` with the same names as below. What the host
+and its software see around a reset changes:
+
+- A register access in flight when ``rst_core_n`` falls is dropped. Its
+  ``cfg_ack`` comes once the core is idle after the reset, with
+  ``cfg_rdata`` 0, and the access has no effect after the reset. Software
+  that resets the core while it may be accessing it should read 0 as "not
+  done" and repeat the access once the reset has ended. An access that the
+  core finished just before the fall can still be acknowledged, with its own
+  data, up to 3 clk_cfg cycles after the fall.
+- The host must drop ``cfg_req`` while ``rst_cfg_n`` is low. A request still
+  held when that reset ends is passed again and runs a second time.
+- If one sample clock stops while the other runs, the block restarts the
+  streams once the write counts are 8 samples apart and sets every stale
+  bit. The chip should stop ``clk_ref`` and ``clk_obs`` together, since a stop
+  of 4 samples or fewer is not seen.
+- After overlapping core and stream resets the stale bits read 0, unless the
+  stream reset falls after the core reset ends (specification, Stale bits and
+  overlapping resets).
+
+Release 1.2 is signed off (release notes, Status), with setup +0.269 ns and
+hold +0.094 ns in sign-off's Liberty.
+
 Release 1.1
 -----------
 
@@ -187,7 +217,9 @@ restarts both stream memories, which marks every saved delay stale. With
 CTRL bit 4 set, the active chain then sweeps its delay again at once and the
 other chains at their next load (specification, Delay acquisition), about
 17,000 pairs (140 us) each. ``rst_cfg_n`` clears the host side of the
-register port only.
+register port only. What a reset does to a register access in flight is in
+the interface document (Host access and core reset, Host access and
+configuration reset) for release 1.2.
 
 Scan
 ----

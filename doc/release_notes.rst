@@ -1,6 +1,81 @@
 Lestes-ORX release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 is ECO 2 on the routed database of release 1.1. It decides what
+the block does at a reset of one domain in mid-traffic, which 1.1 left open
+(review E3, E10 and E11, and a CTRL bit 4 write at a restart's end), and keeps
+the boundary of 1.0 and 1.1: ports, pin shapes and order, the outline, the
+clock tree and the place of every cell of 1.1 ([frozen] in
+``signoff/lestes_orx_eco2.toml``). It holds:
+
+- the decisions in the specification (Register port and resets, Stale bits
+  and overlapping resets, One write side held in reset, One sample clock
+  stopped, Delay acquisition: Start) and their review (design review, E15 to
+  E23);
+- the RTL and bench change as a patch applied after ECO 1's
+  (``eco/eco2.patch``);
+- 15 new bench cases in the same twelve runs (43 cases), with the sustained
+  workload alone in the first run, which gives the power figure;
+- the ECO stage (``make eco2``) on 1.1's routed database: 45 gates of edits
+  written out by hand (``eco/eco2_edits.tcl``), checked against a synthesis
+  of the patched RTL and proved by sign-off's equivalence check, 47 cells
+  added, 6 removed, none of 1.1's moved and 103 nets routed again;
+- the hand-off views of the ECO database (``make eco2-handoff``), read back
+  as for 1.1.
+
+Faults fixed
+    A request in flight at a core reset could run twice for one
+    acknowledge, run after the reset on the reset registers, or carry read
+    data that the reset had cleared. It is now dropped and acknowledged with
+    data 0 once the core is idle, and an acknowledge already crossing keeps
+    its data. One sample clock that stopped while the other ran wrapped the
+    observation FIFO and paired samples out of order without a sign. Write
+    counts 8 samples apart now restart the streams and set every stale bit.
+    A CTRL bit 4 write that took effect in a restart's last cycle started a
+    sweep whose step 0 ran at the old delay. It now runs at delay 2.
+
+Outcomes stated without an RTL change
+    A long reset of one write side holds the other side off for the whole
+    restart (1.1 already did so, against its notes). The stale bits after a
+    core reset and a stream reset that overlap read 0, within a stated
+    tolerance. A configuration reset lets a request that the host side has
+    passed run, and drops its acknowledge.
+
+Status
+    Release 1.2 is signed off by run 14 (``runs/14_eco2.rst``, with
+    ``--record``) on commit 6945c69: SIGNOFF PASS with nothing pending, setup
+    +0.269 ns, hold +0.094 ns, power 38.1 mW over the workload alone, as
+    release 1.0's 38.1 mW.
+
+Known limits of release 1.2
+    Those of release 1.1 below, but for the four outcomes now stated and the
+    power figure, and:
+
+    - A stop of one sample clock while the other runs is never seen at 4
+      samples or fewer and always at 13 or more (the counts are compared at 8
+      samples apart, and may start 3 apart). A stop that is not seen leaves
+      the pairs shifted by the missed samples without a sign, so the chip
+      must stop both clocks together.
+    - A host that holds ``cfg_req`` through ``rst_cfg_n`` has its request
+      passed again after the reset, so a passed write runs twice. The host
+      must drop the request in that reset.
+    - Whether a dropped write ran in the core before the reset cannot be
+      seen: a register that it wrote is cleared by the reset either way, and
+      a RAM word that a STATE_CMD or COEF_CMD wrote before the reset stays.
+    - The acknowledge of an access that the core finished before a core
+      reset can reach the port up to 3 clk_cfg cycles after ``rst_core_n``
+      falls, with its own data.
+    - After a CTRL bit 4 write that starts no sweep at a restart's end, the
+      active chain's stale bit clears at its next write-back and the chain is
+      not swept again until the host clears its VALID bits.
+    - Setup at the slow corner is +0.269 ns, 0.079 ns below 1.1's, on the
+      sweep start's paths that the new gates share.
+    - On 1.1 the acquire_end cases stop at the design's own assertion
+      ``delays_agree`` before the bench's check of step 0's delay.
+
 Release 1.1
 -----------
 
