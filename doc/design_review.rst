@@ -392,7 +392,7 @@ release 1.1's RTL and confirmed by the bench.
      - A request that the host still holds when rst_cfg_n rises is passed again, so a SWITCH write that ran before the reset runs twice and skips a chain.
      - serious
      - The host must drop cfg_req in a configuration reset (its own reset does), and the specification states that a held request runs again.
-     - ``port_cfg_reset``
+     - ``port_cfg_reset`` and ``port_swap_cfg_reset`` drop the request with the reset, as the host must. No case holds it through the reset.
    * - E18
      - A stale bit that a write-back clears at its end could clear after a short restart that it met.
      - minor
@@ -417,7 +417,7 @@ release 1.1's RTL and confirmed by the bench.
      - cap_valid falls in the middle of a block at a core reset, against the rule that it never falls without a transfer.
      - minor
      - The interface makes the core reset the exception.
-     - ``reset_core``
+     - the bench's capture monitor, which wants cap_valid low from the fourth cycle of every core reset
    * - E23
      - A CTRL bit 4 write that takes effect in a restart's last cycle started a sweep whose step 0 ran at the old delay (the aligner took the tracker's delay before the start set it to 2).
      - serious
