@@ -82,7 +82,9 @@ Register port
     with ``cfg_rdata`` valid for a read (0 for a write). The host then drops
     ``cfg_req``, and the block drops ``cfg_ack``. A new request may start once
     ``cfg_ack`` is low. An access takes about 12 cycles of clk_cfg. Reads of an
-    unused address return 0 and writes to it are ignored.
+    unused address return 0 and writes to it are ignored. An access that a
+    core reset drops is acknowledged with ``cfg_rdata`` 0 once the core is
+    idle again (Host access and core reset).
 
 RF switch
     ``sw_chain`` changes at the first pair of a switch and ``sw_settle`` is

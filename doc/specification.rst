@@ -559,7 +559,7 @@ Register port and resets
     No acknowledge is given while the core is in reset, except that of an
     access finished before the fall, and none carries data of an access that
     the reset dropped. The host cannot tell a dropped write from one that ran
-    and was cleared by the reset, and needs not, because the reset clears
+    and was cleared by the reset, and need not, because the reset clears
     the registers either way. The first request after the core reset ends,
     raised in the first clk_cfg cycle after ``rst_core_n`` rises, is served on
     the reset registers.
