@@ -45,10 +45,13 @@ Outcomes stated without an RTL change
     passed run, and drops its acknowledge.
 
 Status
-    Release 1.2 is signed off by run 14 (``runs/14_eco2.rst``, with
-    ``--record``) on commit 6945c69: SIGNOFF PASS with nothing pending, setup
-    +0.269 ns, hold +0.094 ns, power 38.1 mW over the workload alone, as
-    release 1.0's 38.1 mW.
+    Release 1.2 is signed off. Run 15 (``runs/15_release.rst``), the release
+    run of ``make signoff`` on a clean checkout of commit 848742a, gave
+    SIGNOFF PASS for the configurations of 1.0 and 1.1, unchanged, and for
+    ECO 2's, with nothing pending, and every own check passed on the same
+    build, on each release's database. The ECO's record was written by run 14
+    (``runs/14_eco2.rst``) on commit 6945c69: setup +0.269 ns, hold +0.094 ns,
+    power 38.1 mW over the workload alone, as release 1.0's 38.1 mW.
 
 Known limits of release 1.2
     Those of release 1.1 below, but for the four outcomes now stated and the

@@ -23,6 +23,7 @@ Run    Date        EQ_TAPS  Stage reached        WNS     TNS    Hold    Overflow
 12     2026-12-23  3        ECO 1, sign-off      +0.348  0.000  +0.094  0         0      910,143
 13     2026-12-23  3        release run, both    +0.348  0.000  +0.094  0         0      see 13
 14     2026-12-24  3        ECO 2, sign-off      +0.269  0.000  +0.094  0         0      910,558
+15     2026-12-24  3        release run, all 3   +0.269  0.000  +0.094  0         0      see 15
 =====  ==========  =======  ===================  ======  =====  ======  ========  =====  ========
 
 From run 05 on, the figures are sign-off's, on extracted parasitics, and the
@@ -49,3 +50,4 @@ Records
    12_eco1_signoff
    13_release
    14_eco2
+   15_release
