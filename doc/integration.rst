@@ -37,7 +37,8 @@ and its software see around a reset changes:
   overlapping resets).
 
 Release 1.2 is signed off (release notes, Status), with setup +0.269 ns and
-hold +0.094 ns in sign-off's Liberty.
+hold +0.094 ns in sign-off's Liberty, and +0.025 ns and +0.082 ns in the kit's
+(the flow's ECO reports), in place of the figures under Timing margins.
 
 Release 1.1
 -----------
