@@ -3,7 +3,11 @@
 include tools/tools.mk
 
 EQ_TAPS ?= 3
-RTL ?= $(sort $(wildcard rtl/*.sv))
+# Release 1.0's sources, kept as they were released; rtl/ and tb/ hold the sources of the
+# current work. A hand-off tree of an ECO passes R10_SRC=. with its own rtl/ and tb/.
+R10_SRC ?= releases/1.0
+RTL ?= $(sort $(wildcard $(R10_SRC)/rtl/*.sv))
+R10_TB = $(R10_SRC)/tb/lestes_orx_tb.sv
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 FLOW_COMMON = flow/libraries.tcl tools/stage.tcl tools/tools.mk $(CONSTRAINTS)
 

@@ -88,17 +88,17 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload +seed=1",
-   "+test=switch +seed=1",
-   "+test=swap,swap_stopped +seed=1",
-   "+test=track +seed=1",
-   "+test=capture_stall,meet +seed=1",
-   "+test=reset_core +seed=1",
-   "+test=reset_ref,reset_cfg +seed=1",
-   "+test=reset_obs,acquire_reset_obs +seed=1",
-   "+test=reset_all +seed=2",
-   "+test=reset_transfer +seed=1",
+   "+test=switch,restart_blank,swap_restart_hold +seed=1",
+   "+test=swap,swap_stopped,swap_restart_stopped,hold_swap_ref,hold_swap_obs +seed=1",
+   "+test=track,swap_restart_obs +seed=1",
+   "+test=capture_stall,meet,swap_reset_core,acquire_end_dwell,stale_overlap +seed=1",
+   "+test=reset_core,acquire_lock_meet,acquire_end_swap,port_core_reset_read,port_swap_core_reset +seed=1",
+   "+test=reset_ref,reset_cfg,restart_words,stop_ref_fill,stop_ref_short,stop_obs,port_cfg_reset,port_swap_cfg_reset +seed=1",
+   "+test=reset_obs,acquire_reset_obs,hold_ref,hold_obs +seed=1",
+   "+test=reset_all,port_core_reset_write +seed=2",
+   "+test=reset_transfer,swap_restart_ref +seed=1",
    "+test=acquire_cold,acquire_short,acquire_idle +seed=1",
-   "+test=acquire_muted,acquire_switch +seed=1"
+   "+test=acquire_muted,acquire_switch,acquire_any_peak +seed=1"
   ]
  },
  "spec": "doc/specification.rst",

@@ -85,6 +85,6 @@ reset-sim-bad:
 	mkdir -p build/checks/reset_bad/rtl
 	cp $(RTL) build/checks/reset_bad/rtl/
 	patch -s -p1 -d build/checks/reset_bad < tests/cases/reset_x_cfg_ack/no_ack_reset.patch
-	$(call reset_run,build/checks/reset_bad/rtl.log,$(addprefix build/checks/reset_bad/,$(RTL)),simulate_rtl)
+	$(call reset_run,build/checks/reset_bad/rtl.log,$(addprefix build/checks/reset_bad/rtl/,$(notdir $(RTL))),simulate_rtl)
 	@test $$(cat build/checks/reset_bad/rtl.log.status) -ne 0 && grep -q "cfg_ack is unknown" build/checks/reset_bad/rtl.log \
 	  && echo "reset-sim-bad: the missing reset of cfg_ack was found"

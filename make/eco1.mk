@@ -4,7 +4,7 @@
 ECO1 = build/eco1
 ECO1_PATCH = eco/eco1.patch
 ECO1_EDITS = eco/eco1_edits.tcl
-ECO1_RTL = $(patsubst rtl/%,$(ECO1)/src/rtl/%,$(RTL))
+ECO1_RTL = $(addprefix $(ECO1)/src/rtl/,$(notdir $(RTL)))
 
 .PHONY: eco1-src eco1-synth eco1-edits eco1-edits-bad eco1 eco1-final eco1-frozen eco1-signoff
 ECO1_SIGNOFF_FLAGS ?= --release
@@ -16,13 +16,13 @@ eco1: $(ECO1)/final/lestes_orx.def
 
 # The patch applies to a copy of the frozen RTL and bench, so that the release 1.0 build
 # keeps its own sources.
-$(ECO1)/src/inputs.sha256: $(RTL) tb/lestes_orx_tb.sv $(ECO1_PATCH) FORCE
+$(ECO1)/src/inputs.sha256: $(RTL) $(R10_TB) $(ECO1_PATCH) FORCE
 	$(call input_stamp,patch -p1)
 
 $(ECO1)/src/applied: $(ECO1)/src/inputs.sha256
 	rm -rf $(ECO1)/src/rtl $(ECO1)/src/tb
 	mkdir -p $(ECO1)/src
-	cp -r rtl tb $(ECO1)/src/
+	cp -r $(R10_SRC)/rtl $(R10_SRC)/tb $(ECO1)/src/
 	cd $(ECO1)/src && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(ECO1_PATCH) > patch.log \
 	  || { cat patch.log; exit 1; }
 	@grep -c "^patching file" $(ECO1)/src/patch.log | sed 's/^/eco1: patched files: /'
@@ -125,4 +125,4 @@ eco1-handoff: eco1-final
 	ln -s $(CURDIR)/$(ECO1)/parasitics $(ECO1_TREE)/build/eco/parasitics
 	ln -s $(CURDIR)/$(ECO1)/final/lestes_orx.gds $(ECO1_TREE)/build/final/lestes_orx.gds
 	$(MAKE) -C $(ECO1_TREE) -o build/eco/lestes_orx.def -o build/final/lestes_orx.gds -o build/synth/lestes_orx.v \
-	  -o build/place/lestes_orx.def $(ECO1_HANDOFF) SIGNOFF_REPORT=$(ECO1_REPORT)
+	  -o build/place/lestes_orx.def $(ECO1_HANDOFF) SIGNOFF_REPORT=$(ECO1_REPORT) R10_SRC=.

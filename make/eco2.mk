@@ -5,7 +5,7 @@
 ECO2 = build/eco2
 ECO2_PATCH = eco/eco2.patch
 ECO2_EDITS = eco/eco2_edits.tcl
-ECO2_RTL = $(patsubst rtl/%,$(ECO2)/src/rtl/%,$(RTL))
+ECO2_RTL = $(addprefix $(ECO2)/src/rtl/,$(notdir $(RTL)))
 
 .PHONY: eco2-src eco2-synth eco2-edits eco2-edits-bad eco2 eco2-final eco2-frozen eco2-signoff
 ECO2_SIGNOFF_FLAGS ?= --release
@@ -126,4 +126,4 @@ eco2-handoff: eco2-final
 	ln -s $(CURDIR)/$(ECO2)/parasitics $(ECO2_TREE)/build/eco/parasitics
 	ln -s $(CURDIR)/$(ECO2)/final/lestes_orx.gds $(ECO2_TREE)/build/final/lestes_orx.gds
 	$(MAKE) -C $(ECO2_TREE) -o build/eco/lestes_orx.def -o build/final/lestes_orx.gds -o build/synth/lestes_orx.v \
-	  -o build/place/lestes_orx.def $(ECO2_HANDOFF) SIGNOFF_REPORT=$(ECO2_REPORT)
+	  -o build/place/lestes_orx.def $(ECO2_HANDOFF) SIGNOFF_REPORT=$(ECO2_REPORT) R10_SRC=.

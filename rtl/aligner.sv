@@ -36,6 +36,7 @@ module aligner #(
   input  logic                  acquire,
   input  logic [3:0]            lock_shift,
   input  logic                  blanking,
+  input  logic                  swapping,
   output logic                  quiet,
   output logic [EQ_TAPS*64-1:0] taps_out,
   output logic [23:0]           delay_out,
@@ -179,12 +180,16 @@ module aligner #(
   assign pend_target = update_valid ? update_pair : pend_pair;
   assign apply = formed && pend_any && ($signed(pair_count - pend_target) >= 0);
 
-  // delay and pair count for the next pair, a sweep starting at D = 2
+  // Delay and pair count for the next pair, a sweep starting at D = 2. A sweep
+  // that a restart starts in its last cycle has moved the tracker's delay only
+  // at the end of that cycle, so the restart takes D = 2 here as well.
   assign delay_load = sweep_start ? {8'd2, delay_in[15:0]} : delay_in;
 
   always_comb begin
     delay_x_next = delay_x;
-    if (restart) begin
+    if (restart && sweep_start) begin
+      delay_x_next = {8'd2, delay_out[15:0]};
+    end else if (restart) begin
       delay_x_next = delay_out;
     end else if (load) begin
       delay_x_next = delay_load;
@@ -541,13 +546,16 @@ module aligner #(
     assign accumulators[60 * tap + 30 +: 30] = taps_out[64 * tap + 32 +: 30];
   end
 
+  // A restart in a swap starts no sweep. The incoming chain is stale then and
+  // sweeps from its load, and the outgoing chain's taps stay as the write-back
+  // needs them.
   delay_sweep #(.EQ_TAPS(EQ_TAPS)) u_sweep (
     .clk(clk),
     .rst(rst),
     .test_mode(test_mode),
     .restart(restart),
     .acquire(acquire),
-    .in_sequence(adapt_allow || blanking),
+    .in_sequence((adapt_allow || blanking) && !swapping),
     .load(load),
     .load_sweep(load_sweep),
     .formed(formed),
@@ -601,6 +609,27 @@ module aligner #(
       quiet <= 1'b0;
     end else begin
       quiet <= quiet_now;
+    end
+  end
+
+  // delay check after each load and at the end of each restart
+  logic load_q;
+  logic restart_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_q <= 1'b0;
+      restart_q <= 1'b0;
+    end else begin
+      load_q <= load;
+      restart_q <= restart;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && (load_q || (restart_q && !restart))) begin
+      delays_agree: assert (delay_x == delay_out)
+        else $error("the aligner's delay differs from the tracker's after a load or a restart");
     end
   end
 

@@ -4,6 +4,10 @@
 // two-bit Gray state, so the host side never sees a mixed value, and a
 // synchronizer reset to the state that is neither idle nor acknowledge keeps
 // the host side waiting after its own reset until the core state is known.
+// A core reset walks the core state to clear. A host side that waits and sees
+// clear withdraws its request, and once the core is idle after its reset it
+// acknowledges the dropped access with read data 0, so the access never runs
+// after the reset and no acknowledge comes while the core is in reset.
 `default_nettype none
 
 module cfg_port (
@@ -92,6 +96,16 @@ module cfg_port (
         cfg_rdata <= read_hold;
       end
 
+      // dropped by a core reset
+      if (waiting && core_state_sync == CORE_CLEAR) begin
+        command_req <= 1'b0;
+      end
+
+      if (waiting && !command_req && core_state_sync == CORE_IDLE) begin
+        waiting <= 1'b0;
+        cfg_ack <= 1'b1;
+      end
+
       if (cfg_ack && !req_q) begin
         cfg_ack <= 1'b0;
         cfg_rdata <= '0;
@@ -99,22 +113,24 @@ module cfg_port (
     end
   end
 
-  // core side
+  // Core side. The request synchronizer has no reset, so that the core, clear
+  // after its reset, sees a request that is still up and waits for the host
+  // side to withdraw it.
   sync_2ff #(.WIDTH(1)) u_req_sync (
     .clk(clk_core),
-    .rst(rst_core),
+    .rst(1'b0),
     .d(command_req),
     .q(command_req_sync)
   );
 
+  // A reset from busy passes through idle, so that every step changes one bit.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      core_state <= CORE_IDLE;
+      core_state <= (core_state == CORE_BUSY) ? CORE_IDLE : CORE_CLEAR;
       access_start <= 1'b0;
       access_we <= 1'b0;
       access_addr <= '0;
       access_wdata <= '0;
-      read_hold <= '0;
     end else begin
       access_start <= 1'b0;
 
@@ -131,7 +147,6 @@ module cfg_port (
         CORE_BUSY: begin
           if (access_done) begin
             core_state <= CORE_ACK;
-            read_hold <= access_rdata;
           end
         end
         CORE_ACK: begin
@@ -140,9 +155,19 @@ module cfg_port (
           end
         end
         default: begin
-          core_state <= CORE_IDLE;
+          if (!command_req_sync) begin
+            core_state <= CORE_IDLE;
+          end
         end
       endcase
+    end
+  end
+
+  // The read data has no reset, because an acknowledge that was on its way to
+  // the host when the core reset fell must still carry its data.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core && core_state == CORE_BUSY && access_done) begin
+      read_hold <= access_rdata;
     end
   end
 

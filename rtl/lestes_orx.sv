@@ -54,6 +54,7 @@ module lestes_orx #(
   logic        select_ack;
 
   logic        obs_avail;
+  logic [15:0] obs_wcount;
   logic        obs_pop;
   logic [31:0] obs_rdata;
   logic        ref_ren;
@@ -74,6 +75,7 @@ module lestes_orx #(
   logic [23:0] delay_in;
   logic [23:0] integ_in;
   logic        load;
+  logic        load_next;
   logic [19:0] dwell_adapted;
   logic [39:0] dwell_err_sum;
   logic [39:0] dwell_obs_sum;
@@ -172,6 +174,9 @@ module lestes_orx #(
     .ref_ack(ref_ack),
     .obs_request(obs_request),
     .obs_ack(obs_ack),
+    .obs_count(obs_wcount[4:0]),
+    .ref_count(ref_wcount[4:0]),
+    .load_next(load_next),
     .hold(hold),
     .stream_run(stream_run),
     .restarted(restarted)
@@ -189,6 +194,7 @@ module lestes_orx #(
     .rst_core(rst_core),
     .stream_run(stream_run),
     .obs_avail(obs_avail),
+    .obs_wcount(obs_wcount),
     .obs_pop(obs_pop),
     .obs_rdata(obs_rdata)
   );
@@ -240,6 +246,7 @@ module lestes_orx #(
     .acquire(acquire),
     .lock_shift(lock_shift),
     .blanking(sw_settle),
+    .swapping(swap_start || swap_busy),
     .quiet(quiet),
     .taps_out(taps_out),
     .delay_out(delay_out),
@@ -319,6 +326,7 @@ module lestes_orx #(
     .sweep_lock(sweep_lock),
     .sweep_fail(sweep_fail),
     .load(load),
+    .load_next(load_next),
     .load_sweep(load_sweep),
     .taps_in(taps_in),
     .delay_in(delay_in),

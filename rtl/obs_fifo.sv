@@ -16,6 +16,7 @@ module obs_fifo (
   input  logic        rst_core,
   input  logic        stream_run,
   output logic        obs_avail,
+  output logic [15:0] obs_wcount,
   input  logic        obs_pop,
   output logic [31:0] obs_rdata
 );
@@ -103,6 +104,8 @@ module obs_fifo (
       end
     end
   end
+
+  assign obs_wcount = write_count;
 
 endmodule
 

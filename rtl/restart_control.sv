@@ -1,8 +1,10 @@
 // Core side of the stream restart.
 // The core raises hold after its own reset or when a write side requests a
 // restart, waits until both write sides acknowledge, then releases them and
-// runs once both acknowledges have fallen. The read pointers and the pair count
-// stay clear while stream_run is low.
+// runs once both acknowledges have fallen. Write counts that come apart, when
+// one sample clock stops, also start a restart. The read pointers and the pair count
+// stay clear while stream_run is low. restarted is high for the whole of a restart
+// that the core reset did not cause.
 `default_nettype none
 
 module restart_control (
@@ -12,6 +14,9 @@ module restart_control (
   input  logic ref_ack,
   input  logic obs_request,
   input  logic obs_ack,
+  input  logic [4:0] obs_count,
+  input  logic [4:0] ref_count,
+  input  logic load_next,
   output logic hold,
   output logic stream_run,
   output logic restarted
@@ -23,6 +28,8 @@ module restart_control (
   logic       obs_request_sync;
   logic       obs_ack_sync;
   logic       releasing;
+  logic [4:0] count_gap;
+  logic       streams_apart;
 
   sync_2ff #(.WIDTH(4)) u_side_sync (
     .clk(clk),
@@ -36,6 +43,13 @@ module restart_control (
   assign obs_request_sync = side_sync[1];
   assign obs_ack_sync = side_sync[0];
 
+  // The two write counts stay within a few samples of each other while both
+  // sample clocks run. One clock that stops while the other runs pulls them
+  // apart, and at 8 samples the streams restart, so that no pair is formed from
+  // words that do not belong together and the observation FIFO cannot overflow.
+  assign count_gap = obs_count - ref_count;
+  assign streams_apart = count_gap[4] ^ count_gap[3];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       hold <= 1'b1;
@@ -43,8 +57,6 @@ module restart_control (
       stream_run <= 1'b0;
       restarted <= 1'b0;
     end else begin
-      restarted <= 1'b0;
-
       // both sides held
       if (hold && ref_ack_sync && obs_ack_sync) begin
         hold <= 1'b0;
@@ -55,10 +67,11 @@ module restart_control (
       if (releasing && !ref_ack_sync && !obs_ack_sync) begin
         releasing <= 1'b0;
         stream_run <= 1'b1;
+        restarted <= 1'b0;
       end
 
-      // a write side left its reset
-      if (stream_run && (ref_request_sync || obs_request_sync)) begin
+      // a write side left its reset, or the streams have come apart
+      if (stream_run && (ref_request_sync || obs_request_sync || streams_apart) && !load_next) begin
         stream_run <= 1'b0;
         hold <= 1'b1;
         restarted <= 1'b1;

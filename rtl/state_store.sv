@@ -33,6 +33,7 @@ module state_store #(
   input  logic                 sweep_lock,
   input  logic                 sweep_fail,
   output logic                 load,
+  output logic                 load_next,
   output logic                 load_sweep,
   output logic [EQ_TAPS*64-1:0] taps_in,
   output logic [23:0]          delay_in,
@@ -223,6 +224,10 @@ module state_store #(
   assign cold_load = state == READ && source_cold;
   assign override = state == FINISH && reads_done && same_chain && writeback_q && (good_q || locked_q || source_cold);
 
+  // A load waits for the end of a restart, and a restart waits for a load that is
+  // due in the next cycle, so that no unit that holds a delay sees both at once.
+  assign load_next = state == FINISH && reads_done && !restarted;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
@@ -309,7 +314,7 @@ module state_store #(
         end
 
         FINISH: begin
-          if (reads_done) begin
+          if (load_next) begin
             load <= 1'b1;
             load_sweep <= acquire && ((source_cold && !override) || stale[in_q]);
             dwell_chain <= in_q;
@@ -388,6 +393,8 @@ module state_store #(
         good[valid_set_index[3:1]] <= 1'b1;
       end
 
+      // The stale bits are set in every cycle of a restart, so a write-back that
+      // falls in it leaves the outgoing chain stale too.
       if (restarted) begin
         stale <= '1;
       end
@@ -469,6 +476,28 @@ module state_store #(
     if (!rst && swap_busy) begin
       swap_within_32: assert (swap_age <= 6'd32)
         else $error("state swap busy for more than 32 core cycles");
+    end
+  end
+
+  // Restart check. A restart that begins in a swap must last until the
+  // write-back has passed its first word, or that word would clear the stale
+  // bit of a delay from before the restart. The pipelines clear when the
+  // restart begins, so the drain ends a few cycles later, well inside the
+  // handshake with the two write sides.
+  logic swap_restart;
+
+  always_ff @(posedge clk) begin
+    if (rst || swap_start) begin
+      swap_restart <= 1'b0;
+    end else if (swap_busy && restarted) begin
+      swap_restart <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && state == WRITE && word == 2'd0 && !copy) begin
+      restart_covers_writeback: assert (!swap_restart || restarted)
+        else $error("a restart that began in the swap ended before its write-back");
     end
   end
 

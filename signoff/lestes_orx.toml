@@ -1,6 +1,6 @@
 # Lestes-ORX sign-off configuration; the limits are the specification's
 include = ["signoff/lestes_orx.limits.toml", "signoff/lestes_orx.feed.toml"]
-design = "design.json"
+design = "releases/1.0/design.json"
 
 [files]
 synth = "build/synth/lestes_orx.v"
