@@ -173,3 +173,4 @@ include make/checks.mk
 include make/views.mk
 include make/eco1.mk
 include make/eco2.mk
+include make/releases.mk

@@ -24,6 +24,7 @@ Run    Date        EQ_TAPS  Stage reached        WNS     TNS    Hold    Overflow
 13     2026-12-23  3        release run, both    +0.348  0.000  +0.094  0         0      see 13
 14     2026-12-24  3        ECO 2, sign-off      +0.269  0.000  +0.094  0         0      910,558
 15     2026-12-24  3        release run, all 3   +0.269  0.000  +0.094  0         0      see 15
+16     2026-12-24  3        1.x rebuilt, equal   --      --      --      --        --     --
 =====  ==========  =======  ===================  ======  =====  ======  ========  =====  ========
 
 From run 05 on, the figures are sign-off's, on extracted parasitics, and the
@@ -51,3 +52,4 @@ Records
    13_release
    14_eco2
    15_release
+   16_sources
