@@ -16,8 +16,13 @@ check_empty :=
 check_space := $(check_empty) $(check_empty)
 equiv_libraries = $(subst $(check_space),$(check_comma)$(check_space),$(strip $(patsubst %,'%',$(CHECK_LIBERTY))))
 
-# $(call equiv_job,JOB)
-equiv_job = sed -e "s|@LIBERTY@|$(equiv_libraries)|" -e "s|@THREADS@|$(TOOL_THREADS)|" tools/equiv.yaml.in > $(1)
+# $(call equiv_job,JOB[,TEMPLATE])
+equiv_job = sed -e "s|@LIBERTY@|$(equiv_libraries)|" -e "s|@THREADS@|$(TOOL_THREADS)|" $(or $(2),tools/equiv.yaml.in) > $(1)
+
+# Release 2.0: the middle netlist of the proof, built by the same script without clock
+# gates, and the job that pairs its registers with those of the gated netlist
+SYNTHESIZE_UNGATED = SYNTH_CLOCK_GATING=off $(SYNTHESIZE)
+EQUIV_GATES_JOB = tools/equiv_r2.yaml.in
 
 # The proof refuses inputs in its own folder and any path through a link, so it runs in the
 # resolved folder with its inputs in in/. It exits 0 for equal, 1 for different and 2 when

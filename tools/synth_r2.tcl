@@ -1,0 +1,56 @@
+# Synthesis of lestes_orx with gatesyn, release 2.0: every load enable of the RTL becomes a clock gate
+# Words: netlist sdc eq_taps source..
+
+lassign $argv netlist sdc eq_taps
+set sources [lrange $argv 3 end]
+
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+set_thread_count 4
+
+# libraries, the macros' Liberty last
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $macros {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+  read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+
+# Scan flops are put in by the layout, so synthesis must not use them as multiplexed flops.
+# The hold cell and the second-drive reset flop are barred as in the kit's own flow.
+set_dont_use {sg13g2_sdf* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
+
+# Every register of the source stays under its own name and polarity, so that
+# sign-off's register checks and the equivalence proof can pair them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+set_reset_inputs {rst_core_n rst_ref_n rst_obs_n rst_cfg_n}
+read_rtl -top lestes_orx -parameter EQ_TAPS=$eq_taps {*}$sources
+link_design lestes_orx
+
+read_sdc -read_dir /opt/signoff $sdc
+
+# Load enables become clock gates with a test input, held at most 32 registers each.
+# Synthesis ties the test input low, and the layout's scan step joins it to test_mode.
+# The equivalence proof also builds the design without them (SYNTH_CLOCK_GATING=off),
+# as the middle step between the RTL and the gated netlist.
+if {[info exists env(SYNTH_CLOCK_GATING)] && $env(SYNTH_CLOCK_GATING) eq "off"} {
+  set_clock_gating -off
+} else {
+  set_clock_gating -cells sg13g2_slgcp_1 -max_bits 32
+}
+
+# The inner stages guide the equivalence proof and leave the netlist as it is.
+synthesize -stages [file dirname $netlist]/stages
+write_hints [file dirname $netlist]/stages
+report_design_area
+report_cell_usage -flat
+report_checks -path_count 1
+report_wns
+write_netlist $netlist
