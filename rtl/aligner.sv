@@ -105,6 +105,7 @@ module aligner #(
   logic [15:0] back_count;
 
   logic [31:0] obs_land;
+  logic        land_clk;
 
   // front pipeline, one stage per cycle after formation
   logic [7:1]  f_valid;
@@ -204,16 +205,29 @@ module aligner #(
     end
   end
 
+  // The delay moves only at a restart, a load or an applied update, and the
+  // counts only then or when a pair is formed. Forming a pair needs obs_avail,
+  // and applying an update needs pend_any, so both enables start at flip-flops
+  // and keep the pair formation compare off the clock gates.
   always_ff @(posedge clk) begin
     if (rst) begin
       delay_x <= 24'h02_0000;
+    end else if (restart || load || (pend_any && obs_avail)) begin
+      delay_x <= delay_x_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       pair_count <= '0;
       next_newest <= 16'hfffe;
       mature <= 1'b0;
     end else begin
-      delay_x <= delay_x_next;
-      pair_count <= pair_count_next;
-      next_newest <= pair_count_next - {8'd0, delay_x_next[23:16]};
+      if (restart || load || obs_avail) begin
+        pair_count <= pair_count_next;
+        next_newest <= pair_count_next - {8'd0, delay_x_next[23:16]};
+      end
+
       if (restart) begin
         mature <= 1'b0;
       end else if (formed && pair_count == 16'd255) begin
@@ -313,7 +327,17 @@ module aligner #(
 
   // The popped word is registered at the FIFO macro pins without a reset,
   // because a reset gate would be logic on the macro's clock-to-output path.
-  always_ff @(posedge clk) begin
+  // The macro output moves only after a pop, so the register is clocked in
+  // the cycle after one. The reset opens it too, because a pop in the first
+  // cycle of a reset leaves f_valid[1] low.
+  clock_gate u_land_gate (
+    .clk(clk),
+    .enable(f_valid[1] || rst),
+    .test_enable(test_mode),
+    .gated_clk(land_clk)
+  );
+
+  always_ff @(posedge land_clk) begin
     obs_land <= obs_rdata;
   end
 
@@ -341,14 +365,6 @@ module aligner #(
       f_dvalid <= '0;
       f6_xvalid <= 1'b0;
       f7_xvalid <= 1'b0;
-      f1_early <= 1'b0;
-      f1_switch <= '0;
-      f1_age <= '0;
-      f1_newest <= '0;
-      for (int stage = 2; stage <= 4; stage++) begin
-        f_newest[stage] <= '0;
-        f_ok[stage] <= '0;
-      end
     end else begin
       f_valid <= {f_valid[6:1], formed};
       f_allow <= {f_allow[6:1], formed && adapt_allow};
@@ -358,16 +374,46 @@ module aligner #(
       f_dvalid <= {f_dvalid[6:3], obs_land[15:0] != 16'h8000};
       f6_xvalid <= words_ok && bank_ready[f_bank[5]];
       f7_xvalid <= f6_xvalid;
+    end
+  end
+
+  // Word checks of a pair. Only the pair in a stage reads them, so a stage loads
+  // only when one can enter it, and obs_avail is high whenever a pair is formed.
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      f1_early <= 1'b0;
+      f1_switch <= '0;
+      f1_age <= '0;
+      f1_newest <= '0;
+    end else if (obs_avail) begin
       f1_early <= !mature;
       f1_switch <= next_newest - switch_index;
       f1_age <= next_newest - ref_wcount + 16'd253;
       f1_newest <= next_newest;
-      f_newest[2] <= f1_newest[7:0];
-      f_newest[3] <= f_newest[2];
-      f_newest[4] <= f_newest[3];
-      f_ok[2] <= ok_now;
-      f_ok[3] <= f_ok[2];
-      f_ok[4] <= f_ok[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      for (int stage = 2; stage <= 4; stage++) begin
+        f_newest[stage] <= '0;
+        f_ok[stage] <= '0;
+      end
+    end else begin
+      if (f_valid[1]) begin
+        f_newest[2] <= f1_newest[7:0];
+        f_ok[2] <= ok_now;
+      end
+
+      if (f_valid[2]) begin
+        f_newest[3] <= f_newest[2];
+        f_ok[3] <= f_ok[2];
+      end
+
+      if (f_valid[3]) begin
+        f_newest[4] <= f_newest[3];
+        f_ok[4] <= f_ok[3];
+      end
     end
   end
 
@@ -413,6 +459,7 @@ module aligner #(
   coef_store u_coef (
     .clk(clk),
     .rst(rst),
+    .test_mode(test_mode),
     .bank_set(bank_set),
     .bank_set_index(bank_set_index),
     .bank_set_phase(bank_set_phase),

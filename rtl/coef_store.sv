@@ -9,6 +9,7 @@
 module coef_store (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
   input  logic        bank_set,
   input  logic        bank_set_index,
   input  logic [5:0]  bank_set_phase,
@@ -43,6 +44,7 @@ module coef_store (
   logic [63:0] ram_wdata;
   logic [63:0] ram_rdata;
   logic [63:0] ram_land;
+  logic        land_clk;
 
   // operation pipeline: RAM cycle, data cycle, landed
   logic [2:0]  op_fetch;
@@ -87,11 +89,18 @@ module coef_store (
       ram_en <= 1'b0;
       ram_we <= 1'b0;
       ram_addr <= '0;
-      ram_wdata <= '0;
     end else begin
       ram_en <= fetch_go || host_go;
       ram_we <= host_go && host_we;
       ram_addr <= fetch_go ? bank_phase[fetch_bank] : host_addr;
+    end
+  end
+
+  // host_wdata moves only at a request, which leaves host_pending high for a cycle at least
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ram_wdata <= '0;
+    end else if (host_pending) begin
       ram_wdata <= host_wdata;
     end
   end
@@ -106,8 +115,18 @@ module coef_store (
   );
 
   // The read data is registered at the macro pins without a reset, because a
-  // reset gate would be logic on the macro's clock-to-output path.
-  always_ff @(posedge clk) begin
+  // reset gate would be logic on the macro's clock-to-output path. The macro
+  // output moves only after an access, so the register is clocked in the
+  // cycle after one, and in a reset, which clears op_fetch and op_host behind
+  // an access made in its first cycle.
+  clock_gate u_land_gate (
+    .clk(clk),
+    .enable(op_fetch[1] || op_host[1] || rst),
+    .test_enable(test_mode),
+    .gated_clk(land_clk)
+  );
+
+  always_ff @(posedge land_clk) begin
     ram_land <= ram_rdata;
   end
 

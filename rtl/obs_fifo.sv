@@ -29,6 +29,7 @@ module obs_fifo (
   logic [15:0] gray_sync;
   logic [15:0] gray_binary;
   logic [15:0] write_count;
+  logic [15:0] landed_gray;
   logic [15:0] read_count;
   logic [15:0] pop_count;
 
@@ -89,13 +90,21 @@ module obs_fifo (
   // compares against the registered write count, one cycle behind.
   assign pop_count = read_count + 16'd1;
 
+  // The write count loads only when the synchronized Gray count differs from
+  // its own Gray code, which is exactly when its value would change. The
+  // compare is made in Gray code to keep the decode off the enable.
+  assign landed_gray = write_count ^ (write_count >> 1);
+
   always_ff @(posedge clk_core) begin
     if (rst_core || !stream_run) begin
       write_count <= '0;
       read_count <= '0;
       obs_avail <= 1'b0;
     end else begin
-      write_count <= gray_binary;
+      if (gray_sync != landed_gray) begin
+        write_count <= gray_binary;
+      end
+
       if (obs_pop) begin
         read_count <= pop_count;
         obs_avail <= write_count != pop_count;

@@ -28,6 +28,7 @@ module ref_delay_line (
   logic [31:0] sample;
   logic [15:0] gray_sync;
   logic [15:0] gray_binary;
+  logic [15:0] landed_gray;
 
   // write side
   stream_restart u_restart (
@@ -80,10 +81,13 @@ module ref_delay_line (
     end
   end
 
+  // loads only when the synchronized count moves, compared in Gray code
+  assign landed_gray = ref_wcount ^ (ref_wcount >> 1);
+
   always_ff @(posedge clk_core) begin
     if (rst_core || !stream_run) begin
       ref_wcount <= '0;
-    end else begin
+    end else if (gray_sync != landed_gray) begin
       ref_wcount <= gray_binary;
     end
   end

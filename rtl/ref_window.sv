@@ -46,6 +46,7 @@ module ref_window (
   logic [2:0]  read_valid;
   logic [15:0] read_index [3];
   logic [31:0] ref_land;
+  logic        land_clk;
 
   logic [31:0] ring [8];
   logic [4:0]  ring_tag [8];
@@ -101,8 +102,15 @@ module ref_window (
     end else begin
       read_valid <= {read_valid[1:0], issue};
       read_index[0] <= candidate;
-      read_index[1] <= read_index[0];
-      read_index[2] <= read_index[1];
+
+      // later stages are read only with their valid bit
+      if (read_valid[0]) begin
+        read_index[1] <= read_index[0];
+      end
+
+      if (read_valid[1]) begin
+        read_index[2] <= read_index[1];
+      end
     end
   end
 
@@ -110,8 +118,18 @@ module ref_window (
   assign ref_raddr = read_index[0][7:0];
 
   // The read data is registered at the macro pins without a reset, because a
-  // reset gate would be logic on the macro's clock-to-output path.
-  always_ff @(posedge clk) begin
+  // reset gate would be logic on the macro's clock-to-output path. The macro
+  // output moves only after a read, so the register is clocked in the cycle
+  // after one. A reset or a stopped stream can clear read_valid[1] behind a
+  // read, so both open the gate as well.
+  clock_gate u_land_gate (
+    .clk(clk),
+    .enable(read_valid[1] || !stream_run || rst),
+    .test_enable(test_mode),
+    .gated_clk(land_clk)
+  );
+
+  always_ff @(posedge land_clk) begin
     ref_land <= ref_rdata;
   end
 
@@ -147,7 +165,7 @@ module ref_window (
   always_ff @(posedge clk) begin
     if (rst || !stream_run) begin
       ring_present <= '0;
-    end else begin
+    end else if (|(ring_write & ~ring_present)) begin
       ring_present <= ring_present | ring_write;
     end
   end

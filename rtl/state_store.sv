@@ -99,6 +99,8 @@ module state_store #(
   logic [63:0] loop_wdata;
   logic [63:0] loop_rdata;
   logic [63:0] loop_pin;
+  logic        tap_land_clk;
+  logic        loop_land_clk;
 
   logic        host_accept;
   logic        host_active;
@@ -142,9 +144,28 @@ module state_store #(
   );
 
   // The landing registers have no reset, so nothing sits between the macro
-  // output and their D pins.
-  always_ff @(posedge clk) begin
+  // output and their D pins. A macro output moves only after a read, so each
+  // register is clocked in the cycle after one. The reset opens both gates,
+  // because a read in the first cycle of a reset loses its d1 flag.
+  clock_gate u_tap_land_gate (
+    .clk(clk),
+    .enable(tap_read_d1 || host_read_d1 || rst),
+    .test_enable(test_mode),
+    .gated_clk(tap_land_clk)
+  );
+
+  clock_gate u_loop_land_gate (
+    .clk(clk),
+    .enable(loop_read_d1 || host_read_d1 || rst),
+    .test_enable(test_mode),
+    .gated_clk(loop_land_clk)
+  );
+
+  always_ff @(posedge tap_land_clk) begin
     tap_pin <= tap_rdata;
+  end
+
+  always_ff @(posedge loop_land_clk) begin
     loop_pin <= loop_rdata;
   end
 
