@@ -69,7 +69,8 @@ build/floorplan/lestes_orx.def: build/floorplan/4_pdn.sha256
 	$(call layout_step,flow/pdn.tcl,power_grid,build/floorplan/4_pdn.log)
 
 # placement: global placement, scan stitching, repair, detailed placement
-build/place/inputs.sha256: flow/place.tcl flow/scan_stitch.tcl build/floorplan/lestes_orx.def $(FLOW_COMMON) FORCE
+PLACE_EXTRA ?=
+build/place/inputs.sha256: flow/place.tcl flow/scan_stitch.tcl $(PLACE_EXTRA) build/floorplan/lestes_orx.def $(FLOW_COMMON) FORCE
 	$(call input_stamp,$(LAYOUT))
 
 build/place/lestes_orx.def: build/place/inputs.sha256
@@ -85,8 +86,9 @@ build/picture/lestes_orx.png: build/picture/inputs.sha256
 	  || { tail -25 build/picture/picture.log; exit 1; }
 
 # sign-off's early checks of the constraints on the placed design
+EARLY_CONFIG ?= signoff/lestes_orx.toml
 early: build/place/lestes_orx.def
-	signoff run signoff/lestes_orx.toml --early build/place/lestes_orx.def --out build/signoff-early
+	signoff run $(EARLY_CONFIG) --early build/place/lestes_orx.def --out build/signoff-early
 
 # The model's sweep at two, three and four taps must lock every end-of-range chain within
 # the delay range, and must be caught without its clamp.
@@ -102,8 +104,9 @@ model-check-bad:
 	@echo "model-check-bad: failed as expected"
 
 # floorplan and scan targets on the placed design
+FLOW_CHECK_OPTIONS ?=
 flow-check: build/floorplan/lestes_orx.def build/place/lestes_orx.def
-	python3 scripts/check_floorplan.py --floorplan build/floorplan/lestes_orx.def --placed build/place/lestes_orx.def
+	python3 scripts/check_floorplan.py --floorplan build/floorplan/lestes_orx.def --placed build/place/lestes_orx.def $(FLOW_CHECK_OPTIONS)
 
 # The checker must reject a layout that breaks every rule it holds.
 flow-check-bad:
@@ -116,8 +119,9 @@ clean:
 
 # Supply feed points of the chip's TopMetal2 grid, from the routed DEF. The result is
 # committed, because the sign-off configuration includes it.
+FEED_POINTS ?= signoff/lestes_orx.feed.toml
 feed-points: build/eco/lestes_orx.def
-	python3 scripts/feed_points.py --def build/eco/lestes_orx.def --out signoff/lestes_orx.feed.toml
+	python3 scripts/feed_points.py --def build/eco/lestes_orx.def --out $(FEED_POINTS)
 
 # Sign-off from a clean checkout: every stage to GDS and the views, the project's own
 # checks, the whole sign-off run, and then the read-back of the views against that run's
@@ -127,7 +131,8 @@ feed-points: build/eco/lestes_orx.def
 # ECO 1 follows in the same build: the check of its edits, its stage on the routed
 # database, its sign-off in a folder of its own with ECO1_SIGNOFF_FLAGS, and the same own
 # checks and views on its database (eco1-handoff). ECO 2 follows on ECO 1's database in
-# the same way, with ECO2_SIGNOFF_FLAGS. Each part prints its start time.
+# the same way, with ECO2_SIGNOFF_FLAGS. Release 2.0 follows in its own tree (make/r2.mk),
+# with R2_SIGNOFF_FLAGS. Each part prints its start time.
 SIGNOFF_FLAGS ?= --release
 signoff: final feed-points views
 	@date -u +"signoff: release 1.0 checks from %H:%M:%S"
@@ -142,6 +147,10 @@ signoff: final feed-points views
 	@date -u +"signoff: ECO 2 from %H:%M:%S"
 	$(MAKE) eco2-edits eco2-edits-bad eco2-signoff
 	$(MAKE) eco2-handoff
+	@date -u +"signoff: release 2.0 from %H:%M:%S"
+	$(MAKE) r2-final r2-checks
+	$(MAKE) r2-signoff
+	$(MAKE) r2-handoff power-breakdown
 	@date -u +"signoff: done at %H:%M:%S"
 
 # The kit's extra DRC rules, which sign-off leaves out at this size, on the final GDS
@@ -152,10 +161,11 @@ extra-drc: final
 	@grep -q '^extra_rules = true$$' build/extra_drc/lestes_orx.toml || { echo "extra-drc: the copy does not set extra_rules"; exit 1; }
 	signoff run build/extra_drc/lestes_orx.toml --only drc -j 4 --out build/signoff-extra-drc
 
-# Continuous integration: the bench checks of the release and of ECOs 1 and 2 on their
-# patched copies, then the flow through placement with its own checks, the equivalence
-# proof of the placed netlist and the early sign-off run.
-ci:
+# Continuous integration: release 2.0's bench checks, its flow through placement with
+# the floorplan, scan and spare-cell checks, the proof of its placed netlist and its
+# early sign-off run (r2-ci); then the bench checks of releases 1.0, 1.1 and 1.2, and
+# release 1.0's flow through placement with the same checks.
+ci: r2-ci
 	signoff run signoff/lestes_orx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
 	$(MAKE) eco1-src
 	signoff run signoff/lestes_orx_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-eco1
@@ -174,3 +184,4 @@ include make/views.mk
 include make/eco1.mk
 include make/eco2.mk
 include make/releases.mk
+include make/r2.mk

@@ -11,20 +11,38 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
   $(foreach macro,$(CHECK_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v)
 
 # Proves a netlist against the RTL in folder $(1) and passes when the proof ends with exit
-# status $(3). The scan outputs are left out of both sides, and scan_en is held at 0.
+# status $(3). The stages of the netlist's synthesis are in $(4), build/synth/stages if
+# none is given. The scan outputs are left out of both sides, and scan_en is held at 0.
 define equiv_run
 	rm -rf $(1)
 	mkdir -p $(1)/in
 	$(call equiv_reference,$(1)/in/ref.v,$(1)/in/findings.txt) > $(1)/reference.log 2>&1 \
 	  || { tail -20 $(1)/reference.log; exit 1; }
 	python3 scripts/drop_output.py $(2) scan_out $(1)/in/net.v
-	@test -f build/synth/stages/ladder.txt || { echo "equiv: synthesis wrote no stages"; exit 1; }
-	cp -r build/synth/stages $(1)/in/stages
+	@test -f $(or $(4),build/synth/stages)/ladder.txt || { echo "equiv: synthesis wrote no stages"; exit 1; }
+	cp -r $(or $(4),build/synth/stages) $(1)/in/stages
 	$(call equiv_job,$(1)/job.yaml)
-	@status=0; cd $$(realpath $(1)) && $(EQUIV_PROVE) > prove.log 2>&1 || status=$$?; \
-	  $(EQUIV_SUMMARY) prove.log; echo "equiv: exit status $$status, $(3) expected"; \
-	  test $$status -eq $(3)
+	$(call equiv_prove,$(1),$(3))
 endef
+
+# Proves a netlist with clock gates of synthesis against the build without them, register
+# by register, in folder $(1), and passes when the proof ends with exit status $(3).
+define equiv_gates_run
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	python3 scripts/drop_output.py build/synth/ungated/lestes_orx.v scan_out $(1)/in/ungated.v
+	python3 scripts/drop_output.py $(2) scan_out $(1)/in/net.v
+	$(call equiv_job,$(1)/job.yaml,$(EQUIV_GATES_JOB))
+	$(call equiv_prove,$(1),$(3))
+endef
+
+define equiv_prove
+	@status=0; cd $$(realpath $(1)) && $(EQUIV_PROVE) > prove.log 2>&1 || status=$$?; \
+	  $(EQUIV_SUMMARY) prove.log; echo "equiv: exit status $$status, $(2) expected"; \
+	  test $$status -eq $(2)
+endef
+
+ifeq ($(EQUIV_GATES),)
 
 # equivalence of the last netlist of the flow
 equiv: build/synth/lestes_orx.v build/place/lestes_orx.def
@@ -35,6 +53,29 @@ equiv-bad: build/synth/lestes_orx.v build/place/lestes_orx.def
 	mkdir -p build/checks/equiv_bad
 	python3 tests/cases/equiv_gate/change_gate.py build/place/lestes_orx.v build/checks/equiv_bad/changed.v
 	$(call equiv_run,build/checks/equiv_bad/proof,build/checks/equiv_bad/changed.v,$(EQUIV_DIFFERENT))
+
+else
+
+# With clock gates from synthesis the proof takes two steps, through a build of the same
+# script without them. A single proof against the RTL runs out of time: its guide through
+# the stages fails where registers behind new gates feed the enables of the RTL's own
+# clock gates, and the search without the guide does not get through the products.
+build/synth/ungated/lestes_orx.v: build/synth/lestes_orx.v
+	mkdir -p build/synth/ungated
+	$(SYNTHESIZE_UNGATED) $@ constraints/func.sdc $(EQ_TAPS) $(RTL) > build/synth/ungated/synth.log 2>&1 \
+	  || { tail -25 build/synth/ungated/synth.log; exit 1; }
+
+equiv: build/synth/ungated/lestes_orx.v build/place/lestes_orx.def
+	$(call equiv_run,build/checks/equiv/rtl,build/synth/ungated/lestes_orx.v,$(EQUIV_EQUAL),build/synth/ungated/stages)
+	$(call equiv_gates_run,build/checks/equiv/gates,build/place/lestes_orx.v,$(EQUIV_EQUAL))
+
+# The changed gate lies in the placed netlist, which only the second step reads.
+equiv-bad: build/synth/ungated/lestes_orx.v build/place/lestes_orx.def
+	mkdir -p build/checks/equiv_bad
+	python3 tests/cases/equiv_gate/change_gate.py build/place/lestes_orx.v build/checks/equiv_bad/changed.v
+	$(call equiv_gates_run,build/checks/equiv_bad/proof,build/checks/equiv_bad/changed.v,$(EQUIV_DIFFERENT))
+
+endif
 
 # Shifts a random pattern through every chain of the stitched netlist in folder $(1).
 define scan_run

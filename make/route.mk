@@ -66,7 +66,8 @@ build/final/lestes_orx.gds: build/final/gds.sha256
 	@grep -E "^gds" build/final/gds.log
 
 # insertion delay, skew and SRAM offsets at both corners, and the skew schedule
-clock_report = CLOCK_REPORT_DB=$(1) CLOCK_REPORT_OUT=$(2) CLOCK_REPORT_LIMITS=$(3) \
+CLOCK_REPORT_SPARES ?=
+clock_report = CLOCK_REPORT_DB=$(1) CLOCK_REPORT_OUT=$(2) CLOCK_REPORT_LIMITS=$(3) CLOCK_REPORT_SPARES='$(CLOCK_REPORT_SPARES)' \
   $(call run_stage,scripts/clock_report.tcl,)
 
 build/final/clock_report.sha256: scripts/clock_report.tcl flow/clock_paths.tcl build/eco/lestes_orx.def $(ROUTE_COMMON) FORCE

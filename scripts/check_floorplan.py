@@ -2,6 +2,7 @@
 """Holds the placed design and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -153,10 +154,11 @@ class Design:
 
 
 class Checker:
-    def __init__(self, floorplan, placed, lef):
+    def __init__(self, floorplan, placed, lef, spares=None):
         self.floorplan = floorplan
         self.placed = placed
         self.lef = lef
+        self.spares = spares
         self.results = []
 
     def report(self, name, faults):
@@ -363,6 +365,11 @@ class Checker:
     def check_scan(self):
         design = self.placed
         scan_flops = {name for name, (master, _) in design.components.items() if "SCD" in self.lef.get(master, Macro("")).inputs}
+        # Spare flops stay off the chains; every other scan flop must be on one.
+        if self.spares:
+            spare_flops = {name for name in scan_flops if fnmatch.fnmatchcase(name, self.spares)}
+            print("  %d spare flops (%s) left out of the chains" % (len(spare_flops), self.spares))
+            scan_flops -= spare_flops
         domains = {name: self.domain(name) for name in scan_flops}
         chain_faults = []
         domain_faults = []
@@ -474,10 +481,18 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
     parser.add_argument("--flow", default="flow", help="folder of the flow's scripts")
     parser.add_argument("--expect-failures", help="file of check names that must fail")
+    parser.add_argument("--spares", help="pattern of the spare cells, whose flops are on no chain")
+    parser.add_argument("--facing", action="append", default=[], metavar="ROLE=EDGE",
+                        help="the edge that a macro role's pins face, where a floorplan differs from the first")
     arguments = parser.parse_args()
 
+    for item in arguments.facing:
+        role, _, edge = item.partition("=")
+        if role not in PIN_FACING or edge not in ("north", "south"):
+            parser.error("--facing takes ROLE=north or ROLE=south, with ROLE one of %s" % ", ".join(PIN_FACING))
+        PIN_FACING[role] = edge
     lef = read_lef(kit_lefs())
-    checker = Checker(Design(arguments.floorplan), Design(arguments.placed), lef)
+    checker = Checker(Design(arguments.floorplan), Design(arguments.placed), lef, arguments.spares)
     checker.check_outline()
     checker.check_keepouts()
     checker.check_pins()

@@ -42,13 +42,19 @@ proc stats {values} {
     [tcl::mathfunc::max {*}$values]
 }
 
-# register clock pins of each domain, SRAMs aside
+# register clock pins of each domain, SRAMs aside, and the spare flops, whose gates stay shut
 set scenes {slow fast}
 set domains {}
+set spares ""
+if {[info exists ::env(CLOCK_REPORT_SPARES)]} {
+  set spares $::env(CLOCK_REPORT_SPARES)
+}
 foreach clock {clk_core clk_ref clk_obs clk_cfg} {
   set pins {}
   foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    if {$spares ne "" && [string match $spares [$inst getName]]} continue
     lappend pins [get_full_name $pin]
   }
   dict set domains $clock $pins
