@@ -25,12 +25,16 @@ Run    Date        EQ_TAPS  Stage reached        WNS     TNS    Hold    Overflow
 14     2026-12-24  3        ECO 2, sign-off      +0.269  0.000  +0.094  0         0      910,558
 15     2026-12-24  3        release run, all 3   +0.269  0.000  +0.094  0         0      see 15
 16     2026-12-24  3        1.x rebuilt, equal   --      --      --      --        --     --
+17     2026-12-24  3        2.0 power trials     see 17  --      --      --        --     see 17
+18a    2026-12-24  3        2.0, clock miss      +0.023  0.000  +0.075  0         --     928,127
+18     2026-12-24  3        2.0, sign-off        +0.223  0.000  +0.090  0         0      922,840
 =====  ==========  =======  ===================  ======  =====  ======  ========  =====  ========
 
 From run 05 on, the figures are sign-off's, on extracted parasitics, and the
 overflow is global route's count of tracks beyond real capacity. Hold before
 the clock tree is not meaningful (ideal clocks into SRAM pins), and
-is listed only to show it is repaired later.
+is listed only to show it is repaired later. Run 18a's figures are the flow's
+own, in the kit's Liberty, since its clock report failed before sign-off.
 
 Records
 -------
@@ -53,3 +57,5 @@ Records
    14_eco2
    15_release
    16_sources
+   17_power_plan
+   18_r2_signoff
