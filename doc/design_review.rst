@@ -7,8 +7,9 @@ the cases S1 to S5. Each row gives the failing case, its severity, what the
 plan does about it and the bench case or flow step that covers it. Bench cases
 are named as in the ``+test=`` argument of their run, which may list several. The delay acquisition, added after the
 RTL freeze for case S3, had a review of its own (A1 to A10), and so did the
-ECO for a restart that meets a swap or a load (E1 to E14), and ECO 2 for the
-outcomes of a reset of one domain (E15 to E23).
+ECO for a restart that meets a swap or a load (E1 to E14), ECO 2 for the
+outcomes of a reset of one domain (E15 to E23), and release 2.0's power plan
+(P1 to P9).
 
 Review of the plan
 ------------------
@@ -423,3 +424,69 @@ release 1.1's RTL and confirmed by the bench.
      - serious
      - The restart term of the aligner's delay takes D = 2 when a sweep starts in that cycle.
      - ``acquire_end_dwell``, ``acquire_end_swap``
+
+Review of release 2.0's power plan
+----------------------------------
+
+The plan of release 2.0 (run record 17, The plan) was reviewed from the
+requirements, the specification, the plan, its RTL change and its synthesis
+and spare-cell scripts, by working the new clock gates, the landing registers,
+the resets, swaps and restarts, scan, hold and the crossings case by case. P8
+and P9 are the rows that the release asks for on spare flops and on registers
+taken off the chains or out of reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - Spare flops with their clock pins tied low are unclocked registers, which a check of the constraints can reject, and the trials ran only sign-off's power check on them.
+     - serious
+     - Kept, and judged by sign-off's whole run: its constrained and clocks checks pass with the spare flops unclocked (run 18). The flow's own placement check lets through exactly the clock pins of spare flops.
+     - sign-off's constrained and clocks checks, run 18; ``make r2-early``
+   * - P2
+     - The ECO rule joined a spare flop's clock to the nearest leaf of clk_core, which after gating is mostly behind a gate, and said nothing of the other clocks, the reset pin or the chains.
+     - minor
+     - The specification (Spare cells) now asks for an ungated leaf of the flop's own domain, its reset from a spare inverter or the domain's reset, and its scan pins on a chain or tied. The hand-off list gives the nearest ungated clk_core net of each cluster.
+     - ``make spares-check``, its list
+   * - P3
+     - No trial had been routed with the RTL change and the new floorplan, and none reported insertion, skew or hold buffers; the smallest tree was never measured alone.
+     - minor
+     - Trial 17f measured it. Run 18a routed all measures with 17f's tree and missed the insertion limit (2.735 ns) and the skew (0.639 ns), so release 2.0 takes 17c's tree, which met every clock target.
+     - ``make clock-report`` on runs 18a and 18
+   * - P4
+     - The plan put a clock gate's enable half a cycle early; the gate checks its enable at its own clock edge, a subtree's delay ahead of its registers.
+     - minor
+     - Corrected in the plan. The measure that was weighed on it is left out for its slack alone.
+     - sign-off's slack check, run 18
+   * - P5
+     - Every gate's test input is test_mode, so in capture each gate is open and a stuck enable of any of about 300 gates cannot be seen by scan patterns.
+     - minor
+     - No change in 2.0: test_mode opens every gate as the interface states, as for release 1.x's 32 gates. Listed as a known limit in the release notes.
+     - none; release notes 2.0, known limits
+   * - P6
+     - The per-register figure (5.3 uW against 4.94 uW on average), the memories' count and the M2 row's list of registers did not match the breakdown or the patch.
+     - minor
+     - Corrected in the plan.
+     - run record 17
+   * - P7
+     - The savings hold at the workload's stream duty of about a quarter; with both streams running M2 saves about 1.5 mW, not 2.3.
+     - minor
+     - Stated in the plan. The power target is over the workload run, as for 1.0 and 1.2.
+     - run record 17
+   * - P8
+     - A spare flop is on no scan chain, which the scan check would report as an unstitched register.
+     - by design
+     - The scan check leaves out exactly the cells named ``spare_*`` and still fails on any other register that is on no chain. The spare-cell check holds every spare tied and unloaded.
+     - ``make flow-check``, ``make flow-check-spares-bad``, ``make spares-check``, ``make spares-check-bad``
+   * - P9
+     - A register taken off the chains or out of its reset to save power would break full scan or a reset that the specification states.
+     - none found
+     - No register was: every working register is on a chain and keeps its reset. The landing registers had no reset in 1.2 and have none now.
+     - ``make flow-check`` (scan_chains), ``make scan-sim-final``, ``make reset-sim``, sign-off's mutants (lost resets)
+

@@ -9,6 +9,69 @@ Lestes-ORX interface document and the function in the Lestes-ORX
 specification. Figures below come from run 09, the sign-off of the released
 layout, unless another run is named.
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.2's function laid out again for power: 27.15 mW over
+the sustained workload against 1.2's 38.15 mW. What the chip sees at the
+ports does not change. Its views are built by ``make r2-handoff`` into
+``build/r2/build/views/`` with the same names as below, plus
+``spare_cells.csv``.
+
+Boundary. Ports, pin shapes, pin order and outline are release 1.2's, which
+sign-off's [frozen] check holds against 1.2's routed DEF. The abstracts were
+compared pin by pin (``make abstract-pins``): the outline and every pin's
+direction, use, layer and rectangles are equal, the 90 TopMetal1 rectangles of
+VDD and VSS included, so the chip's TopVia2 drops stay where they are. The
+supply feed points that the IR-drop check uses are equal too. The antenna
+figures of 97 signal pins follow the wiring inside and changed; the abstract
+carries the new ones.
+
+Clock insertion. The clock gates and the new trees add delay, so the chip
+must clock its interface registers later, by the mean arrival below (run 18's
+clock report, against 1.2's of run 15):
+
+=========  ==========  ==========  ==========  ==========
+Clock      1.2 slow    2.0 slow    1.2 fast    2.0 fast
+=========  ==========  ==========  ==========  ==========
+clk_core   1.520       1.740       0.621       0.691
+clk_ref    1.250       1.697       0.485       0.618
+clk_obs    1.095       1.159       0.428       0.456
+clk_cfg    0.445       1.031       0.189       0.395
+=========  ==========  ==========  ==========  ==========
+
+Every port budget of the specification still holds in sign-off with these
+trees, and the models' ``min_clock_tree_path`` and ``max_clock_tree_path``
+carry them.
+
+Timing models. The arcs per port group, largest at zero slew and load
+(``runs/18_timing_models.txt``, by ``scripts/compare_timing_models.py``), move
+with the later clocks. At the slow corner in func mode: inputs need more hold
+and less setup at the pin (ref_data hold 0.977 ns from 0.501, setup 1.140
+from 1.628; cap_ready hold 0.781 from 0.314), outputs come later where their
+registers' clocks came later (cfg_rdata and cfg_ack 2.945 ns from 1.223,
+sw_chain 4.975 from 4.489) and earlier on the capture port (cap_data 3.195
+from 3.757). The reset arcs move by up to 0.8 ns (rst_core_n setup -0.079 from
+0.724, hold 1.595 from 1.074), and in the shift models test_mode, which now
+reaches about 300 more clock gates, has 3.378 ns of setup against clk_core
+from 1.872. The chip should time against the 2.0 models and not reuse 1.2's.
+
+Power. 27.15 mW over the workload at the typical corner, of which 9.26 mW
+in registers, 5.92 mW in the clock tree and gates, 5.47 mW in logic and 6.50
+mW in the memories (release notes, 2.0). Static IR drop is 0.031% per rail.
+
+Spare cells. 66 clusters lie across the core, 11 by 6, so every cell is within
+140 um of one. Each holds a NAND2, a NOR2, two inverters, an AOI21, an OAI21,
+a 2:1 mux, a 2x buffer, a clock gate and two scan flops, named
+``spare_N_ROLE``, with every input on the cluster's low ties and every output
+unloaded. ``spare_cells.csv`` lists each with its cell, place and the nearest
+ungated leaf net of clk_core. A metal-only ECO cuts the pins that it uses from
+the ties and wires them in Metal1 to Metal5. A spare flop's clock goes to an
+ungated leaf net of its own domain, its reset pin to the domain's reset or
+high, and its scan pins into that domain's chain (specification, Spare cells).
+Sign-off sees the spares as unloaded cells and the flops as registers without
+a clock, and passes them.
+
 Release 1.2
 -----------
 

@@ -1,6 +1,61 @@
 Lestes-ORX release notes
 ========================
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.2's function laid out again for power, on the same
+outline and boundary, with spare cells for metal-only ECOs. Over the sustained
+workload it draws 27.15 mW against 1.2's 38.15 mW (29% less), at the same
+clock, corner, uncertainty and workload run. It holds:
+
+- release 1.2's RTL with load enables on 24 register groups that held their
+  value under a free clock, among them the five SRAM landing registers, which
+  now sit behind clock gates of the RTL (run record 17, measure M2);
+- synthesis that turns every other load enable into a clock gate with
+  test_mode as its test input, so that 5,111 of the 5,611 registers are gated
+  (M1), and a two-step equivalence proof of the result;
+- a floorplan that puts the coefficient RAM under the delay RAM and the tap
+  RAM in the south band, a clock tree without 16x buffers, and 66 clusters of
+  spare cells (990 cells) with every input tied low and every output
+  unloaded, listed with type and place in the hand-off
+  (``spare_cells.csv``);
+- the bench of release 1.2 unchanged (it is locked), which passes with every
+  bar of coverage and mutants;
+- its own sign-off configuration, ``signoff/lestes_orx_r2.toml``, with goals
+  of at most 31.0 mW and 929,000 um2 of cells, set before its first sign-off
+  run, and a [frozen] table that keeps 1.2's ports, pin shapes, pin order and
+  outline.
+
+Nothing changes at the ports: every case of the bench gives the same lines as
+on 1.2. The clock insertion delays grew (integration notes, Release 2.0).
+
+Status
+    Release 2.0's record was written by run 18 (``runs/18_r2_signoff.rst``):
+    SIGNOFF PASS with setup +0.223 ns, hold +0.090 ns, power 27.15 mW and
+    922,840 um2 of cells.
+
+Known limits of release 2.0
+    Those of release 1.2 below, and:
+
+    - Every clock gate's test input is test_mode, so in scan capture every
+      gate is open and a stuck enable of any of the 334 gates cannot be seen
+      by scan patterns (design review, P5). Release 1.x had the same for its
+      32 gates.
+    - The savings are for the workload, whose sample clocks run about a
+      quarter of the time; with both streams running the RTL enables save
+      about 1.5 mW rather than 2.3.
+    - Sign-off takes a two-port read at the product of two pin shares that are
+      one signal here, so its macro figure holds about a quarter of the FIFOs'
+      read energy, in 1.2 and 2.0 alike (run record 17, The breakdown): the
+      seven memories draw about 7.7 mW, not 6.5.
+    - The spare flops have their clock and reset pins tied low. An ECO that
+      uses one must join its clock to an ungated leaf of its domain, drive its
+      reset and stitch it into a chain (specification, Spare cells).
+    - Setup at the slow corner is +0.223 ns, 0.046 ns below 1.2's; the clock
+      gates and the smaller tree added 0.22 ns of insertion on clk_core and
+      0.59 ns on clk_cfg.
+
 Release 1.2
 -----------
 

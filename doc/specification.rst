@@ -723,6 +723,17 @@ macros of a row for vertical routing::
    | south channel, 100 um: capture writer and reader, read-out path up the east side |
    +----------------------------------------------------------------------------------+
 
+The drawing is releases 1.0 to 1.2's floorplan. Release 2.0 keeps the outline,
+the pins, the two FIFO macros, the loop RAM and the capture banks where they
+are, and moves two macros along the reference path. The coefficient RAM takes
+the east slot of row 2, under the delay RAM, so that the window and the
+fractional-delay filter sit between the RAMs that feed them. The tap RAM goes
+to the south band, above capture bank 1 with its pins facing north, as the
+loop RAM does above bank 0, and the west half of row 2 is left to logic. In
+release 1.2 the window and filter sat at the west edge beside the coefficient
+RAM, so the reference path crossed the die twice, and the setup margin at
+placement was 0.13 ns smaller.
+
 The reference pins sit directly above the delay RAM, whose pins face them, so
 the 264-bit bus runs over about 700 um into one select beside the write pins.
 The north channel is kept at low cell density for that routing. The east and
@@ -768,6 +779,40 @@ of about 0.5 ns at its root, and the write clock of its 2P macro is taken
 ahead of that stage. The skew schedule, a hand-off view, lists each offset
 with its paths, planned and achieved. Hold buffers must stay under 8% of the
 standard-cell area, about 45,000 um2.
+
+Clock gating
+------------
+
+Every register that holds its value in a cycle sits behind a clock gate
+(``sg13g2_slgcp_1``). The RTL places gates for whole pipeline stages and for
+the SRAM landing registers, which load only in the cycle after a read, behind
+its ``clock_gate`` wrapper. In release 2.0 synthesis also turns every load
+enable of the RTL into a gate of up to 32 registers, 297 gates beside the
+RTL's 37, so that 5,111 of the 5,611 registers are gated (91%). Every gate's enable includes the synchronous
+reset of its registers, and its test input is test_mode, so that scan shift
+and capture clock every register on a chain. Synthesis ties the test inputs
+of its gates low and the layout's scan step joins them to test_mode. The
+synchronizer stages, the reset synchronizers and the registers whose value
+moves on most cycles stay ungated.
+
+Spare cells
+-----------
+
+Release 2.0 carries 66 clusters of spare cells for metal-only ECOs, 11 across
+and 6 up, so that every cell lies within 140 um of one. A cluster holds a
+NAND2, a NOR2, two inverters, an AOI21, an OAI21, a 2:1 mux, a 2x buffer, a
+clock gate and two scan flip-flops (``sg13g2_sdfrbpq_1``), named
+``spare_N_ROLE``, with every input on a low tie of its own (at most eight
+inputs a tie) and every output unloaded. The flops' clock and reset pins are
+tied low too and they are on no scan chain, so the spares draw leakage alone.
+A clock tree that reached the clusters would cost 0.8 mW. An ECO that uses a
+spare flop cuts its pins from the ties and joins its clock pin to a leaf net
+of its own domain that no clock gate drives (for clk_core, the hand-off list
+of spare cells names the nearest such net of each cell), its reset pin to the
+synchronized reset of that domain or high through a spare inverter, and its
+scan pins to that domain's chain, then checks hold on the new paths. The
+cluster's clock gate can instead take the leaf net, with its enable driven and
+its test input joined to test_mode.
 
 Sizing
 ------
