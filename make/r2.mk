@@ -76,10 +76,12 @@ r2-checks: r2-final
 # Spare cells of the final layout (or of the placed one, in CI): tied, unloaded, in
 # their mix and within reach, with their list for the hand-off. The check must find
 # each fault that the bad case plants.
+# The list names each cell's nearest ungated clock net, which a placed layout lacks.
 SPARES_DEF ?= $(R2_BUILD)/eco/lestes_orx.def
+SPARES_LIST ?= --list ../$(R2_BUILD)/spares/spare_cells.csv
 spares-check:
 	@mkdir -p $(R2_BUILD)/spares
-	cd scripts && python3 check_spares.py --def ../$(SPARES_DEF) --list ../$(R2_BUILD)/spares/spare_cells.csv
+	cd scripts && python3 check_spares.py --def ../$(SPARES_DEF) $(SPARES_LIST)
 
 spares-check-bad:
 	@mkdir -p $(R2_BUILD)/spares
@@ -121,7 +123,7 @@ abstract-pins-bad:
 r2-ci: r2-tree
 	signoff run $(R2_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-r2
 	$(R2_MAKE) place flow-check flow-check-bad equiv equiv-bad
-	$(MAKE) spares-check spares-check-bad flow-check-spares-bad SPARES_DEF=$(R2_BUILD)/place/lestes_orx.def
+	$(MAKE) spares-check spares-check-bad flow-check-spares-bad SPARES_DEF=$(R2_BUILD)/place/lestes_orx.def SPARES_LIST=
 	signoff run $(R2_CONFIG) --early $(R2_BUILD)/place/lestes_orx.def --out build/signoff-early-r2
 
 # The scan check leaves out exactly the spare flops: a working register taken off its
