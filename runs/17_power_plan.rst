@@ -132,8 +132,9 @@ M2   Load enables in the RTL for 24 register groups    867 ungated           -2.
      the write counts of the FIFO and delay line
 M3   Spare cells with every input tied low, clock      (new cost)            none against 0.8 mW for      an ECO that uses a spare flop
      pins included, so that no tree reaches them                             a tree to 66 clusters        joins its clock to a leaf net
-M4   A clock tree of 2x and 4x buffers with an 8x      clock buffers,        -0.5 to -1.0 mW              skew and insertion grow; setup
-     root, in place of one up to 16x                   7.47 mW                                            margin falls
+M4   A clock tree without 16x buffers, and if it       clock buffers,        -0.5 to -1.0 mW              skew and insertion grow; setup
+     holds the clock targets, of 2x and 4x buffers     7.47 mW                                            margin falls
+     under an 8x root
 M5   Floorplan along the reference path (below)        logic and wires       none by estimate             none
 ===  ================================================  ====================  ===========================  ===============================
 
@@ -179,14 +180,15 @@ Trial   Layout                                           mW        Clock mW   Se
 17c     17b without 16x buffers in the tree              30.32     6.67       +0.202
 17d     17c with sink clusters up to 100 um across       30.38     6.69       --
 17e     17d with 2x and 4x buffers and an 8x root        29.81     6.07       +0.103
-17f     17c with 2x and 4x buffers and an 8x root (M4)   30.02     6.30       +0.246
+17f     17c with 2x and 4x buffers and an 8x root    30.02     6.30       +0.246
 ======  ===============================================  ========  =========  ========
 
 M1 took the registers from 18.24 to 11.52 mW (17a). Tying the spare inputs
 low saved 1.0 mW, the tree to 66 clusters across the die. The 16x buffers
 cost 0.34 mW. Trees of 2x and 4x buffers saved another 0.3 mW (17f), and 0.5
-mW with wider sink clusters (17e), which cost 0.14 ns of setup. Release 2.0
-takes 17f's tree, whose setup margin grew.
+mW with wider sink clusters (17e), which cost 0.14 ns of setup. The trials
+ran no clock report. Routed with the other measures, 17f's tree missed the
+insertion and skew limits (run 18a), so release 2.0 keeps 17c's tree.
 
 Floorplan
 ---------
