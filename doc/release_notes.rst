@@ -33,7 +33,11 @@ on 1.2. The clock insertion delays grew (integration notes, Release 2.0).
 Status
     Release 2.0's record was written by run 18 (``runs/18_r2_signoff.rst``):
     SIGNOFF PASS with setup +0.223 ns, hold +0.090 ns, power 27.15 mW and
-    922,840 um2 of cells.
+    922,840 um2 of cells. The release run of all four configurations, run 19
+    (``runs/19_release.rst``), on a clean checkout of commit 0bdbaba built by
+    ``make signoff``, gave SIGNOFF PASS for 1.0, 1.1, 1.2 and 2.0 with the
+    figures of their records, nothing pending and every own check passing on
+    the same build.
 
 Known limits of release 2.0
     Those of release 1.2 below, and:
