@@ -8,8 +8,9 @@ plan does about it and the bench case or flow step that covers it. Bench cases
 are named as in the ``+test=`` argument of their run, which may list several. The delay acquisition, added after the
 RTL freeze for case S3, had a review of its own (A1 to A10), and so did the
 ECO for a restart that meets a swap or a load (E1 to E14), ECO 2 for the
-outcomes of a reset of one domain (E15 to E23), and release 2.0's power plan
-(P1 to P9).
+outcomes of a reset of one domain (E15 to E23), release 2.0's power plan
+(P1 to P9), and release 2.1's metal-only fix of a request held through a
+configuration reset (E24 to E29).
 
 Review of the plan
 ------------------
@@ -392,8 +393,8 @@ release 1.1's RTL and confirmed by the bench.
    * - E17
      - A request that the host still holds when rst_cfg_n rises is passed again, so a SWITCH write that ran before the reset runs twice and skips a chain.
      - serious
-     - The host must drop cfg_req in a configuration reset (its own reset does), and the specification states that a held request runs again.
-     - ``port_cfg_reset`` and ``port_swap_cfg_reset`` drop the request with the reset, as the host must. No case holds it through the reset.
+     - Release 2.1: the pin register that samples cfg_req and a record that the held request was passed are outside the host side's reset. A held request that was passed is acknowledged with cfg_rdata 0 once the core is idle and is not passed again. Up to 2.0 the host had to drop cfg_req.
+     - ``port_held_switch`` (fails on 2.0, a chain skipped), ``port_held_write``, ``port_held_read``, ``port_held_core``, ``port_repeat``, ``port_bridge``; ``port_cfg_reset`` and ``port_swap_cfg_reset`` as before
    * - E18
      - A stale bit that a write-back clears at its end could clear after a short restart that it met.
      - minor
@@ -424,6 +425,55 @@ release 1.1's RTL and confirmed by the bench.
      - serious
      - The restart term of the aligner's delay takes D = 2 when a sweep starts in that cycle.
      - ``acquire_end_dwell``, ``acquire_end_swap``
+
+Review of release 2.1's change
+------------------------------
+
+The specification text and the planned logic of release 2.1 were reviewed from
+the requirements, the specification and the RTL, by working the resets, the
+passing edge, the bridge, a random and an unknown start state and scan case by
+case, in a small simulation of the register port with both synchronizers and
+a core model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E24
+     - The first plan set the record from waiting. A configuration reset that asserts at the passing edge can reach command_req and waiting on different sides of the edge: the core runs the write while the record stays clear, so the held request is passed and runs again, or the record is set for a request that never ran.
+     - serious
+     - The record follows command_req, the level that the core sees: request_passed <= req_q && (request_passed || command_req).
+     - Forced split values in the review's port simulation; ``port_held_write`` and ``port_held_switch`` sweep the reset over the passing edge.
+   * - E25
+     - With cfg_req held high from power-up, no logic can tell that request from one held through both resets, so in a four-state simulation from an unknown state the record and command_req stay unknown.
+     - minor
+     - None possible without breaking the bridge case. The specification gives the two outcomes of a random start and has the four-state simulation hold cfg_req low at power-up.
+     - ``port_power_up_held`` (random start, both outcomes accepted), ``port_power_up``; the four-state reset simulation with cfg_req low
+   * - E26
+     - The specification said that a held request that was passed ran before the reset. A write that a swap holds ends after a reset of minimum length.
+     - minor
+     - The text says that it runs once, started before the reset.
+     - ``port_held_core``
+   * - E27
+     - A host that saw cfg_ack before the reset and keeps cfg_req high gets a second acknowledge, with data 0, which the text did not say.
+     - minor
+     - Stated: one acknowledge after the reset.
+     - ``port_held_write``, ``port_held_read``
+   * - E28
+     - The text on overlapping resets left out a held request that neither reset found passed.
+     - minor
+     - Stated: it is passed once the core is idle after both resets and runs once.
+     - ``port_held_core``
+   * - E29
+     - A drop of cfg_req after the reset and before the pass also makes a new request, and the earliest pass was not given, so no case could place it.
+     - minor
+     - The fifth rising clk_cfg edge after rst_cfg_n rises is given as the earliest pass, and the sixth as the earliest acknowledge of a held request that was passed.
+     - ``port_repeat``
 
 Review of release 2.0's power plan
 ----------------------------------

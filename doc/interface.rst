@@ -210,10 +210,15 @@ Host access and configuration reset
     ``rst_cfg_n`` drops ``cfg_ack`` and ``cfg_rdata`` at the next clk_cfg
     edge. A request that had been passed to the core (``cfg_req`` seen high
     at two rising edges with the port idle) still runs, so its write takes
-    effect, and one that had not never runs. A reset within one clk_cfg
-    cycle of the passing edge may give either. The host must drop
-    ``cfg_req`` during ``rst_cfg_n``, because a request still held when the
-    reset ends is passed again.
+    effect, and one that had not does not run before the reset ends. A reset
+    within one clk_cfg cycle of the passing edge may give either. A request
+    held high at every clk_cfg edge of the reset is not passed again if it
+    was passed before: it is acknowledged with ``cfg_rdata`` 0 once the core
+    is idle. A request that was low at one clk_cfg edge or more of the reset
+    is new, and runs once. Before release 2.1 the host had to drop
+    ``cfg_req`` during ``rst_cfg_n``, because a held request was passed
+    again. The specification's section Register port and resets gives each
+    case, and the one of a request held from power-up.
 
 Stale bits after overlapping resets
     When a stream reset and ``rst_core_n`` are low together, whichever fell

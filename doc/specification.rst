@@ -570,14 +570,60 @@ Register port and resets
     rising clk_cfg edge at which ``cfg_req`` is high while the port is idle.
     A request passed before the reset runs in the core to its end, so a
     write takes effect, and its acknowledge is dropped. A request not yet
-    passed never runs. For a reset that falls within one clk_cfg cycle of the
-    passing edge, either outcome is allowed. The host side's copy of the core
-    state resets to clear, so after the reset it waits until the core is
-    idle, and a request raised in the first clk_cfg cycle after ``rst_cfg_n``
-    rises is served once the core has finished a passed request. The host
-    must drop ``cfg_req`` while it holds ``rst_cfg_n`` low (its own reset does).
-    A request still held when ``rst_cfg_n`` rises is passed again, so a
-    passed write then runs twice.
+    passed does not run before the reset ends. For a reset that falls within
+    one clk_cfg cycle of the passing edge, either outcome is allowed. The
+    host side's copy of the core state resets to clear, so after the reset
+    it waits until the core is idle.
+
+    Two registers of the port are outside the host side's reset: the
+    register that samples ``cfg_req`` at every rising clk_cfg edge, and a
+    record that the request now held was passed. The record is set at the
+    clk_cfg edge after the one at which the host side raised its request to
+    the core, and stays set for as long as ``cfg_req`` stays high. It is
+    cleared one edge after the pin register has seen ``cfg_req`` low, in the
+    reset or out of it. It follows the request that the core sees, so a reset
+    that falls at the passing edge gives one of the two outcomes above and
+    never both. After ``rst_cfg_n`` rises, a request is passed at the fifth
+    rising clk_cfg edge at the earliest, and a held request that was passed
+    before is acknowledged at the sixth, both later if the core is still busy. The port tells a request held through the reset from a new
+    one by ``cfg_req`` alone:
+
+    ======================================  =======================================================
+    ``cfg_req`` during ``rst_cfg_n``        What the host sees after the reset
+    ======================================  =======================================================
+    high at every rising clk_cfg edge,      the request is not passed again. Once the core is idle,
+    request passed before the reset         it is acknowledged with ``cfg_rdata`` 0, once, also if
+                                            its acknowledge had reached the host before the reset.
+                                            It runs once, started before the reset. A write that a
+                                            swap holds may end after the reset.
+    high at every rising clk_cfg edge,      the request is passed once the core is idle, runs once
+    request not passed before the reset     and is acknowledged with its read data.
+    low at one rising clk_cfg edge or       a new request, passed once the core is idle, run once and
+    more, high again later (in the first    acknowledged with its read data. A drop after the reset
+    cycle after the reset, say)             and before the pass does the same.
+    low when the reset ends                 nothing.
+    ======================================  =======================================================
+
+    The read data of a held request that was passed is lost with the
+    acknowledge that the reset dropped, so it reads 0, as a dropped access
+    does. A host bridge that drops its request at the acknowledge and raises
+    the next one during the reset is served as a new request.
+
+    When ``rst_core_n`` is low as well, before, during or after
+    ``rst_cfg_n``, the rules of both resets hold: a request that was passed
+    is never passed again, a request that the core reset dropped never runs
+    after it, and the acknowledge of a held request comes once the core is
+    idle after both resets. A held request that was not passed before either
+    reset is passed once the core is idle after both, and runs once.
+
+    The record has no reset. After power-up with ``cfg_req`` low it is clear
+    two clk_cfg edges later. A request held high from power-up through both
+    resets is either served once after them or acknowledged with
+    ``cfg_rdata`` 0 without running, as the record's power-up state decides,
+    so the host raises its first request after the resets. No logic can tell
+    that request from one held through both resets, so a four-state
+    simulation from an unknown state holds ``cfg_req`` low at power-up; with
+    it held high, the record and ``command_req`` stay unknown there.
 
 Stale bits and overlapping resets
     A core reset clears every stale bit, and the restart that it causes sets
