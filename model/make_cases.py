@@ -2270,6 +2270,172 @@ def case_port_swap_cfg_reset():
     return case
 
 
+# Requests held through a host reset (release 2.1). Kinds of access as the
+# bench numbers them, and the host that makes them: one that holds cfg_req
+# until it takes an acknowledge, one that drops it with the reset and repeats
+# the access in the first cycle after it, one that drops it for one clk_cfg
+# edge in the reset, and a bridge that raises its next access inside the reset.
+CALL_PORT_HOLD_SWEEP = 26
+CALL_PORT_HOLD_CORE = 27
+HOLD_DWELL_WRITE = 0
+HOLD_DWELL_READ = 1
+HOLD_STATE = 2
+HOLD_SWITCH = 3
+HOLD_HELD = 0
+HOLD_REPEAT = 1
+HOLD_ONE_EDGE = 2
+HOLD_BRIDGE = 3
+# An undisturbed access is acknowledged at the port about 5 clk_cfg cycles
+# after its request, and the acknowledge falls about 3 cycles after the host
+# drops it, so 16 positions take the reset past the whole handshake.
+HOLD_POSITIONS = 16
+HOLD_CHAINS = 0x0E
+HOLD_DWELL = 0xFFFFF
+
+
+def hold_sweep(case, kind, host, positions=HOLD_POSITIONS, length=PORT_HOST_SHORTEST, bridge_wait=0, mask=0):
+    port_call(case, CALL_PORT_HOLD_SWEEP, (mask << 24) | (bridge_wait << 16) | (positions << 8) | length,
+              (host << 2) | kind)
+
+
+def hold_switch_start(case):
+    """The aligner on chains 1 to 3 with a dwell that never ends by itself."""
+    block = case.block
+    case.configure(mask=HOLD_CHAINS, dwell=HOLD_DWELL, step=STEP_TUNED)
+    case.write(CTRL, 1)
+    pair = case.run_until(lambda: len(block.switches) >= 1)
+    case.run(pair + SWAP_PAIRS + 100)
+
+
+def hold_switch_end(case, switches):
+    """The model's chain after a number of SWITCH writes, each run once.
+
+    The bench checks each switch itself as it sees it on sw_chain and
+    sw_settle, so the model's switches are not handed to it.
+    """
+    block = case.block
+    for _ in range(switches):
+        count = len(block.switches)
+        block.write(SWITCH, 1)
+        case.run_until(lambda: len(block.switches) > count)
+        case.run_until(lambda: block.mode == "dwell")
+    case.switches = len(block.switches)
+    case.sync(case.pair_next + 1000)
+    case.read(STATUS, 0x1F)
+    case.write(CTRL, 0)
+
+
+def case_port_held_write():
+    case = Case("port_held_write")
+    hold_sweep(case, HOLD_DWELL_WRITE, HOLD_HELD)
+    hold_sweep(case, HOLD_STATE, HOLD_HELD)
+    case.block.write(DWELL, 0xC3C3C)
+    case.block.write(STATE_ADDR, PORT_WORD)
+    case.block.write(STATE_LO, PORT_NEW & 0xFFFFFFFF)
+    case.block.write(STATE_HI, PORT_NEW >> 32)
+    port_idle_check_after(case)
+    case.finish()
+    return case
+
+
+def case_port_held_read():
+    case = Case("port_held_read")
+    hold_sweep(case, HOLD_DWELL_READ, HOLD_HELD)
+    hold_sweep(case, HOLD_DWELL_READ, HOLD_HELD, length=PORT_HOST_LONGER, positions=4)
+    case.block.write(DWELL, 0x5A5A5)
+    case.read(DWELL)
+    case.finish()
+    return case
+
+
+def case_port_held_switch():
+    """Review row E17: a SWITCH write held through rst_cfg_n in each cycle of
+    the transfer switches exactly once, to the next chain of the mask."""
+    case = Case("port_held_switch")
+    hold_switch_start(case)
+    hold_sweep(case, HOLD_SWITCH, HOLD_HELD, mask=HOLD_CHAINS)
+    hold_switch_end(case, 3 * HOLD_POSITIONS)
+    case.finish()
+    return case
+
+
+def case_port_repeat():
+    case = Case("port_repeat")
+    for host in (HOLD_REPEAT, HOLD_ONE_EDGE):
+        hold_sweep(case, HOLD_DWELL_READ, host)
+        hold_sweep(case, HOLD_DWELL_WRITE, host, positions=4)
+    case.block.write(DWELL, 0xC3C3C)
+    case.read(DWELL)
+    case.sync(case.n + 1000)
+    hold_switch_start(case)
+    for host in (HOLD_REPEAT, HOLD_ONE_EDGE):
+        hold_sweep(case, HOLD_SWITCH, host, mask=HOLD_CHAINS)
+    # The count of switches within a cycle of the passing edge is free, so the
+    # chain is not followed past the sweeps.
+    case.write(CTRL, 0)
+    case.finish()
+    return case
+
+
+def case_port_bridge():
+    case = Case("port_bridge")
+    for bridge_wait in (0, 2):
+        hold_sweep(case, HOLD_DWELL_READ, HOLD_BRIDGE, positions=3, bridge_wait=bridge_wait)
+        hold_sweep(case, HOLD_STATE, HOLD_BRIDGE, positions=3, bridge_wait=bridge_wait)
+    case.block.write(DWELL, 0xC3C3C)
+    case.read(DWELL)
+    case.sync(case.n + 1000)
+    hold_switch_start(case)
+    for bridge_wait in (0, 2):
+        hold_sweep(case, HOLD_SWITCH, HOLD_BRIDGE, positions=3, bridge_wait=bridge_wait, mask=HOLD_CHAINS)
+    hold_switch_end(case, 0)
+    case.finish()
+    return case
+
+
+# Host reset positions of the overlap sweep: before the passing edge, at it,
+# just after it, with the access running in the core, and with its acknowledge
+# crossing. The core reset falls from 3 clk_cfg cycles before the host reset to
+# 11 after it, past the acknowledge of the held request.
+HOLD_CORE_POSITIONS = (0, 2, 3, 5)
+HOLD_CORE_FROM = -3
+HOLD_CORE_SPAN = 15
+
+
+def case_port_held_core():
+    case = Case("port_held_core")
+    for kind in (HOLD_STATE, HOLD_DWELL_READ):
+        for length in (PORT_CORE_SHORTEST, PORT_CORE_LONGER):
+            for position in HOLD_CORE_POSITIONS:
+                field = (position << 24) | (HOLD_CORE_SPAN << 16) | ((HOLD_CORE_FROM + 16) << 8) | length
+                port_call(case, CALL_PORT_HOLD_CORE, field, kind)
+    port_idle_check(case)
+    case.finish()
+    return case
+
+
+def power_up_case(name):
+    case = Case(name)
+    port_idle_check(case)
+    case.finish()
+    return case
+
+
+def case_port_power_up():
+    return power_up_case("port_power_up")
+
+
+def case_port_power_up_held():
+    return power_up_case("port_power_up_held")
+
+
+def port_idle_check_after(case):
+    """The registers that a held sweep leaves, and the reset values of the rest."""
+    for address in (0x00, CTRL, DWELL, STATE_ADDR, STATE_LO, STATE_HI, VALID):
+        case.read(address)
+    case.status()
+
+
 def stale_field(core_from, core_length, stream_from, stream_length):
     return (stream_length << 24) | (stream_from << 16) | (core_length << 8) | core_from
 
@@ -2338,7 +2504,9 @@ CASES = [case_workload, case_switch, case_swap, case_track, case_capture_stall, 
          case_hold_ref, case_hold_obs, case_hold_swap_ref, case_hold_swap_obs, case_stop_ref_fill,
          case_stop_ref_short, case_stop_obs, case_acquire_end_dwell, case_acquire_end_swap,
          case_port_core_reset_write, case_port_core_reset_read, case_port_cfg_reset,
-         case_port_swap_core_reset, case_port_swap_cfg_reset, case_stale_overlap]
+         case_port_swap_core_reset, case_port_swap_cfg_reset, case_stale_overlap,
+         case_port_held_write, case_port_held_read, case_port_held_switch, case_port_repeat,
+         case_port_bridge, case_port_held_core, case_port_power_up, case_port_power_up_held]
 
 
 def main():
