@@ -185,3 +185,5 @@ include make/eco1.mk
 include make/eco2.mk
 include make/releases.mk
 include make/r2.mk
+include make/eco3.mk
+include make/masks.mk

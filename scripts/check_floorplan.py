@@ -154,11 +154,12 @@ class Design:
 
 
 class Checker:
-    def __init__(self, floorplan, placed, lef, spares=None):
+    def __init__(self, floorplan, placed, lef, spares=None, used=()):
         self.floorplan = floorplan
         self.placed = placed
         self.lef = lef
         self.spares = spares
+        self.used = set(used)
         self.results = []
 
     def report(self, name, faults):
@@ -367,8 +368,9 @@ class Checker:
         scan_flops = {name for name, (master, _) in design.components.items() if "SCD" in self.lef.get(master, Macro("")).inputs}
         # Spare flops stay off the chains; every other scan flop must be on one.
         if self.spares:
-            spare_flops = {name for name in scan_flops if fnmatch.fnmatchcase(name, self.spares)}
-            print("  %d spare flops (%s) left out of the chains" % (len(spare_flops), self.spares))
+            spare_flops = {name for name in scan_flops if fnmatch.fnmatchcase(name, self.spares) and name not in self.used}
+            print("  %d spare flops (%s) left out of the chains, %d in use held to them" % (
+                len(spare_flops), self.spares, len(self.used & scan_flops)))
             scan_flops -= spare_flops
         domains = {name: self.domain(name) for name in scan_flops}
         chain_faults = []
@@ -482,6 +484,7 @@ def main():
     parser.add_argument("--flow", default="flow", help="folder of the flow's scripts")
     parser.add_argument("--expect-failures", help="file of check names that must fail")
     parser.add_argument("--spares", help="pattern of the spare cells, whose flops are on no chain")
+    parser.add_argument("--used-edits", help="edit script of a metal-only ECO, whose spare flops must be on a chain")
     parser.add_argument("--facing", action="append", default=[], metavar="ROLE=EDGE",
                         help="the edge that a macro role's pins face, where a floorplan differs from the first")
     arguments = parser.parse_args()
@@ -492,7 +495,14 @@ def main():
             parser.error("--facing takes ROLE=north or ROLE=south, with ROLE one of %s" % ", ".join(PIN_FACING))
         PIN_FACING[role] = edge
     lef = read_lef(kit_lefs())
-    checker = Checker(Design(arguments.floorplan), Design(arguments.placed), lef, arguments.spares)
+    used = set()
+    if arguments.used_edits:
+        for line in open(arguments.used_edits):
+            if not line.lstrip().startswith("#"):
+                used.update(re.findall(r"\bspare_\d+_flop\d+\b", line))
+        if not used:
+            parser.error("%s names no spare flop" % arguments.used_edits)
+    checker = Checker(Design(arguments.floorplan), Design(arguments.placed), lef, arguments.spares, used)
     checker.check_outline()
     checker.check_keepouts()
     checker.check_pins()

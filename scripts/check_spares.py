@@ -5,7 +5,9 @@ Every cell named spare_* has each input, clock pins included, on a low tie of it
 cluster, and no load on any output; a tie drives only its cluster's inputs. Each
 cluster holds the planned mix, and every standard cell lies within the given distance
 of a cluster. The list of spare cells with type and place is written for the
-hand-off.
+hand-off. After a metal-only ECO, the spare cells that its edit script names are in
+use: they are held to no tie and no load, must have no open input and a load on every
+output, and only the unused cells count for the reach.
 """
 
 import argparse
@@ -71,6 +73,7 @@ def main():
     parser.add_argument("--reach-um", type=float, default=150.0, help="largest distance of a cell to a cluster")
     parser.add_argument("--list", help="CSV of the spare cells for the hand-off")
     parser.add_argument("--expect-failures", help="file of fault classes that must be found")
+    parser.add_argument("--used-edits", help="edit script of a metal-only ECO; the spare cells that it names are in use")
     arguments = parser.parse_args()
 
     lef = read_lef(kit_lefs())
@@ -81,6 +84,15 @@ def main():
     if not spares:
         print("check_spares: FAIL, no cell named spare_*")
         return 1
+    used = set()
+    if arguments.used_edits:
+        for line in open(arguments.used_edits):
+            if not line.lstrip().startswith("#"):
+                used.update(re.findall(r"\bspare_\d+_\w+", line))
+        missing = sorted(used - set(spares))
+        if missing or not used:
+            print("check_spares: FAIL, the edits name %s" % (", ".join(missing) if missing else "no spare cell"))
+            return 1
     clusters = collections.defaultdict(dict)
     for name, (master, location) in spares.items():
         found = NAME.match(name)
@@ -117,6 +129,15 @@ def main():
                 faults["names"].append("%s has no LEF master %s" % (name, master))
                 continue
             pins = dict(terms_of.get(name, []))
+            if name in used:
+                for pin in sorted(macro.inputs - SUPPLIES):
+                    if pins.get(pin) is None:
+                        faults["used"].append("%s/%s is open" % (name, pin))
+                for pin in sorted(macro.outputs):
+                    net = pins.get(pin)
+                    if net is None or not [term for term in design.nets.get(net, []) if term != (name, pin)]:
+                        faults["used"].append("%s/%s drives nothing" % (name, pin))
+                continue
             for pin in sorted(macro.inputs - SUPPLIES):
                 net = pins.get(pin)
                 if net is None:
@@ -138,7 +159,7 @@ def main():
                     faults["loaded"].append("%s/%s drives %s/%s" % (name, pin, loads[0][0], loads[0][1]))
 
     # reach: every other standard cell within the distance of a spare cell
-    centres = [(location[0], location[1]) for _, location in spares.values() if location]
+    centres = [(location[0], location[1]) for name, (_, location) in spares.items() if location and name not in used]
     farthest = (0.0, None)
     for name, (master, location) in design.components.items():
         if name in spares or location is None or PHYSICAL.match(master):
@@ -154,9 +175,11 @@ def main():
         faults["reach"].append("%s lies %.0f um from the nearest spare cell" % (farthest[1], farthest[0]))
 
     cells = sum(1 for _ in spares)
-    print("check_spares: %d clusters, %d spare cells, the farthest cell %.0f um from a spare cell (%s)" % (
-        len(clusters), cells, farthest[0], farthest[1]))
-    for kind in ("names", "placed", "mix", "tied", "loaded", "reach"):
+    print("check_spares: %d clusters, %d spare cells, %d in use, the farthest cell %.0f um from an unused spare cell (%s)" % (
+        len(clusters), cells, len(used), farthest[0], farthest[1]))
+    for name in sorted(used):
+        print("  in use: %s %s" % (name, spares[name][0]))
+    for kind in ("names", "placed", "mix", "tied", "loaded", "used", "reach"):
         items = faults.get(kind, [])
         print("  %-7s %s" % (kind, "PASS" if not items else "FAIL, %d: %s" % (len(items), "; ".join(items[:3]))))
 
@@ -168,12 +191,13 @@ def main():
         with open(arguments.list, "w") as handle:
             handle.write("# spare cells: instance, cell, x and y of the lower left corner in um, orientation, and\n")
             handle.write("# the ungated leaf net of clk_core whose driver lies nearest the cell\n")
-            handle.write("instance,cell,x_um,y_um,orientation,nearest_ungated_clk_core_leaf\n")
+            handle.write("instance,cell,x_um,y_um,orientation,nearest_ungated_clk_core_leaf,in_use\n")
             for name in sorted(spares, key=lambda item: (int(NAME.match(item).group(1)) if NAME.match(item) else -1, item)):
                 master, location = spares[name]
                 x, y, orientation = location if location else (0, 0, "-")
                 leaf = min(leaves, key=lambda item: math.hypot(item[1] - x, item[2] - y))[0]
-                handle.write("%s,%s,%.2f,%.2f,%s,%s\n" % (name, master, x / design.dbu, y / design.dbu, orientation, leaf))
+                handle.write("%s,%s,%.2f,%.2f,%s,%s,%s\n" % (name, master, x / design.dbu, y / design.dbu, orientation, leaf,
+                                                     "yes" if name in used else "no"))
 
     failed = {kind for kind, items in faults.items() if items}
     if arguments.expect_failures:

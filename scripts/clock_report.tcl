@@ -49,12 +49,17 @@ set spares ""
 if {[info exists ::env(CLOCK_REPORT_SPARES)]} {
   set spares $::env(CLOCK_REPORT_SPARES)
 }
+# spare flops that an ECO put to use, which count with their domain
+set used {}
+if {[info exists ::env(CLOCK_REPORT_USED)]} {
+  set used $::env(CLOCK_REPORT_USED)
+}
 foreach clock {clk_core clk_ref clk_obs clk_cfg} {
   set pins {}
   foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} continue
-    if {$spares ne "" && [string match $spares [$inst getName]]} continue
+    if {$spares ne "" && [string match $spares [$inst getName]] && [$inst getName] ni $used} continue
     lappend pins [get_full_name $pin]
   }
   dict set domains $clock $pins

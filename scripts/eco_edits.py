@@ -8,6 +8,12 @@ database and this check applies to the database's netlist:
   eco_connect INSTANCE PIN NET         an input pin of a gate or register moves to NET
   eco_split NET NEW                    the driver of NET moves to the new net NEW
   eco_undrive NET                      the driver of NET leaves it
+  eco_drive INSTANCE PIN NET           an output pin of a spare cell drives NET, which
+                                       nothing else drives
+
+With --metal-only only eco_connect and eco_drive are allowed, and no gate may be left
+without loads, since a metal-only change keeps every cell. A register map names the
+spare flop that carries each new register of the synthesis.
 
 Comments and blank lines are allowed; any other line stops the check. Every net of
 the edited netlist and of the new synthesis gets a signature by a bit-parallel
@@ -277,7 +283,8 @@ def endpoints(netlist):
 
 SCAN_PINS = {"SCD", "SCE"}
 CLOCK_PINS = {"CLK", "A_CLK", "B_CLK", "GATE_CLK"}
-COMMAND = re.compile(r"^(eco_gate|eco_connect|eco_split|eco_undrive)\s+(.*)$")
+COMMAND = re.compile(r"^(eco_gate|eco_connect|eco_split|eco_undrive|eco_drive)\s+(.*)$")
+METAL_ONLY_COMMANDS = {"eco_connect", "eco_drive"}
 
 
 def words_of(text):
@@ -302,7 +309,7 @@ def words_of(text):
     return result
 
 
-def apply_edits(netlist, path, libraries):
+def apply_edits(netlist, path, libraries, metal_only=False):
     """Applies the edit script to the netlist; returns the new gates."""
     added = []
     dangling = 0
@@ -316,6 +323,8 @@ def apply_edits(netlist, path, libraries):
         if words is None:
             sys.exit("eco edits: unparsed line %s: %s" % (where, text))
         command = found.group(1)
+        if metal_only and command not in METAL_ONLY_COMMANDS:
+            sys.exit("eco edits: %s: %s changes cells, and the change is metal-only" % (where, command))
         if command != "eco_gate":
             # a braced name, such as a register's with its '$', is one word
             words = [word[0] if isinstance(word, list) and len(word) == 1 else word for word in words]
@@ -344,6 +353,20 @@ def apply_edits(netlist, path, libraries):
             if netlist.direction(cell, pin) == "output":
                 sys.exit("eco edits: %s: %s/%s is an output" % (where, instance, pin))
             netlist.cells[instance][1][pin] = net
+        elif command == "eco_drive":
+            if len(words) != 3 or any(isinstance(word, list) for word in words):
+                sys.exit("eco edits: %s: eco_drive INSTANCE PIN NET" % where)
+            instance, pin, net = words
+            if not instance.startswith("spare_"):
+                sys.exit("eco edits: %s: %s is not a spare cell" % (where, instance))
+            if instance not in netlist.cells:
+                sys.exit("eco edits: %s: no instance %s" % (where, instance))
+            cell, pins = netlist.cells[instance]
+            if pin not in libraries[cell] or netlist.direction(cell, pin) != "output":
+                sys.exit("eco edits: %s: %s has no output pin %s" % (where, instance, pin))
+            if pin in pins or net in netlist.drivers or net in netlist.inputs:
+                sys.exit("eco edits: %s: %s/%s or net %s is driven already" % (where, instance, pin, net))
+            pins[pin] = net
         else:
             if (command == "eco_split" and len(words) != 2 or command == "eco_undrive" and len(words) != 1
                     or any(isinstance(word, list) for word in words)):
@@ -401,20 +424,43 @@ def main():
     parser.add_argument("--width", type=int, default=16384)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--metal-only", action="store_true", help="allow only eco_connect and eco_drive")
+    parser.add_argument("--register-map", help="file of lines 'SYNTHESIZED_REGISTER LAYOUT_INSTANCE'")
     args = parser.parse_args()
 
     directions, functions = read_library(args.liberty)
     new = Netlist(args.new, directions)
     layout = Netlist(args.layout, directions)
     dead_before = set(dead_gates(layout))
-    added = apply_edits(layout, args.edits, directions) if args.edits else []
+    added = apply_edits(layout, args.edits, directions, args.metal_only) if args.edits else []
     removed = [name for name in dead_gates(layout) if name not in dead_before]
+    if args.register_map:
+        for number, line in enumerate(open(args.register_map), 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            words = line.split()
+            if len(words) != 2:
+                sys.exit("eco edits: unparsed line %s:%d" % (args.register_map, number))
+            register, instance = words
+            if instance not in layout.cells or layout.kind(instance) != "register":
+                sys.exit("eco edits: %s is no register of the layout" % instance)
+            if not any(register_name(name) == register for name in new.cells):
+                sys.exit("eco edits: %s is no register of the synthesis" % register)
+            layout.cells[register + "$spare"] = layout.cells.pop(instance)
+        layout.index()
+    if args.metal_only and removed:
+        sys.exit("eco edits: the edits leave gates without loads: " + ", ".join(sorted(removed)[:10]))
 
-    # Clock pins, and the scan pins and outputs that the layout stitched, are not compared.
+    # Clock pins, and the scan pins and outputs that the layout stitched, are not compared,
+    # nor the clock gates' test enables, which the layout joins to test_mode.
+    def test_pin(netlist, point):
+        return point[1] == "SCE" and point[0] in netlist.cells and netlist.kind(point[0]) == "clock_gate"
     new_points = {point: net for point, net in endpoints(new).items()
-                  if point[1] not in CLOCK_PINS and not (point[0] == "port" and point[1].startswith("scan_out"))}
+                  if point[1] not in CLOCK_PINS and not (point[0] == "port" and point[1].startswith("scan_out"))
+                  and not test_pin(new, point)}
     layout_points = {point: net for point, net in endpoints(layout).items()
-                     if point[1] not in CLOCK_PINS and not (point[0].startswith("register:") and point[1] in SCAN_PINS)}
+                     if point[1] not in CLOCK_PINS and not (point[0].startswith("register:") and point[1] in SCAN_PINS)
+                     and not test_pin(layout, point)}
     missing = sorted(set(new_points) - set(layout_points))
     if missing:
         sys.exit("eco edits: endpoints not in the layout: " + ", ".join("%s/%s" % point for point in missing[:20]))

@@ -1,0 +1,160 @@
+# ECO 3 on the routed database of release 2.0, metal-only: the sources patched from
+# rtl/ and tb/, their synthesis in a tree of its own, the hand edits that wire spare
+# cells, and the GDS, views and checks of the result
+
+ECO3 = build/eco3
+ECO3_PATCH = eco/eco3.patch
+ECO3_EDITS = eco/eco3_edits.tcl
+ECO3_MAP = eco/eco3_registers.txt
+ECO3_START = $(R2_BUILD)/eco
+ECO3_TREE = $(ECO3)/tree
+ECO3_RTL = $(addprefix $(ECO3)/src/rtl/,$(notdir $(wildcard rtl/*.sv)))
+
+.PHONY: eco3-src eco3-synth eco3-edits eco3-edits-bad eco3 eco3-final eco3-tree
+ECO3_SIGNOFF_FLAGS ?= --release
+
+eco3-src: $(ECO3)/src/applied
+eco3-synth: $(ECO3_TREE)/build/synth/lestes_orx.v
+eco3-edits: $(ECO3)/edits/report.txt
+eco3: $(ECO3)/final/lestes_orx.def
+eco3-final: $(ECO3)/final/lestes_orx.gds
+
+# The patch applies to copies of release 2.0's RTL and bench.
+$(ECO3)/src/inputs.sha256: $(wildcard rtl/*.sv) tb/lestes_orx_tb.sv $(ECO3_PATCH) FORCE
+	$(call input_stamp,patch -p1)
+
+$(ECO3)/src/applied: $(ECO3)/src/inputs.sha256
+	rm -rf $(ECO3)/src/rtl $(ECO3)/src/tb
+	mkdir -p $(ECO3)/src
+	cp -r rtl tb $(ECO3)/src/
+	cd $(ECO3)/src && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(ECO3_PATCH) > patch.log \
+	  || { cat patch.log; exit 1; }
+	@grep -c "^patching file" $(ECO3)/src/patch.log | sed 's/^/eco3: patched files: /'
+	touch $@
+
+# The tree is release 2.0's, with the patched sources in place of rtl/ and tb/, so that
+# the patched RTL is synthesized with 2.0's script and settings.
+eco3-tree: $(ECO3)/src/applied r2-tree
+	@mkdir -p $(ECO3_TREE)/build
+	@for item in $$(ls -A $(R2)); do \
+	  case $$item in build|rtl|tb) ;; *) ln -sfn $$(readlink -f $(R2)/$$item) $(ECO3_TREE)/$$item;; esac; done
+	@ln -sfn $(CURDIR)/$(ECO3)/src/rtl $(ECO3_TREE)/rtl
+	@ln -sfn $(CURDIR)/$(ECO3)/src/tb $(ECO3_TREE)/tb
+
+ECO3_MAKE = $(MAKE) -C $(ECO3_TREE) $(R2_SETTINGS)
+
+$(ECO3_TREE)/build/synth/lestes_orx.v: eco3-tree
+	$(ECO3_MAKE) synth
+
+# The edits are written out by hand. Their check applies them to the netlist of release
+# 2.0's routed database, names each synthesized register by the spare flop that carries
+# it, and compares every register input with the synthesis of the patched RTL; it must
+# fail on the edits without one line.
+ECO3_CHECK = python3 scripts/eco_edits.py --new $(ECO3_TREE)/build/synth/lestes_orx.v --layout $(ECO3_START)/lestes_orx.v \
+  --liberty $(ECO2_LIBERTY) --metal-only --register-map $(ECO3_MAP)
+
+$(ECO3)/edits/inputs.sha256: scripts/eco_edits.py $(ECO3_EDITS) $(ECO3_MAP) $(ECO3_TREE)/build/synth/lestes_orx.v \
+  $(ECO3_START)/lestes_orx.def FORCE
+	$(call input_stamp,python3)
+
+$(ECO3)/edits/report.txt: $(ECO3)/edits/inputs.sha256
+	$(ECO3_CHECK) --edits $(ECO3_EDITS) --report $(ECO3)/edits/check.txt
+	cp $(ECO3)/edits/check.txt $@
+
+eco3-edits-bad: $(ECO3_TREE)/build/synth/lestes_orx.v
+	@mkdir -p $(ECO3)/edits
+	grep -v '^eco_connect _064592_ A1 ' $(ECO3_EDITS) > $(ECO3)/edits/bad_edits.tcl
+	@if $(ECO3_CHECK) --edits $(ECO3)/edits/bad_edits.tcl --report $(ECO3)/edits/bad_check.txt \
+	  > $(ECO3)/edits/bad_check.log 2>&1; then echo "eco3-edits-bad: the check passed edits without the pass term's rewire"; exit 1; fi
+	@grep -qx 'differs register:u_cfg_port.command_req/D' $(ECO3)/edits/bad_check.txt \
+	  || { echo "eco3-edits-bad: the check failed for another reason"; tail -5 $(ECO3)/edits/bad_check.log; exit 1; }
+	@echo "eco3-edits-bad: failed as expected"
+
+# the metal-only stage on the routed database
+$(ECO3)/final/inputs.sha256: flow/metal_eco.tcl $(ECO3_EDITS) $(ECO3)/edits/report.txt $(ECO3_START)/lestes_orx.def $(ROUTE_COMMON) FORCE
+	$(call input_stamp,$(LAYOUT))
+
+$(ECO3)/final/lestes_orx.def: private TOOL_THREADS = 8
+$(ECO3)/final/lestes_orx.def: $(ECO3)/final/inputs.sha256
+	ECO_NAME=eco3 ECO_START=$(ECO3_START)/lestes_orx.odb ECO_EDITS=$(ECO3_EDITS) \
+	  $(call layout_step,flow/metal_eco.tcl,placement routed route_violations antennas clocked,$(ECO3)/final/eco3.log)
+	@grep -E "^eco3" $(ECO3)/final/eco3.log | grep -v " with changed pins"
+
+$(ECO3)/final/lestes_orx.odb $(ECO3)/final/lestes_orx.v $(ECO3)/final/chains.log: $(ECO3)/final/lestes_orx.def ;
+
+$(ECO3)/final/gds.sha256: scripts/gds.py $(ECO3)/final/lestes_orx.def FORCE
+	$(call input_stamp,$(PYTHON_EXE))
+
+$(ECO3)/final/lestes_orx.gds: $(ECO3)/final/gds.sha256
+	$(PYTHON_EXE) scripts/gds.py --def $(ECO3)/final/lestes_orx.def --top lestes_orx --out $@ \
+	  > $(ECO3)/final/gds.log 2>&1 || { tail -25 $(ECO3)/final/gds.log; exit 1; }
+	@grep -E "^gds" $(ECO3)/final/gds.log
+
+# Floorplan and scan check of the final layout: the unused spare flops are on no chain,
+# and the spare flop in use is on chain 7. The bad case takes it off its chain.
+ECO3_FLOW_CHECK = python3 scripts/check_floorplan.py --floorplan $(R2_BUILD)/floorplan/lestes_orx.def \
+  $(R2_FLOW_CHECK_OPTIONS) --used-edits $(ECO3_EDITS)
+
+.PHONY: eco3-flow-check eco3-flow-check-bad eco3-spares-check eco3-spares-check-bad eco3-signoff eco3-handoff eco3-checks
+
+eco3-flow-check: $(ECO3)/final/lestes_orx.def
+	$(ECO3_FLOW_CHECK) --placed $(ECO3)/final/lestes_orx.def
+
+eco3-flow-check-bad: $(ECO3)/final/lestes_orx.def
+	@mkdir -p $(ECO3)/checks
+	python3 tests/cases/scan_unstitched/unstitch_spare.py $(ECO3)/final/lestes_orx.def $(ECO3)/checks/unstitched.def spare_39_flop0
+	@if $(ECO3_FLOW_CHECK) --placed $(ECO3)/checks/unstitched.def > $(ECO3)/checks/unstitched.log; then \
+	  echo "eco3-flow-check-bad: a spare flop in use on no chain passed"; exit 1; fi
+	@grep -q "^FAIL scan_chains: 1 scan flops in no chain, such as spare_39_flop0" $(ECO3)/checks/unstitched.log \
+	  && test $$(grep -c "^FAIL" $(ECO3)/checks/unstitched.log) -eq 1 \
+	  || { echo "eco3-flow-check-bad: the check failed for another reason"; grep FAIL $(ECO3)/checks/unstitched.log; exit 1; }
+	@echo "eco3-flow-check-bad: failed as expected"
+
+# Spare cells of the final layout: those that the edits name are in use, the rest tied
+# and unloaded, and every cell within reach of an unused one.
+eco3-spares-check: $(ECO3)/final/lestes_orx.def
+	@mkdir -p $(ECO3)/spares
+	cd scripts && python3 check_spares.py --def ../$(ECO3)/final/lestes_orx.def --used-edits ../$(ECO3_EDITS) \
+	  --list ../$(ECO3)/spares/spare_cells.csv
+
+eco3-spares-check-bad: $(ECO3)/final/lestes_orx.def
+	@mkdir -p $(ECO3)/spares
+	python3 tests/cases/spares_bad/break_spares.py $(ECO3)/final/lestes_orx.def $(ECO3)/spares/bad.def
+	cd scripts && python3 check_spares.py --def ../$(ECO3)/spares/bad.def --used-edits ../$(ECO3_EDITS) \
+	  --expect-failures ../tests/cases/spares_bad/expected.txt
+
+# Sign-off of release 2.1 in its own folder
+eco3-signoff: eco3-final
+	signoff run signoff/lestes_orx_eco3.toml $(ECO3_SIGNOFF_FLAGS) -j 10 --out build/signoff/lestes_orx_eco3
+
+# Hand-off views and the project's own checks of the ECO database, run by release 2.0's
+# targets in the synthesis tree, whose build folder then holds the ECO's database, GDS
+# and parasitics where the release keeps its own, and the ECO's chain report in place of
+# placement's. The database and GDS are marked old there, so that make builds nothing
+# before them.
+ECO3_HANDOFF = final views views-check views-check-bad clock-report-bad hold-share-bad \
+  scan-sim-final scan-sim-bad reset-sim reset-sim-bad
+ECO3_REPORT ?= $(CURDIR)/build/signoff/lestes_orx_eco3/report.json
+
+
+eco3-handoff: eco3-final eco3-tree
+	rm -rf $(ECO3_TREE)/build/eco $(ECO3_TREE)/build/final $(ECO3_TREE)/build/place
+	mkdir -p $(ECO3_TREE)/build/eco $(ECO3_TREE)/build/final $(ECO3_TREE)/build/place
+	for file in lestes_orx.odb lestes_orx.def lestes_orx.v; do \
+	  ln -s $(CURDIR)/$(ECO3)/final/$$file $(ECO3_TREE)/build/eco/$$file; done
+	ln -s $(CURDIR)/$(ECO3)/parasitics $(ECO3_TREE)/build/eco/parasitics
+	ln -s $(CURDIR)/$(ECO3)/final/lestes_orx.gds $(ECO3_TREE)/build/final/lestes_orx.gds
+	for file in lestes_orx.def lestes_orx.v; do \
+	  ln -s $(CURDIR)/$(R2_BUILD)/place/$$file $(ECO3_TREE)/build/place/$$file; done
+	ln -s $(CURDIR)/$(ECO3)/final/chains.log $(ECO3_TREE)/build/place/place.log
+	$(ECO3_MAKE) -o build/eco/lestes_orx.def -o build/final/lestes_orx.gds -o build/synth/lestes_orx.v \
+	  -o build/place/lestes_orx.def $(ECO3_HANDOFF) SIGNOFF_REPORT=$(ECO3_REPORT)
+	$(MAKE) eco3-spares-check
+	cp $(ECO3)/spares/spare_cells.csv $(ECO3_TREE)/build/views/spare_cells.csv
+	python3 scripts/compare_abstract_pins.py --reference $(R2_BUILD)/views/lestes_orx.lef \
+	  --candidate $(ECO3_TREE)/build/views/lestes_orx.lef
+
+# The own checks of release 2.1 with their bad cases
+eco3-checks: eco3-final
+	$(MAKE) eco3-edits eco3-edits-bad eco3-flow-check eco3-flow-check-bad eco3-spares-check eco3-spares-check-bad
+	$(MAKE) masks-check masks-check-bad MASKS_REFERENCE=$(R2_BUILD)/final/lestes_orx.gds MASKS_CANDIDATE=$(ECO3)/final/lestes_orx.gds
