@@ -11,8 +11,9 @@ gds = "build/eco3/final/lestes_orx.gds"
 
 # Goals of release 2.1, set before its first sign-off run: power at most 1% above
 # release 2.0's 27.15 mW, cell area at most 2.0's 922,840 um2, since no cell is added,
-# and no cell added, removed, moved or resized. The edits change the pins of 19 nets;
-# the bound on rerouted nets leaves room for 11 neighbours that the router may move.
+# and no cell added, removed, moved or resized. The edits change the pins of 19 nets
+# (17 once the review moved the record onto command_req); the bound on rerouted nets
+# leaves room for about 11 neighbours that the router may move.
 [[goal]]
 figure = "power_mw"
 max = 27.4
@@ -47,12 +48,13 @@ max = 0
 workload = "test=workload,seed=1"
 
 # Release 2.0's routed layout stays as it is below the wiring: the same cells in the
-# same places, the boundary, the clock tree and the grid's layers. The ECO's nets are
-# routed on Metal1 to Metal4, so Metal5 and Via4 are held too.
+# same places, the boundary, the clock tree and the grid's layers. Metal5 and Via4 are
+# not held: two of the nets that the edits change, cfg_req's and req_q's, ran on Metal5
+# in release 2.0 and are routed again.
 [frozen]
 start = "build/r2/build/eco/lestes_orx.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopMetal1", "TopVia1", "Metal5", "Via4"]
+layers = ["TopMetal1", "TopVia1"]
 except = ["spare_39_flop0"]
 reason = "the spare flop that carries the register port's request_passed joins the clk_cfg leaf clknet_leaf_9_clk_cfg"
 
