@@ -151,6 +151,10 @@ signoff: final feed-points views
 	$(MAKE) r2-final r2-checks
 	$(MAKE) r2-signoff
 	$(MAKE) r2-handoff power-breakdown
+	@date -u +"signoff: release 2.1 from %H:%M:%S"
+	$(MAKE) eco3-checks
+	$(MAKE) eco3-signoff
+	$(MAKE) eco3-handoff
 	@date -u +"signoff: done at %H:%M:%S"
 
 # The kit's extra DRC rules, which sign-off leaves out at this size, on the final GDS
@@ -161,21 +165,14 @@ extra-drc: final
 	@grep -q '^extra_rules = true$$' build/extra_drc/lestes_orx.toml || { echo "extra-drc: the copy does not set extra_rules"; exit 1; }
 	signoff run build/extra_drc/lestes_orx.toml --only drc -j 4 --out build/signoff-extra-drc
 
-# Continuous integration: release 2.0's bench checks, its flow through placement with
-# the floorplan, scan and spare-cell checks, the proof of its placed netlist and its
-# early sign-off run (r2-ci); then the bench checks of releases 1.0, 1.1 and 1.2, and
-# release 1.0's flow through placement with the same checks.
-ci: r2-ci
-	signoff run signoff/lestes_orx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
-	$(MAKE) eco1-src
-	signoff run signoff/lestes_orx_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-eco1
-	$(MAKE) eco2-src
-	signoff run signoff/lestes_orx_eco2.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-eco2
-	$(MAKE) model-check model-check-bad
-	$(MAKE) place flow-check flow-check-bad
-	$(MAKE) equiv equiv-bad
-	$(MAKE) scan-sim scan-sim-bad reset-sim reset-sim-bad
-	$(MAKE) early
+# Continuous integration: release 2.1's bench checks, then release 2.0's flow through
+# placement with the floorplan, scan and spare-cell checks, the proof of its placed
+# netlist and its early sign-off run. The checks of releases 1.0 to 2.0's bench left CI
+# to hold it near 20 minutes; make signoff runs them.
+ci:
+	$(MAKE) eco3-src
+	signoff run signoff/lestes_orx_eco3.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-eco3
+	$(MAKE) r2-ci-flow
 
 # later stages and the project's own checks
 -include make/route.mk

@@ -147,7 +147,7 @@ eco3-handoff: eco3-final eco3-tree
 	for file in lestes_orx.def lestes_orx.v; do \
 	  ln -s $(CURDIR)/$(R2_BUILD)/place/$$file $(ECO3_TREE)/build/place/$$file; done
 	ln -s $(CURDIR)/$(ECO3)/final/chains.log $(ECO3_TREE)/build/place/place.log
-	$(ECO3_MAKE) -o build/eco/lestes_orx.def -o build/final/lestes_orx.gds -o build/synth/lestes_orx.v \
+	CLOCK_REPORT_USED=spare_39_flop0 $(ECO3_MAKE) -o build/eco/lestes_orx.def -o build/final/lestes_orx.gds -o build/synth/lestes_orx.v \
 	  -o build/place/lestes_orx.def $(ECO3_HANDOFF) SIGNOFF_REPORT=$(ECO3_REPORT)
 	$(MAKE) eco3-spares-check
 	cp $(ECO3)/spares/spare_cells.csv $(ECO3_TREE)/build/views/spare_cells.csv

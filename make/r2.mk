@@ -122,6 +122,10 @@ abstract-pins-bad:
 # floorplan, scan and spare-cell checks, the proof of the placed netlist, and the early run
 r2-ci: r2-tree
 	signoff run $(R2_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-r2
+	$(MAKE) r2-ci-flow
+
+.PHONY: r2-ci-flow
+r2-ci-flow: r2-tree
 	$(R2_MAKE) place flow-check flow-check-bad equiv equiv-bad
 	$(MAKE) spares-check spares-check-bad flow-check-spares-bad SPARES_DEF=$(R2_BUILD)/place/lestes_orx.def SPARES_LIST=
 	signoff run $(R2_CONFIG) --early $(R2_BUILD)/place/lestes_orx.def --out build/signoff-early-r2
