@@ -9,6 +9,35 @@ Lestes-ORX interface document and the function in the Lestes-ORX
 specification. Figures below come from run 09, the sign-off of the released
 layout, unless another run is named.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with one fault of the register port fixed in metal
+only (ECO 3). Its views are built by ``make eco3-handoff`` into
+``build/eco3/tree/build/views/`` with the same names as below.
+
+Host protocol. The host no longer has to drop ``cfg_req`` during
+``rst_cfg_n``. A request that it holds through that reset is not passed again
+if it was passed before: it is acknowledged once, with ``cfg_rdata`` 0, once
+the core is idle. A request that was low at one clk_cfg edge or more of the
+reset is new and runs once, so a host bridge that is reset apart from the
+block may raise its next access inside the reset. The specification's section
+Register port and resets gives every case, and the one of a request held
+from power-up, whose outcome rests on the power-up state. Releases 1.x and
+2.0 still need the host to drop its request in that reset.
+
+Changed masks. The device layers and the contacts are equal to 2.0's. Metal1
+to Metal5 and Via1 to Via4 changed around the register port, where 17 nets
+were routed again (run 20's mask comparison, ``make masks-check``). TopVia1,
+TopMetal1 and the layers above are equal, and sign-off's [frozen] check holds
+the cells, the boundary and the clock tree to 2.0's routed DEF.
+
+Timing models. Clock insertion and skew are 2.0's (clk_cfg now has 125
+registers, the new one on an existing leaf). Every arc is 2.0's but the hold
+arc of the cfg inputs, which grows by 9 ps at slow (0.038 to 0.047 ns) and
+3 ps at fast, because ``cfg_req`` now reaches its pin register through both
+inputs of the gate that held the reset (``runs/20_timing_models.txt``).
+
 Release 2.0
 -----------
 

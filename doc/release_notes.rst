@@ -1,6 +1,70 @@
 Lestes-ORX release notes
 ========================
 
+Release 2.1
+-----------
+
+Release 2.1 is ECO 3 on the routed database of release 2.0, made in metal
+only from the spare cells. It fixes design review E17: up to 2.0, a request
+that the host still held on ``cfg_req`` when ``rst_cfg_n`` rose was passed
+to the core again, so a SWITCH write that had run before the reset ran twice
+and skipped a chain, and the host had to drop its request in that reset. It
+holds:
+
+- the decision in the specification (Register port and resets) and its
+  review (design review, E17 and E24 to E29);
+- the RTL and bench change as a patch on release 2.0's sources
+  (``eco/eco3.patch``): the register that samples ``cfg_req`` and a record
+  of the passed request, ``request_passed``, are outside the host side's
+  reset, and a held request that was passed is acknowledged with
+  ``cfg_rdata`` 0 once the core is idle and not passed again;
+- eight new bench cases from the model in the same twelve runs, three of
+  which fail on release 2.0, E17's ``port_held_switch`` among them;
+- the metal-only ECO stage (``make eco3``): 23 edits written out by hand
+  (``eco/eco3_edits.tcl``) that wire six cells of spare cluster 39 (a scan
+  flop, two inverters, an o21ai, a mux2 and a buffer) into the port and
+  rewire four inputs of 2.0's cells; no cell added, removed, moved or resized;
+- the hand-off views of the ECO database (``make eco3-handoff``), read back
+  as for 2.0, with the spare cells in use marked in ``spare_cells.csv``.
+
+Nothing else changes at the ports. The clock insertion delays and the
+timing models are those of 2.0 (integration notes, Release 2.1).
+
+Status
+    Release 2.1 is not signed off. Run 20 (``runs/20_eco3.rst``) wrote its
+    record on commit af77337: 30 checks pass, among them bench, frozen,
+    goals, rtl, slack, DRC and LVS, with setup +0.223 ns, hold +0.090 ns,
+    27.15 mW and no cell added, removed, moved or resized. The equivalence
+    check leaves 76 of the equalizer's product registers undecided, because
+    the new synthesis of the patched RTL maps the multipliers differently
+    from 2.0's synthesis, from which the layout comes; it stands in
+    ``signoff/pending``. The release run, with 1.0 to 2.0 in one build from a
+    clean checkout, has not been made yet.
+
+Known limits of release 2.1
+    Those of release 2.0 below, but for the rule that the host must drop
+    ``cfg_req`` in a configuration reset, and:
+
+    - A request held high from power-up through both resets is served once or
+      acknowledged with data 0 without running, as the power-up state of
+      ``request_passed`` decides (design review E25). No logic can tell it
+      from a request held through both resets. A four-state simulation from
+      an unknown state must hold ``cfg_req`` low at power-up.
+    - The read data of a held read that was passed before the configuration
+      reset is lost with the acknowledge that the reset dropped. The
+      acknowledge after the reset carries 0.
+    - A host that took its acknowledge just before ``rst_cfg_n`` fell and
+      keeps ``cfg_req`` high through the reset gets a second acknowledge with
+      data 0.
+    - The record's and command_req's setup window at a reset that asserts at
+      the passing edge is a metastability window like any synchronizer's.
+    - From a random start, the state store's assertion on a swap longer than
+      32 core cycles fires during the reset in the simulator (seeds 1, 2 and
+      6 of the power-up case). The assertion is not held off in reset; it
+      predates this release.
+    - Metal1 to Metal5 and Via1 to Via4 changed (mask comparison, run 20).
+      The device layers and the contacts are equal to 2.0's.
+
 Release 2.0
 -----------
 

@@ -29,6 +29,7 @@ Run    Date        EQ_TAPS  Stage reached        WNS     TNS    Hold    Overflow
 18a    2026-12-24  3        2.0, clock miss      +0.023  0.000  +0.075  0         --     928,127
 18     2026-12-24  3        2.0, sign-off        +0.223  0.000  +0.090  0         0      922,840
 19     2026-12-24  3        release run, all 4   +0.223  0.000  +0.090  0         0      see 19
+20     2026-12-24  3        2.1, equiv open      +0.223  0.000  +0.090  0         0      922,840
 =====  ==========  =======  ===================  ======  =====  ======  ========  =====  ========
 
 From run 05 on, the figures are sign-off's, on extracted parasitics, and the
@@ -61,3 +62,4 @@ Records
    17_power_plan
    18_r2_signoff
    19_release
+   20_eco3

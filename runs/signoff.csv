@@ -41,6 +41,20 @@ lestes_orx-eco2,setup_slack_ns,0.26924
 lestes_orx-eco2,synth_cells,57455
 lestes_orx-eco2,timed_endpoints,23682
 lestes_orx-eco2,wire_length_um,3.77331e+06
+lestes_orx-eco3,bench_aligned_per_valid_cycle,1
+lestes_orx-eco3,cell_area_um2,922840
+lestes_orx-eco3,core_area_um2,2.49807e+06
+lestes_orx-eco3,die_area_um2,2.57191e+06
+lestes_orx-eco3,excepted_endpoints,584
+lestes_orx-eco3,exceptions,8
+lestes_orx-eco3,hold_slack_ns,0.090352
+lestes_orx-eco3,max_delays_ns,7
+lestes_orx-eco3,period_ns,7.272
+lestes_orx-eco3,power_mw,27.1481
+lestes_orx-eco3,setup_slack_ns,0.222928
+lestes_orx-eco3,synth_cells,55623
+lestes_orx-eco3,timed_endpoints,24242
+lestes_orx-eco3,wire_length_um,3.6609e+06
 lestes_orx-r2,bench_aligned_per_valid_cycle,1
 lestes_orx-r2,cell_area_um2,922840
 lestes_orx-r2,core_area_um2,2.49807e+06
