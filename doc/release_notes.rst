@@ -38,7 +38,7 @@ Status
     check leaves 76 of the equalizer's product registers undecided, because
     the new synthesis of the patched RTL maps the multipliers differently
     from 2.0's synthesis, from which the layout comes; it stands in
-    ``signoff/pending``. The release run, with 1.0 to 2.0 in one build from a
+    ``tb/pending``. The release run, with 1.0 to 2.0 in one build from a
     clean checkout, has not been made yet.
 
 Known limits of release 2.1

@@ -197,7 +197,7 @@ built differently in the layout, which comes from 2.0's synthesis, and in the
 new synthesis, and the check's SAT budget leaves them undecided. The rtl
 check, which compares the same final netlist with the patched RTL, passes on
 the same terms as 2.0's. The edit check found no register input that differs
-in 2 x 16,384 random words. The miss is listed in ``signoff/pending``. The
+in 2 x 16,384 random words. The miss is listed in ``tb/pending``. The
 next attempt synthesizes the patched register port alone and puts it into
 2.0's synthesized netlist in place of the old one, so that every other cone
 keeps 2.0's structure.
