@@ -458,12 +458,12 @@ a core model.
      - The specification said that a held request that was passed ran before the reset. A write that a swap holds ends after a reset of minimum length.
      - minor
      - The text says that it runs once, started before the reset.
-     - ``port_held_core``
+     - ``port_held_write`` (a STATE_CMD held through the reset)
    * - E27
      - A host that saw cfg_ack before the reset and keeps cfg_req high gets a second acknowledge, with data 0, which the text did not say.
      - minor
      - Stated: one acknowledge after the reset.
-     - ``port_held_write``, ``port_held_read``
+     - No case yet. The bench counts an acknowledge seen at the clearing edge as taken before the reset, and no case keeps the request high after it.
    * - E28
      - The text on overlapping resets left out a held request that neither reset found passed.
      - minor
@@ -473,7 +473,7 @@ a core model.
      - A drop of cfg_req after the reset and before the pass also makes a new request, and the earliest pass was not given, so no case could place it.
      - minor
      - The fifth rising clk_cfg edge after rst_cfg_n rises is given as the earliest pass, and the sixth as the earliest acknowledge of a held request that was passed.
-     - ``port_repeat``
+     - ``port_repeat`` for the drop; no case checks the earliest edges.
 
 Review of release 2.0's power plan
 ----------------------------------

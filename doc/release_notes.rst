@@ -55,7 +55,8 @@ Known limits of release 2.1
       acknowledge after the reset carries 0.
     - A host that took its acknowledge just before ``rst_cfg_n`` fell and
       keeps ``cfg_req`` high through the reset gets a second acknowledge with
-      data 0.
+      data 0. No bench case holds the request past such an acknowledge, and
+      none checks the earliest pass after the reset (design review E27, E29).
     - The record's and command_req's setup window at a reset that asserts at
       the passing edge is a metastability window like any synchronizer's.
     - From a random start, the state store's assertion on a swap longer than
