@@ -158,3 +158,14 @@ eco3-handoff: eco3-final eco3-tree
 eco3-checks: eco3-final
 	$(MAKE) eco3-edits eco3-edits-bad eco3-flow-check eco3-flow-check-bad eco3-spares-check eco3-spares-check-bad
 	$(MAKE) masks-check masks-check-bad MASKS_REFERENCE=$(R2_BUILD)/final/lestes_orx.gds MASKS_CANDIDATE=$(ECO3)/final/lestes_orx.gds
+
+# Picture of the ECO's area for its run record (runs/20_eco_area.png): the nets that
+# the edits name, and the nets of the spare cells in use, over the cells
+.PHONY: eco3-picture
+eco3-picture: $(ECO3)/final/lestes_orx.def
+	@mkdir -p $(ECO3)/picture
+	PICTURE_DEF=$(ECO3)/final/lestes_orx.def PICTURE_EDITS=$(ECO3_EDITS) PICTURE_AREA="1020 640 1420 780" \
+	  PICTURE_OUT=$(ECO3)/picture/eco_area.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash flow/picture_eco.tcl > $(ECO3)/picture/picture.log 2>&1 \
+	  || { tail -25 $(ECO3)/picture/picture.log; exit 1; }
+	@grep -E "^picture:" $(ECO3)/picture/picture.log

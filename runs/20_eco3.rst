@@ -131,6 +131,14 @@ neighbour that the router moved, with 0 violations and 0 antenna
 violations. Two of the nets, ``cfg_req``'s and ``req_q``'s, ran on Metal5 in
 2.0 and do again, so Metal5 and Via4 are not held by [frozen].
 
+.. image:: 20_eco_area.png
+   :width: 800
+
+The picture (``make eco3-picture``, on this run's database) shows the port's
+area, x 1,020 to 1,420 um and y 640 to 780 um: the 14 nets that the edits name
+or that join the six spare cells in use, in green over the cells, with
+cluster 39's cells in yellow at the lower right and ``req_q`` at the west end.
+
 Worst paths by sign-off, release 2.0 (run 19) and 2.1 (this run), which are the
 same paths in both:
 
