@@ -120,6 +120,15 @@ reset-sim: build/synth/lestes_orx.v
 	$(call reset_run,build/checks/reset/netlist.log,build/synth/lestes_orx.v,simulate_netlist)
 	@test $$(cat build/checks/reset/netlist.log.status) -eq 0 && grep -q "^reset x: PASS" build/checks/reset/netlist.log
 
+# The netlist that ships, with the clock trees, hold buffers and any spare flop that an
+# ECO put to use
+.PHONY: reset-sim-final
+reset-sim-final: build/eco/lestes_orx.def
+	rm -rf build/checks/reset_final
+	mkdir -p build/checks/reset_final
+	$(call reset_run,build/checks/reset_final/netlist.log,build/eco/lestes_orx.v,simulate_netlist)
+	@test $$(cat build/checks/reset_final/netlist.log.status) -eq 0 && grep -q "^reset x: PASS" build/checks/reset_final/netlist.log
+
 # RTL without the reset of cfg_ack must fail on cfg_ack.
 reset-sim-bad:
 	rm -rf build/checks/reset_bad

@@ -133,7 +133,7 @@ eco3-signoff: eco3-final
 # placement's. The database and GDS are marked old there, so that make builds nothing
 # before them.
 ECO3_HANDOFF = final views views-check views-check-bad clock-report-bad hold-share-bad \
-  scan-sim-final scan-sim-bad reset-sim reset-sim-bad
+  scan-sim-final scan-sim-bad reset-sim reset-sim-final reset-sim-bad
 ECO3_REPORT ?= $(CURDIR)/build/signoff/lestes_orx_eco3/report.json
 
 

@@ -224,8 +224,9 @@ Own checks on the ECO database, with their bad cases:
   fails as expected; hold buffers 0.84%, as 2.0's;
 - scan flush of the final netlist: all eight chains, chain 7 with 125 flops;
   the short-chain case fails on chain 6 alone;
-- four-state reset simulation on the patched RTL and its synthesis, with
-  ``cfg_req`` low at power-up: PASS; the bad case finds ``cfg_ack`` unknown;
+- four-state reset simulation on the patched RTL, its synthesis and the final
+  netlist with the spare flop (``make reset-sim-final``), with ``cfg_req`` low
+  at power-up: PASS; the bad case finds ``cfg_ack`` unknown;
 - mask comparison against 2.0's GDS (``make masks-check``): the device layers
   and the contacts are equal; Metal1 (48 shapes, 3.4 um2, via landings and
   pin access of the rerouted nets), Metal2 to Metal5 and Via1 to Via4 differ,
@@ -243,7 +244,7 @@ Not run here
 
 The release run of all five configurations from a clean checkout, with the
 build comparison of 1.0 to 2.0 against a build of 2ef1c3d, is the next run.
-The four-state reset simulation was run on the patched RTL and on its
-synthesis, not on the final netlist with the spare flop. The issue's reading
-of "every layer below the first via" was taken as the device layers and the
-contacts; Metal1 carries the router's via landings and is listed as changed.
+The layers that a metal-only change must keep were taken as the device layers
+and the contacts, the first vias. Metal1 carries the router's via landings and
+is listed as changed; held to Metal1 too, the mask comparison would fail on its
+48 shapes.
