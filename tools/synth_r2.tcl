@@ -46,9 +46,19 @@ if {[info exists env(SYNTH_CLOCK_GATING)] && $env(SYNTH_CLOCK_GATING) eq "off"} 
   set_clock_gating -cells sg13g2_slgcp_1 -max_bits 32
 }
 
+# A synthesis of an edited text, whose netlist is to be proved against an earlier one's
+# layout, builds its operators as that synthesis did: SYNTH_GUIDE names the earlier run's
+# choices.txt (synthesize -like). Without it the netlist is as before.
+set like {}
+if {[info exists env(SYNTH_GUIDE)] && $env(SYNTH_GUIDE) ne ""} {
+  set like [list -like $env(SYNTH_GUIDE)]
+}
+
 # The inner stages guide the equivalence proof and leave the netlist as it is.
-synthesize -stages [file dirname $netlist]/stages
+synthesize -stages [file dirname $netlist]/stages {*}$like
 write_hints [file dirname $netlist]/stages
+# how the operators were built, for a later run's SYNTH_GUIDE; the netlist stays the same
+report_choices > [file dirname $netlist]/choices.txt
 report_design_area
 report_cell_usage -flat
 report_checks -path_count 1
