@@ -32,13 +32,15 @@ define layout_step
 	$(call run_stage,$(1),$(2)) > $(3) 2>&1 || { tail -25 $(3); exit 1; }
 endef
 
-# synthesis
-build/synth/inputs.sha256: $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
+# synthesis; SYNTH_GUIDE may name the operator choices of an earlier synthesis that this
+# one follows (an ECO's netlist, to be proved against that synthesis' layout)
+SYNTH_GUIDE ?=
+build/synth/inputs.sha256: $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk $(SYNTH_GUIDE) FORCE
 	$(call input_stamp,$(SYNTHESIZE) $(EQ_TAPS) $(RTL))
 
 build/synth/lestes_orx.v: build/synth/inputs.sha256
 	@test -n "$(RTL)" || { echo "synth: no RTL sources"; exit 1; }
-	$(SYNTHESIZE) $@ constraints/func.sdc $(EQ_TAPS) $(RTL) > build/synth/synth.log 2>&1 \
+	SYNTH_GUIDE='$(SYNTH_GUIDE)' $(SYNTHESIZE) $@ constraints/func.sdc $(EQ_TAPS) $(RTL) > build/synth/synth.log 2>&1 \
 	  || { tail -25 build/synth/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) build/synth/synth.log
 

@@ -43,8 +43,13 @@ eco3-tree: $(ECO3)/src/applied r2-tree
 
 ECO3_MAKE = $(MAKE) -C $(ECO3_TREE) $(R2_SETTINGS)
 
-$(ECO3_TREE)/build/synth/lestes_orx.v: eco3-tree
-	$(ECO3_MAKE) synth
+# It follows the operator choices of 2.0's synthesis, so that its multipliers and adders
+# take the form that 2.0's layout carries, and the proof of the layout's netlist against
+# it can close (run 20's equivalence check left 76 product registers undecided without).
+ECO3_GUIDE = $(CURDIR)/$(R2_BUILD)/synth/choices.txt
+
+$(ECO3_TREE)/build/synth/lestes_orx.v: eco3-tree r2-synth
+	$(ECO3_MAKE) synth SYNTH_GUIDE=$(ECO3_GUIDE)
 
 # The edits are written out by hand. Their check applies them to the netlist of release
 # 2.0's routed database, names each synthesized register by the spare flop that carries
