@@ -136,6 +136,8 @@ feed-points: build/eco/lestes_orx.def
 # the same way, with ECO2_SIGNOFF_FLAGS. Release 2.0 follows in its own tree (make/r2.mk),
 # with R2_SIGNOFF_FLAGS. Each part prints its start time.
 SIGNOFF_FLAGS ?= --release
+# Release 2.1's hand-off runs after its sign-off also when that fails, and make then
+# ends with an error.
 signoff: final feed-points views
 	@date -u +"signoff: release 1.0 checks from %H:%M:%S"
 	$(MAKE) flow-check flow-check-bad model-check model-check-bad clock-report clock-report-bad \
@@ -155,9 +157,11 @@ signoff: final feed-points views
 	$(MAKE) r2-handoff power-breakdown
 	@date -u +"signoff: release 2.1 from %H:%M:%S"
 	$(MAKE) eco3-checks
-	$(MAKE) eco3-signoff
+	@rm -f build/signoff/eco3.failed
+	$(MAKE) eco3-signoff || touch build/signoff/eco3.failed
 	$(MAKE) eco3-handoff
 	@date -u +"signoff: done at %H:%M:%S"
+	@if [ -f build/signoff/eco3.failed ]; then echo "signoff: release 2.1's sign-off did not pass"; exit 1; fi
 
 # The kit's extra DRC rules, which sign-off leaves out at this size, on the final GDS
 # with a copy of the configuration that turns them on. They run on one core for a long time.
