@@ -463,7 +463,7 @@ a core model.
      - A host that saw cfg_ack before the reset and keeps cfg_req high gets a second acknowledge, with data 0, which the text did not say.
      - minor
      - Stated: one acknowledge after the reset.
-     - No case yet. The bench counts an acknowledge seen at the clearing edge as taken before the reset, and no case keeps the request high after it.
+     - ``port_held_acked``: the host reset falls 2 to 38 ns after the acknowledge edge and up to 3 cycles later, with cfg_req kept high, for a DWELL read and a SWITCH write.
    * - E28
      - The text on overlapping resets left out a held request that neither reset found passed.
      - minor
@@ -473,7 +473,7 @@ a core model.
      - A drop of cfg_req after the reset and before the pass also makes a new request, and the earliest pass was not given, so no case could place it.
      - minor
      - The fifth rising clk_cfg edge after rst_cfg_n rises is given as the earliest pass, and the sixth as the earliest acknowledge of a held request that was passed.
-     - ``port_repeat`` for the drop; no case checks the earliest edges.
+     - ``port_repeat`` for the drop; ``port_earliest`` for the edges with the core idle (the pass seen through a SWITCH write, the acknowledge at the port). No case holds the core busy past them.
 
 Review of release 2.0's power plan
 ----------------------------------

@@ -58,18 +58,20 @@
          command_we <= we_q;
          command_addr <= addr_q;
          command_wdata <= wdata_q;
---- a/tb/lestes_orx_tb.sv	2026-12-24 14:25:47.121690194 +0000
-+++ b/tb/lestes_orx_tb.sv	2026-12-24 14:56:08.589562735 +0000
-@@ -68,6 +68,8 @@
+--- a/tb/lestes_orx_tb.sv	2026-12-24 17:39:50.630273367 +0000
++++ b/tb/lestes_orx_tb.sv	2026-12-24 17:52:45.434059916 +0000
+@@ -68,6 +68,10 @@
    localparam int CALL_PORT_HELD_CORE = 23;
    localparam int CALL_PORT_HELD_CFG = 24;
    localparam int CALL_STALE_RESETS = 25;
 +  localparam int CALL_PORT_HOLD_SWEEP = 26;
 +  localparam int CALL_PORT_HOLD_CORE = 27;
++  localparam int CALL_PORT_ACKED_SWEEP = 28;
++  localparam int CALL_PORT_EARLIEST = 29;
  
    localparam logic [7:0] REG_ID = 8'h00;
    localparam logic [7:0] REG_CTRL = 8'h01;
-@@ -1334,6 +1336,513 @@
+@@ -1334,6 +1338,801 @@
      end
    endtask
  
@@ -580,10 +582,298 @@
 +    wait_restart();
 +  endtask
 +
++  // Requests kept past the host reset
++  //
++  // cfg_edges counts rising clk_cfg edges from the last rise of rst_cfg_n, and
++  // ack_edge is that count at the edge at which cfg_ack last rose. settle_time
++  // is the first rise of sw_settle after settle_from.
++  int cfg_edges = 0;
++  int ack_edge = -1;
++  logic edge_ack_before = 1'b0;
++  realtime fifth_edge_time = 0.0;
++  realtime settle_from = 0.0;
++  realtime settle_time = 0.0;
++  realtime settle_low = 0.0;
++  realtime settle_high = -1.0;
++
++  always @(posedge rst_cfg_n)
++    cfg_edges = 0;
++
++  always @(posedge clk_cfg) begin
++    if (cfg_ack === 1'b1 && edge_ack_before !== 1'b1)
++      ack_edge = cfg_edges;
++    cfg_edges++;
++    if (cfg_edges == 5)
++      fifth_edge_time = $realtime;
++    edge_ack_before = cfg_ack;
++  end
++
++  always @(sw_settle)
++    if (sw_settle === 1'b1 && settle_time < settle_from)
++      settle_time = $realtime;
++
++  // The host raises one access and keeps cfg_req high until it takes an
++  // acknowledge that rose after rst_cfg_n fell. One seen before the reset is
++  // noted with its read data. Start 0 raises the access just after edge 0,
++  // 1 two edges into the reset and 2 just after the first edge after it.
++  task automatic keep_host(input bit write, input logic [7:0] address, input logic [31:0] data, input int start,
++                           input realtime point_time, output bit seen_before, output logic [31:0] first_data,
++                           output logic [31:0] read_data);
++    int cycles;
++    bit taken;
++    seen_before = 1'b0;
++    first_data = 'x;
++    read_data = 'x;
++    repeat (HOLD_LEAD) @(posedge clk_cfg);
++    if (start == 1) begin
++      wait (rst_cfg_n === 1'b0);
++      repeat (2) @(posedge clk_cfg);
++    end else if (start == 2) begin
++      wait (rst_cfg_n === 1'b0);
++      wait (rst_cfg_n === 1'b1);
++      @(posedge clk_cfg);
++    end
++    #1;
++    cfg_req = 1'b1;
++    cfg_we = write;
++    cfg_addr = address;
++    cfg_wdata = data;
++    taken = 1'b0;
++    cycles = 0;
++    while (!taken) begin
++      @(posedge clk_cfg);
++      cycles++;
++      if (cycles > CFG_TIMEOUT) begin
++        fail($sformatf("kept request: no acknowledge after the host reset for address %02h", address));
++        finish_run();
++      end
++      if (cfg_ack === 1'b1 && cfg_fall_time > point_time && $realtime - PORT_CYCLE > cfg_fall_time) begin
++        taken = 1'b1;
++        read_data = cfg_rdata;
++        #1;
++        cfg_req = 1'b0;
++      end else if (cfg_ack === 1'b1 && !seen_before) begin
++        seen_before = 1'b1;
++        first_data = cfg_rdata;
++      end
++    end
++    cycles = 0;
++    while (cfg_ack !== 1'b0 || rst_cfg_n !== 1'b1) begin
++      @(posedge clk_cfg);
++      cycles++;
++      if (cycles > CFG_TIMEOUT) begin
++        fail("kept request: acknowledge stays high");
++        finish_run();
++      end
++    end
++  endtask
++
++  // rst_cfg_n falls offset ns and position cycles after edge 0, or after
++  // cfg_ack rises when after_ack is set
++  task automatic keep_reset(input bit after_ack, input int position, input real offset, input int length);
++    repeat (HOLD_LEAD) @(posedge clk_cfg);
++    if (after_ack)
++      wait (cfg_ack === 1'b1);
++    #(position * PORT_CYCLE + offset);
++    rst_cfg_n = 1'b0;
++    #(length * PORT_CYCLE);
++    rst_cfg_n = 1'b1;
++  endtask
++
++  // Acknowledge seen, then the host reset with cfg_req still high: argument
++  // kind 1 or 3, data bits 7:0 reset length, 15:8 positions after the
++  // acknowledge and 31:24 the chain mask of SWITCH writes
++  task automatic port_acked_sweep(input logic [7:0] argument, input logic [31:0] field);
++    int kind;
++    int length;
++    int count;
++    logic [7:0] mask;
++    bit write;
++    logic [7:0] address;
++    logic [31:0] data;
++    bit seen_before;
++    logic [31:0] first_data;
++    logic [31:0] read_data;
++    realtime point_time;
++    int acks;
++    int first;
++    int switches;
++    logic [2:0] chain;
++    real offset;
++    string point;
++    kind = argument[1:0];
++    length = field[7:0];
++    count = field[15:8];
++    mask = field[31:24];
++    run_free();
++    for (int position = 0; position < count; position++) begin
++      for (int index = 0; index < 3; index++) begin
++        offset = PORT_HOST_OFFSETS[index];
++        point = $sformatf("kind %0d: host reset of %0d cycles at %0.1f ns after edge %0d from the acknowledge", kind,
++                          length, offset, position);
++        hold_setup(kind, 1'b0, write, address, data);
++        chain = sw_chain;
++        first = rise_index.size();
++        acks = hold_acks;
++        point_time = $realtime;
++        fork
++          keep_host(write, address, data, 0, point_time, seen_before, first_data, read_data);
++          keep_reset(1'b1, position, offset, length);
++        join
++        repeat (30) @(posedge clk_cfg);
++        acks = hold_acks - acks;
++        if (!seen_before)
++          fail($sformatf("%s: the acknowledge was not seen before the reset", point));
++        if (acks != 2)
++          fail($sformatf("%s: %0d acknowledges, expected one before the reset and one after it", point, acks));
++        if (read_data !== 32'h0)
++          fail($sformatf("%s: acknowledged after the reset with cfg_rdata %08h, not 0", point, read_data));
++        if (kind == 1 && first_data !== PORT_OLD_VALUE)
++          fail($sformatf("%s: read acknowledged before the reset returned %05h", point, first_data));
++        if (kind == 3) begin
++          hold_switches(first, chain, mask, point, switches);
++          if (switches != 1)
++            fail($sformatf("%s: %0d switches for one SWITCH write", point, switches));
++        end
++      end
++    end
++    $display("kind %0d, reset of %0d cycles from 0 to %0d cycles after the acknowledge: %0d points with cfg_req kept high",
++             kind, length, count - 1, 3 * count);
++  endtask
++
++  // Earliest pass and acknowledge after the host reset: argument bits 1:0
++  // kind, 4:2 variant, data bits 7:0 reset length, 15:8 first and 23:16 last
++  // position, 31:24 the chain mask. Variants: 0 kept from edge 0 and passed
++  // before the reset, 1 kept from edge 0 and not passed, 2 raised in the
++  // reset, 3 raised after it, and 4 undisturbed SWITCH writes, one a
++  // position.
++  //
++  // A pass is seen through its SWITCH, as the rise of sw_settle after the
++  // passing edge, which is edge 2 for an undisturbed write. That delay varies
++  // by about two clk_core cycles and a pass one edge off moves it by a whole
++  // clk_cfg cycle, so it must lie within half a cycle of the middle of the
++  // undisturbed writes' range.
++  task automatic port_earliest(input logic [7:0] argument, input logic [31:0] field);
++    int kind;
++    int variant;
++    int length;
++    int from;
++    int to;
++    logic [7:0] mask;
++    bit write;
++    logic [7:0] address;
++    logic [31:0] data;
++    bit seen_before;
++    bit acknowledged;
++    logic [31:0] first_data;
++    logic [31:0] read_data;
++    realtime point_time;
++    realtime request_time;
++    realtime ack_time;
++    realtime fifth;
++    realtime latency;
++    realtime latency_low;
++    realtime latency_high;
++    realtime middle;
++    int passed_seen [2];
++    int first;
++    int switches;
++    logic [2:0] chain;
++    real offset;
++    string point;
++    kind = argument[1:0];
++    variant = argument[4:2];
++    length = field[7:0];
++    from = field[15:8];
++    to = field[23:16];
++    mask = field[31:24];
++    latency_low = 1.0e9;
++    latency_high = -1.0e9;
++    passed_seen = '{0, 0};
++    run_free();
++
++    // undisturbed writes
++    if (variant == 4) begin
++      for (int access = from; access <= to; access++) begin
++        point = $sformatf("undisturbed SWITCH write %0d", access);
++        chain = sw_chain;
++        first = rise_index.size();
++        settle_from = $realtime;
++        port_access(1'b1, REG_SWITCH, 32'h1, 0, acknowledged, read_data, request_time, ack_time);
++        repeat (30) @(posedge clk_cfg);
++        hold_switches(first, chain, mask, point, switches);
++        if (switches != 1 || settle_time < settle_from) begin
++          fail($sformatf("%s: %0d switches", point, switches));
++          continue;
++        end
++        latency = settle_time - (request_time - 1.0 + 2.0 * PORT_CYCLE);
++        if (settle_high < settle_low || latency < settle_low)
++          settle_low = latency;
++        if (latency > settle_high)
++          settle_high = latency;
++      end
++      $display("undisturbed SWITCH writes: sw_settle rose %0.1f to %0.1f ns after the passing edge", settle_low,
++               settle_high);
++      return;
++    end
++
++    for (int position = from; position <= to; position++) begin
++      for (int index = 0; index < 3; index++) begin
++        offset = PORT_HOST_OFFSETS[index];
++        point = $sformatf("variant %0d, kind %0d: host reset of %0d cycles at %0.1f ns after edge %0d", variant, kind,
++                          length, offset, position);
++        hold_setup(kind, 1'b0, write, address, data);
++        chain = sw_chain;
++        first = rise_index.size();
++        point_time = $realtime;
++        settle_from = point_time;
++        fork
++          keep_host(write, address, data, variant == 2 ? 1 : variant == 3 ? 2 : 0, point_time, seen_before,
++                    first_data, read_data);
++          keep_reset(1'b0, position, offset, length);
++        join
++        fifth = fifth_edge_time;
++        if (variant == 0 && ack_edge != 6)
++          fail($sformatf("%s: a held request passed before the reset was acknowledged at rising clk_cfg edge %0d after rst_cfg_n rose, not at the sixth",
++                         point, ack_edge));
++        if (variant == 0)
++          passed_seen[seen_before]++;
++        repeat (30) @(posedge clk_cfg);
++        if (kind != 3)
++          continue;
++        hold_switches(first, chain, mask, point, switches);
++        if (switches != 1)
++          fail($sformatf("%s: %0d switches for one SWITCH write", point, switches));
++        if (variant == 0 || switches < 1)
++          continue;
++        latency = settle_time - fifth;
++        if (latency < latency_low)
++          latency_low = latency;
++        if (latency > latency_high)
++          latency_high = latency;
++        middle = (settle_low + settle_high) / 2.0;
++        if (settle_high < settle_low)
++          fail($sformatf("%s: no undisturbed SWITCH write to compare with", point));
++        else if (latency < middle - CFG_HALF)
++          fail($sformatf("%s: sw_settle rose %0.1f ns after the fifth rising clk_cfg edge after rst_cfg_n rose (undisturbed %0.1f to %0.1f ns after the passing edge), so the write passed before that edge",
++                         point, latency, settle_low, settle_high));
++        else if (latency > middle + CFG_HALF)
++          fail($sformatf("%s: sw_settle rose %0.1f ns after the fifth rising clk_cfg edge after rst_cfg_n rose (undisturbed %0.1f to %0.1f ns after the passing edge), so the write was not passed at that edge with the core idle",
++                         point, latency, settle_low, settle_high));
++      end
++    end
++    if (variant == 0)
++      $display("kind %0d, host reset of %0d cycles after the passing edge: %0d kept requests acknowledged at the sixth edge after its rise, %0d of them also before it",
++               kind, length, passed_seen[0] + passed_seen[1], passed_seen[1]);
++    if (latency_high >= latency_low)
++      $display("variant %0d, reset of %0d cycles: sw_settle rose %0.1f to %0.1f ns after the fifth edge after rst_cfg_n rose",
++               variant, length, latency_low, latency_high);
++  endtask
++
    // A core reset and a stream reset, each low over its own span of clk_core
    // cycles, with both sample clocks running
    task automatic stale_resets(input bit reference_side, input logic [31:0] field);
-@@ -1603,6 +2112,12 @@
+@@ -1603,6 +2402,18 @@
        CALL_STALE_RESETS: begin
          stale_resets(address[0], data);
        end
@@ -593,10 +883,16 @@
 +      CALL_PORT_HOLD_CORE: begin
 +        port_hold_core(address, data);
 +      end
++      CALL_PORT_ACKED_SWEEP: begin
++        port_acked_sweep(address, data);
++      end
++      CALL_PORT_EARLIEST: begin
++        port_earliest(address, data);
++      end
        default: begin
          fail($sformatf("unknown action %0d", action));
        end
-@@ -2155,7 +2670,9 @@
+@@ -2155,7 +2966,9 @@
  
      // All resets together at their minimum length. reset_all starts from
      // whatever state the block powers up in, with the clocks running.

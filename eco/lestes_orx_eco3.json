@@ -95,10 +95,10 @@
       "+test=reset_core,acquire_lock_meet,acquire_end_swap,port_core_reset_read,port_swap_core_reset +seed=1",
       "+test=reset_ref,reset_cfg,restart_words,stop_ref_fill,stop_ref_short,stop_obs,port_cfg_reset,port_swap_cfg_reset,port_held_write,port_held_read,port_held_switch +seed=1",
       "+test=reset_obs,acquire_reset_obs,hold_ref,hold_obs,port_held_core +seed=1",
-      "+test=reset_all,port_core_reset_write,port_repeat,port_bridge +seed=2",
+      "+test=reset_all,port_core_reset_write,port_repeat,port_bridge,port_held_acked +seed=2",
       "+test=reset_transfer,swap_restart_ref +seed=1",
       "+test=port_power_up_held,acquire_cold,acquire_short,acquire_idle +seed=1",
-      "+test=port_power_up,acquire_muted,acquire_switch,acquire_any_peak +seed=1"
+      "+test=port_power_up,acquire_muted,acquire_switch,acquire_any_peak,port_earliest +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

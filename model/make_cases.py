@@ -2429,6 +2429,67 @@ def case_port_power_up_held():
     return power_up_case("port_power_up_held")
 
 
+# Requests kept high past an acknowledge and the host reset. The earliest-edge
+# sweep has five variants: a request kept from before the reset that passed
+# before it, one that did not, one raised in the reset, one raised in the
+# first cycle after it, and undisturbed SWITCH writes that time the pass.
+CALL_PORT_ACKED_SWEEP = 28
+CALL_PORT_EARLIEST = 29
+EARLIEST_PASSED = 0
+EARLIEST_HELD = 1
+EARLIEST_IN_RESET = 2
+EARLIEST_AFTER = 3
+EARLIEST_UNDISTURBED = 4
+EARLIEST_WRITES = 8
+
+
+def acked_sweep(case, kind, positions, length=PORT_HOST_SHORTEST, mask=0):
+    port_call(case, CALL_PORT_ACKED_SWEEP, (mask << 24) | (positions << 8) | length, kind)
+
+
+def earliest_sweep(case, kind, variant, first=0, last=0, length=PORT_HOST_SHORTEST, mask=0):
+    port_call(case, CALL_PORT_EARLIEST, (mask << 24) | (last << 16) | (first << 8) | length, (variant << 2) | kind)
+
+
+def case_port_held_acked():
+    """Review row E27: a host that saw cfg_ack and keeps cfg_req high through
+    rst_cfg_n gets one more acknowledge, with cfg_rdata 0, and the access does
+    not run again."""
+    case = Case("port_held_acked")
+    acked_sweep(case, HOLD_DWELL_READ, 4)
+    acked_sweep(case, HOLD_DWELL_READ, 1, length=PORT_HOST_LONGER)
+    case.block.write(DWELL, 0x5A5A5)
+    case.read(DWELL)
+    case.sync(case.n + 1000)
+    hold_switch_start(case)
+    acked_sweep(case, HOLD_SWITCH, 3, mask=HOLD_CHAINS)
+    hold_switch_end(case, 3 * 3)
+    case.finish()
+    return case
+
+
+def case_port_earliest():
+    """Review row E29: after rst_cfg_n rises a request passes at the fifth
+    rising clk_cfg edge and a kept request that passed before the reset is
+    acknowledged at the sixth, with the core idle."""
+    case = Case("port_earliest")
+    earliest_sweep(case, HOLD_DWELL_READ, EARLIEST_PASSED, 3, 7)
+    earliest_sweep(case, HOLD_DWELL_READ, EARLIEST_PASSED, 3, 4, length=PORT_HOST_LONGER)
+    case.block.write(DWELL, 0x5A5A5)
+    case.read(DWELL)
+    case.sync(case.n + 1000)
+    hold_switch_start(case)
+    earliest_sweep(case, HOLD_SWITCH, EARLIEST_UNDISTURBED, 1, EARLIEST_WRITES, mask=HOLD_CHAINS)
+    earliest_sweep(case, HOLD_SWITCH, EARLIEST_PASSED, 3, 5, mask=HOLD_CHAINS)
+    earliest_sweep(case, HOLD_SWITCH, EARLIEST_HELD, mask=HOLD_CHAINS)
+    earliest_sweep(case, HOLD_SWITCH, EARLIEST_HELD, length=PORT_HOST_LONGER, mask=HOLD_CHAINS)
+    earliest_sweep(case, HOLD_SWITCH, EARLIEST_IN_RESET, mask=HOLD_CHAINS)
+    earliest_sweep(case, HOLD_SWITCH, EARLIEST_AFTER, mask=HOLD_CHAINS)
+    hold_switch_end(case, EARLIEST_WRITES + 3 * 3 + 4 * 3)
+    case.finish()
+    return case
+
+
 def port_idle_check_after(case):
     """The registers that a held sweep leaves, and the reset values of the rest."""
     for address in (0x00, CTRL, DWELL, STATE_ADDR, STATE_LO, STATE_HI, VALID):
@@ -2506,7 +2567,8 @@ CASES = [case_workload, case_switch, case_swap, case_track, case_capture_stall, 
          case_port_core_reset_write, case_port_core_reset_read, case_port_cfg_reset,
          case_port_swap_core_reset, case_port_swap_cfg_reset, case_stale_overlap,
          case_port_held_write, case_port_held_read, case_port_held_switch, case_port_repeat,
-         case_port_bridge, case_port_held_core, case_port_power_up, case_port_power_up_held]
+         case_port_bridge, case_port_held_core, case_port_power_up, case_port_power_up_held,
+         case_port_held_acked, case_port_earliest]
 
 
 def main():
