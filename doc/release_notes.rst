@@ -18,8 +18,9 @@ holds:
   of the passed request, ``request_passed``, are outside the host side's
   reset, and a held request that was passed is acknowledged with
   ``cfg_rdata`` 0 once the core is idle and not passed again;
-- eight new bench cases from the model in the same twelve runs, three of
-  which fail on release 2.0, E17's ``port_held_switch`` among them;
+- ten new bench cases from the model in the same twelve runs, five of
+  which fail on release 2.0, E17's ``port_held_switch`` among them (eight
+  in run 20, and two more for review rows E27 and E29 in run 21);
 - the metal-only ECO stage (``make eco3``): 23 edits written out by hand
   (``eco/eco3_edits.tcl``) that wire six cells of spare cluster 39 (a scan
   flop, two inverters, an o21ai, a mux2 and a buffer) into the port and
@@ -35,11 +36,16 @@ Status
     record on commit af77337: 30 checks pass, among them bench, frozen,
     goals, rtl, slack, DRC and LVS, with setup +0.223 ns, hold +0.090 ns,
     27.15 mW and no cell added, removed, moved or resized. The equivalence
-    check leaves 76 of the equalizer's product registers undecided, because
-    the new synthesis of the patched RTL maps the multipliers differently
-    from 2.0's synthesis, from which the layout comes; it stands in
-    ``tb/pending``. The release run, with 1.0 to 2.0 in one build from a
-    clean checkout, has not been made yet.
+    check stays open after three attempts (run record 21, The equivalence
+    check): the
+    layout's multipliers are those of 2.0's synthesis, a synthesis of the
+    patched RTL builds the equalizer's four low products in another form, and
+    the check's SAT budget leaves 75 of their registers undecided (68 at
+    best, with four times sign-off's time-outs). It stands in
+    ``tb/pending``. In the release run of all five configurations
+    (run 21, on a clean checkout of commit 108ab44) every other check of
+    2.1 passed with the figures of its record, and releases 1.0 to 2.0
+    passed unchanged.
 
 Known limits of release 2.1
     Those of release 2.0 below, but for the rule that the host must drop
@@ -55,8 +61,7 @@ Known limits of release 2.1
       acknowledge after the reset carries 0.
     - A host that took its acknowledge just before ``rst_cfg_n`` fell and
       keeps ``cfg_req`` high through the reset gets a second acknowledge with
-      data 0. No bench case holds the request past such an acknowledge, and
-      none checks the earliest pass after the reset (design review E27, E29).
+      data 0 (design review E27, case ``port_held_acked``).
     - The record's and command_req's setup window at a reset that asserts at
       the passing edge is a metastability window like any synchronizer's.
     - From a random start, the state store's assertion on a swap longer than

@@ -30,6 +30,7 @@ Run    Date        EQ_TAPS  Stage reached        WNS     TNS    Hold    Overflow
 18     2026-12-24  3        2.0, sign-off        +0.223  0.000  +0.090  0         0      922,840
 19     2026-12-24  3        release run, all 4   +0.223  0.000  +0.090  0         0      see 19
 20     2026-12-24  3        2.1, equiv open      +0.223  0.000  +0.090  0         0      922,840
+21     2026-12-24  3        release run, all 5   +0.223  0.000  +0.090  0         0      see 21
 =====  ==========  =======  ===================  ======  =====  ======  ========  =====  ========
 
 From run 05 on, the figures are sign-off's, on extracted parasitics, and the
@@ -63,3 +64,4 @@ Records
    18_r2_signoff
    19_release
    20_eco3
+   21_release

@@ -52,7 +52,7 @@ lestes_orx-eco3,max_delays_ns,7
 lestes_orx-eco3,period_ns,7.272
 lestes_orx-eco3,power_mw,27.1481
 lestes_orx-eco3,setup_slack_ns,0.222928
-lestes_orx-eco3,synth_cells,55623
+lestes_orx-eco3,synth_cells,55656
 lestes_orx-eco3,timed_endpoints,24242
 lestes_orx-eco3,wire_length_um,3.6609e+06
 lestes_orx-r2,bench_aligned_per_valid_cycle,1
