@@ -18,15 +18,15 @@ flat synthesis builds the equalizer's four low products, and the check's SAT
 rounds (1,000 and then 50,000 conflicts, in sign-off's own script) do not
 decide products that two syntheses built in different forms.
 
-=====  ===========================================================  ==========  =========
-Try    Synthesis of the patched RTL, and sign-off's settings          Undecided   Equiv time
-=====  ===========================================================  ==========  =========
-1      2.0's script as it is (run 20, commit af77337)                76          872 s
-2      2.0's script following 2.0's operator choices (commit         75          688 s
-       09329f7, the committed flow)
-3      as 2, with ``patience = 4`` in a scratch copy of the           68          2,178 s
+=====  ==============================================================  ==========  ==========
+Try    Synthesis of the patched RTL, and sign-off's settings           Undecided   Equiv time
+=====  ==============================================================  ==========  ==========
+1      2.0's script as it is (run 20, commit af77337)                  76          872 s
+2      2.0's script following 2.0's operator choices (commit 09329f7,  75          688 s
+       the committed flow)
+3      as 2, with ``patience = 4`` in a scratch copy of the            68          2,178 s
        configuration (not kept)
-=====  ===========================================================  ==========  =========
+=====  ==============================================================  ==========  ==========
 
 Try 2. Release 2.0's synthesis now also writes its operator choices beside
 its netlist, which leaves that netlist the same byte for byte (checked on
