@@ -128,6 +128,35 @@ eco3-spares-check-bad: $(ECO3)/final/lestes_orx.def
 	cd scripts && python3 check_spares.py --def ../$(ECO3)/spares/bad.def --used-edits ../$(ECO3_EDITS) \
 	  --expect-failures ../tests/cases/spares_bad/expected.txt
 
+# Stand-in for sign-off's equivalence check on the registers that it leaves undecided
+# (the 'tool:' row of tb/pending): the bits of the equalizer's low products of taps 0 and
+# 1, whose multipliers the layout keeps from release 2.0's synthesis and a synthesis of
+# the patched RTL builds otherwise. The data-pin logic of these registers in the final
+# netlist and in that synthesis runs on every value of its 41 inputs, one tap at a time,
+# and must be equal; the bad case turns one NAND2 of the final netlist into a NOR2.
+.PHONY: eco3-cones eco3-cones-bad
+ECO3_CONE_THREADS = 12
+ECO3_CONE_TAPS = 0 1
+ECO3_CONES = python3 scripts/cone_exhaustive.py --golden $(ECO3_TREE)/build/synth/lestes_orx.v \
+  --candidate $(ECO3)/final/lestes_orx.v --liberty $(ECO2_LIBERTY) --threads $(ECO3_CONE_THREADS)
+eco3_cone_registers = "u_aligner.u_equalizer.re_low_q1[$(1)]*" "u_aligner.u_equalizer.im_low_q1[$(1)]*"
+
+eco3-cones: $(ECO3)/final/lestes_orx.def $(ECO3_TREE)/build/synth/lestes_orx.v
+	@mkdir -p $(ECO3)/cones
+	@for tap in $(ECO3_CONE_TAPS); do \
+	  $(ECO3_CONES) --registers $(call eco3_cone_registers,$$tap) --work $(ECO3)/cones/tap$$tap \
+	    > $(ECO3)/cones/tap$$tap.log 2>&1; status=$$?; cat $(ECO3)/cones/tap$$tap.log; \
+	  [ $$status -eq 0 ] || { echo "eco3-cones: tap $$tap: status $$status"; exit 1; }; done
+
+eco3-cones-bad: $(ECO3)/final/lestes_orx.def $(ECO3_TREE)/build/synth/lestes_orx.v
+	@mkdir -p $(ECO3)/cones
+	@$(ECO3_CONES) --registers $(call eco3_cone_registers,0) --work $(ECO3)/cones/bad \
+	  --flip 'u_aligner.u_equalizer.im_low_q1[0][12]' > $(ECO3)/cones/bad.log 2>&1; status=$$?; \
+	  head -3 $(ECO3)/cones/bad.log; \
+	  [ $$status -eq 1 ] && grep -q "the cones differ" $(ECO3)/cones/bad.log \
+	  || { echo "eco3-cones-bad: status $$status, where a difference was expected"; exit 1; }
+	@echo "eco3-cones-bad: failed as expected"
+
 # Sign-off of release 2.1 in its own folder
 eco3-signoff: eco3-final
 	signoff run signoff/lestes_orx_eco3.toml $(ECO3_SIGNOFF_FLAGS) -j 10 --out build/signoff/lestes_orx_eco3
@@ -162,6 +191,7 @@ eco3-handoff: eco3-final eco3-tree
 # The own checks of release 2.1 with their bad cases
 eco3-checks: eco3-final
 	$(MAKE) eco3-edits eco3-edits-bad eco3-flow-check eco3-flow-check-bad eco3-spares-check eco3-spares-check-bad
+	$(MAKE) eco3-cones eco3-cones-bad
 	$(MAKE) masks-check masks-check-bad MASKS_REFERENCE=$(R2_BUILD)/final/lestes_orx.gds MASKS_CANDIDATE=$(ECO3)/final/lestes_orx.gds
 
 # Picture of the ECO's area for its run record (runs/20_eco_area.png): the nets that
