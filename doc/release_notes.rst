@@ -36,14 +36,18 @@ Status
     record on commit af77337: 30 checks pass, among them bench, frozen,
     goals, rtl, slack, DRC and LVS, with setup +0.223 ns, hold +0.090 ns,
     27.15 mW and no cell added, removed, moved or resized. The equivalence
-    check stays open after three attempts (run record 21, The equivalence
-    check): the
-    layout's multipliers are those of 2.0's synthesis, a synthesis of the
-    patched RTL builds the equalizer's four low products in another form, and
-    the check's SAT budget leaves 75 of their registers undecided (68 at
-    best, with four times sign-off's time-outs). It stands in
-    ``tb/pending``. In the release run of all five configurations
-    (run 21, on a clean checkout of commit 108ab44) every other check of
+    check stays open (run records 21 and 22): the layout's multipliers are
+    those of 2.0's synthesis, a synthesis of the patched RTL builds the
+    equalizer's four low products in another form, and the check's SAT
+    budget leaves 75 of their registers undecided (68 at best, with four
+    times sign-off's time-outs). Four syntheses and the project's
+    equivalence tools did not close it, so it stands in ``tb/pending`` as a
+    'tool:' row, and a release run of 2.1 fails while it is open. The
+    stand-in, ``make eco3-cones``, runs the data-pin logic of all 88 product
+    registers of taps 0 and 1 in the final netlist and in the synthesis on
+    every value of its 41 inputs and finds it equal (run 22). In the release
+    run of all five configurations (run 21, on a clean checkout of commit
+    108ab44) every other check of
     2.1 passed with the figures of its record, and releases 1.0 to 2.0
     passed unchanged.
 

@@ -31,6 +31,7 @@ Run    Date        EQ_TAPS  Stage reached        WNS     TNS    Hold    Overflow
 19     2026-12-24  3        release run, all 4   +0.223  0.000  +0.090  0         0      see 19
 20     2026-12-24  3        2.1, equiv open      +0.223  0.000  +0.090  0         0      922,840
 21     2026-12-24  3        release run, all 5   +0.223  0.000  +0.090  0         0      see 21
+22     2026-12-25  3        2.1, equiv stand-in  +0.223  0.000  +0.090  0         0      922,840
 =====  ==========  =======  ===================  ======  =====  ======  ========  =====  ========
 
 From run 05 on, the figures are sign-off's, on extracted parasitics, and the
@@ -65,3 +66,4 @@ Records
    19_release
    20_eco3
    21_release
+   22_equiv_stand_in
