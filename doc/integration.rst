@@ -16,6 +16,11 @@ Release 2.1 is release 2.0 with one fault of the register port fixed in metal
 only (ECO 3). Its views are built by ``make eco3-handoff`` into
 ``build/eco3/tree/build/views/`` with the same names as below.
 
+Status. Release 2.1 is not signed off. Every sign-off check passes but the
+equivalence check, which leaves 75 of the equalizer's product registers
+undecided and stands open as a 'tool:' row; the project's exhaustive proof of
+those registers stands in for it (release notes, Release 2.1; run record 22).
+
 Host protocol. The host no longer has to drop ``cfg_req`` during
 ``rst_cfg_n``. A request that it holds through that reset is not passed again
 if it was passed before: it is acknowledged once, with ``cfg_rdata`` 0, once

@@ -32,7 +32,7 @@ Nothing else changes at the ports. The clock insertion delays and the
 timing models are those of 2.0 (integration notes, Release 2.1).
 
 Status
-    Release 2.1 is not signed off. Run 20 (``runs/20_eco3.rst``) wrote its
+    Release 2.1 is not signed off. Run 20 (run record 20) wrote its
     record on commit af77337: 30 checks pass, among them bench, frozen,
     goals, rtl, slack, DRC and LVS, with setup +0.223 ns, hold +0.090 ns,
     27.15 mW and no cell added, removed, moved or resized. The equivalence
@@ -105,10 +105,10 @@ Nothing changes at the ports: every case of the bench gives the same lines as
 on 1.2. The clock insertion delays grew (integration notes, Release 2.0).
 
 Status
-    Release 2.0's record was written by run 18 (``runs/18_r2_signoff.rst``):
+    Release 2.0's record was written by run 18 (run record 18):
     SIGNOFF PASS with setup +0.223 ns, hold +0.090 ns, power 27.15 mW and
     922,840 um2 of cells. The release run of all four configurations, run 19
-    (``runs/19_release.rst``), on a clean checkout of commit 0bdbaba built by
+    (run record 19), on a clean checkout of commit 0bdbaba built by
     ``make signoff``, gave SIGNOFF PASS for 1.0, 1.1, 1.2 and 2.0 with the
     figures of their records, nothing pending and every own check passing on
     the same build.
@@ -178,12 +178,12 @@ Outcomes stated without an RTL change
     passed run, and drops its acknowledge.
 
 Status
-    Release 1.2 is signed off. Run 15 (``runs/15_release.rst``), the release
+    Release 1.2 is signed off. Run 15 (run record 15), the release
     run of ``make signoff`` on a clean checkout of commit 848742a, gave
     SIGNOFF PASS for the configurations of 1.0 and 1.1, unchanged, and for
     ECO 2's, with nothing pending, and every own check passed on the same
     build, on each release's database. The ECO's record was written by run 14
-    (``runs/14_eco2.rst``) on commit 6945c69: setup +0.269 ns, hold +0.094 ns,
+    (run record 14) on commit 6945c69: setup +0.269 ns, hold +0.094 ns,
     power 38.1 mW over the workload alone, as release 1.0's 38.1 mW.
 
 Known limits of release 1.2
@@ -246,7 +246,7 @@ Faults fixed
     apart. They now never meet.
 
 Status
-    Release 1.1 is signed off. Run 13 (``runs/13_release.rst``), the release
+    Release 1.1 is signed off. Run 13 (run record 13), the release
     run of ``make signoff`` on a clean checkout of commit 4fa2d77, gave
     SIGNOFF PASS for release 1.0's configuration, unchanged, and for ECO 1's,
     with nothing pending, and every own check passed on the same build, on
@@ -296,7 +296,7 @@ block. It holds:
 - the specification, the interface, the design review, the integration notes
   and the run records.
 
-Release 1.0 was signed off by run 10 (``runs/10_release.rst``): sign-off's
+Release 1.0 was signed off by run 10 (run record 10): sign-off's
 release run, SIGNOFF PASS with nothing pending, on a build by ``make signoff``
 from a clean checkout of commit e65cee5, with every own check passing on the
 same build. Its record was written by run 09 on a clean checkout of c9647db,

@@ -109,3 +109,39 @@ seen to rebuild them in that form, and the check's SAT budget does not decide
 products built in two forms. The row ``lestes_orx-eco3:equiv:registers`` now
 starts with 'tool:', says what was seen, and names ``make eco3-cones`` as its
 stand-in.
+
+Sign-off with the row
+---------------------
+
+``make eco3-signoff`` (a release run, ``--release``) on the work tree with
+the sources of commit dfc8c4d and the layout of runs 20 and 21 took 45
+minutes, beside CI:
+
+.. code-block:: text
+
+   ERROR equiv        5 of 6 items passed, 1290 s
+         error registers: 75 of 5612 registers' next states are undecided:
+         u_aligner.u_equalizer.im_low_q1[0][10], ... and 70 more [open: tool: ...]
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL lestes_orx-eco3 (not signed off): 31 passed; failed: equiv; not applicable: rebuilt, levels
+
+All 75 undecided registers lie among the 88 that ``make eco3-cones`` proved.
+Every other check passed with the figures of run 20's record (setup +0.223 ns,
+hold +0.090 ns, 27.148 mW, 922,840 um2, 18 nets rerouted, no cell added,
+removed, moved or resized, goals 9 of 9, bench 18 of 18, lines 97.2% and
+branches 95.6%, mutants 96.7% and 100%). A release run passes only with
+nothing open, and the row stays open while sign-off cannot decide these
+registers, so release 2.1 is not signed off.
+
+CI (``.ci/run`` on a clean clone of dfc8c4d with an empty HOME) passed in 965 s
+beside this run.
+
+Not done
+--------
+
+- Release 2.1 is not signed off; the 'tool:' row is open.
+- The release run of all five configurations was not made again. Run 21's
+  stands for releases 1.0 to 2.0, whose sources and scripts did not change
+  since; only 2.1's checks gained ``make eco3-cones``.
+- The stand-in proves next states with the scan enable low, as sign-off's check
+  compares them; scan shift through these registers is the scan flush's.
