@@ -73,7 +73,10 @@ With 41 inputs, every value can be run. ``scripts/cone_exhaustive.py`` cuts the
 data-pin logic of the chosen registers out of both netlists, back to register,
 macro and clock gate outputs and input ports, pairs the two cones' inputs by
 those names, compiles both into one program and runs it on all 2^41 values,
-512 at a time on 12 threads, comparing every data pin. ``make eco3-cones``
+512 at a time on 12 threads, comparing every data pin. The threads count the
+vectors that they ran, and a pass needs that count to be 2^32 (this count was
+added after the first run below, and the second run, on the committed script,
+gave the same lines). ``make eco3-cones``
 runs it for taps 0 and 1 (44 registers each: all 22 bits of ``re_low_q1`` and
 ``im_low_q1``), between the synthesis of the patched RTL (``files.synth``)
 and 2.1's final netlist:

@@ -8,7 +8,8 @@ by its name without the mapping suffix of synthesis and its pin, a port by its n
 a macro or clock gate by instance and pin; a tie cell or a constant in the netlist is
 a constant, and a net that nothing drives is an input of its own. The two cones are
 then run in a compiled program on every one of the 2^n values of their n inputs, 512
-values at a time, and every data pin is compared. Equal on all values is a proof that
+values at a time, and every data pin is compared; the threads count the vectors that
+they ran, and a pass needs that count to be 2^(n-9). Equal on all values is a proof that
 the registers take the same next state from any equal values of the leaves. A scan
 flop's scan input is not part of it: the proof holds with the scan enable low. The
 script refuses a cone of more than --max-inputs inputs, since the run time doubles
@@ -208,6 +209,7 @@ static volatile int found = 0;
 static uint64_t found_outer = 0;
 static int found_bit = -1;
 static int threads_done = 0;
+static uint64_t values_done = 0;
 static pthread_mutex_t lock = PTHREAD_MUTEX_INITIALIZER;
 static uint64_t total;
 static int thread_count;
@@ -229,7 +231,8 @@ static void *work(void *arg) {
     for (int lane = 0; lane < 8; lane++)
       in[i][lane] = i < 6 ? low[i] : (((lane >> (i - 6)) & 1) ? ~0ull : 0ull);
   const uint64_t begin = total * index / thread_count, end = total * (index + 1) / thread_count;
-  for (uint64_t outer = begin; outer < end && !found; outer++) {
+  uint64_t done = 0;
+  for (uint64_t outer = begin; outer < end && !found; outer++, done++) {
     for (int i = 0; i < OUTER; i++)
       in[%(vector_bits)d + i] = ((outer >> i) & 1) ? ONES : ZERO;
 """
@@ -243,6 +246,7 @@ PROGRAM_TAIL = r"""
   }
   pthread_mutex_lock(&lock);
   threads_done++;
+  values_done += done;
   pthread_mutex_unlock(&lock);
   return NULL;
 }
@@ -260,7 +264,7 @@ int main(int argc, char **argv) {
     printf("differ %llu %d\n", (unsigned long long)found_outer, found_bit);
     return 1;
   }
-  printf("equal %llu\n", (unsigned long long)total);
+  printf("equal %llu\n", (unsigned long long)values_done);
   return 0;
 }
 """
