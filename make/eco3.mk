@@ -204,3 +204,12 @@ eco3-picture: $(ECO3)/final/lestes_orx.def
 	  openroad -gui -no_splash flow/picture_eco.tcl > $(ECO3)/picture/picture.log 2>&1 \
 	  || { tail -25 $(ECO3)/picture/picture.log; exit 1; }
 	@grep -E "^picture:" $(ECO3)/picture/picture.log
+
+# The kit's extra DRC rules on 2.1's GDS, as extra-drc runs them for 1.0: a copy of the
+# configuration that turns them on, sign-off's DRC check alone, on four cores
+.PHONY: eco3-extra-drc
+eco3-extra-drc: eco3-final
+	@mkdir -p build/extra_drc
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/lestes_orx_eco3.toml > build/extra_drc/lestes_orx_eco3.toml
+	@grep -q '^extra_rules = true$$' build/extra_drc/lestes_orx_eco3.toml || { echo "eco3-extra-drc: the copy does not set extra_rules"; exit 1; }
+	signoff run build/extra_drc/lestes_orx_eco3.toml --only drc -j 4 --out build/signoff-extra-drc-eco3

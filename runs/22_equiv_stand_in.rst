@@ -139,6 +139,20 @@ registers, so release 2.1 is not signed off.
 CI (``.ci/run`` on a clean clone of dfc8c4d with an empty HOME) passed in 965 s
 beside this run.
 
+The kit's extra DRC rules
+-------------------------
+
+Sign-off leaves the kit's extra DRC rules out at this size, and run 21 did not
+run them on 2.1. ``make eco3-extra-drc`` runs sign-off's DRC check alone, on 4
+cores, with a copy of 2.1's configuration that turns them on, on the GDS of
+runs 20 and 21. It took 78 minutes beside the stand-in's runs:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4681 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, ... (the kit's)
+         note: density was not checked
+
 Not done
 --------
 
