@@ -19,6 +19,11 @@ eco3-edits: $(ECO3)/edits/report.txt
 eco3: $(ECO3)/final/lestes_orx.def
 eco3-final: $(ECO3)/final/lestes_orx.gds
 
+# ECO 3 starts from release 2.0's routed database, which 2.0's own tree builds where it
+# is missing (make eco3 on an empty build folder).
+$(ECO3_START)/lestes_orx.def: | r2-tree
+	$(R2_MAKE) eco
+
 # The patch applies to copies of release 2.0's RTL and bench.
 $(ECO3)/src/inputs.sha256: $(wildcard rtl/*.sv) tb/lestes_orx_tb.sv $(ECO3_PATCH) FORCE
 	$(call input_stamp,patch -p1)
