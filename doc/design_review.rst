@@ -473,7 +473,7 @@ a core model.
      - A drop of cfg_req after the reset and before the pass also makes a new request, and the earliest pass was not given, so no case could place it.
      - minor
      - The fifth rising clk_cfg edge after rst_cfg_n rises is given as the earliest pass, and the sixth as the earliest acknowledge of a held request that was passed.
-     - ``port_repeat`` for the drop; ``port_earliest`` for the edges with the core idle (the pass seen through a SWITCH write, the acknowledge at the port). No case holds the core busy past them.
+     - ``port_repeat`` for the drop; ``port_earliest`` for the edges with the core idle (the pass seen through a SWITCH write, the acknowledge at the port). ``port_busy`` holds the core busy past them. With both sample clocks running no swap lasts to the fifth edge, so the case stops both clocks in a swap that holds a STATE_CMD or VALID write, and runs them again 12 clk_cfg cycles after the reset. A held write that passed before the reset is acknowledged once with cfg_rdata 0, and a DWELL access raised in or after the reset, or held through a second one, is passed once and acknowledged with its data. Both come only after the core is idle, within the clk_cfg cycles that those edges give.
 
 Review of release 2.0's power plan
 ----------------------------------

@@ -58,9 +58,9 @@
          command_we <= we_q;
          command_addr <= addr_q;
          command_wdata <= wdata_q;
---- a/tb/lestes_orx_tb.sv	2026-12-24 17:39:50.630273367 +0000
-+++ b/tb/lestes_orx_tb.sv	2026-12-24 17:52:45.434059916 +0000
-@@ -68,6 +68,10 @@
+--- a/tb/lestes_orx_tb.sv
++++ b/tb/lestes_orx_tb.sv
+@@ -68,6 +68,11 @@
    localparam int CALL_PORT_HELD_CORE = 23;
    localparam int CALL_PORT_HELD_CFG = 24;
    localparam int CALL_STALE_RESETS = 25;
@@ -68,10 +68,11 @@
 +  localparam int CALL_PORT_HOLD_CORE = 27;
 +  localparam int CALL_PORT_ACKED_SWEEP = 28;
 +  localparam int CALL_PORT_EARLIEST = 29;
++  localparam int CALL_PORT_BUSY = 37;
  
    localparam logic [7:0] REG_ID = 8'h00;
    localparam logic [7:0] REG_CTRL = 8'h01;
-@@ -1334,6 +1338,801 @@
+@@ -1334,6 +1339,1082 @@
      end
    endtask
  
@@ -870,10 +871,291 @@
 +               variant, length, latency_low, latency_high);
 +  endtask
 +
++  // Requests that meet a busy core after the host reset
++  //
++  // The sample clocks are stopped in a swap, which holds a STATE_CMD or VALID
++  // write raised at edge 0 and passed at edge 2, and rst_cfg_n falls offset ns
++  // after edge position. The clocks run again BUSY_RESUME clk_cfg cycles after
++  // the last rise of rst_cfg_n, well after the fifth edge, so the core is
++  // still busy there. Variants: 0 keeps the write high through the reset, 1
++  // drops it with the reset, raises a DWELL access in the first cycle after it
++  // and holds that through a second host reset, 2 raises the DWELL access two
++  // edges into the reset and 3 in the first cycle after it. Variant 4 has no
++  // reset and times the undisturbed accesses.
++  localparam int BUSY_RESUME = 12;
++  localparam logic [7:0] REG_VALID = 8'h09;
++
++  realtime busy_held_low [2] = '{1.0e9, 1.0e9};
++  realtime busy_held_high [2] = '{-1.0e9, -1.0e9};
++  realtime busy_access_low = 1.0e9;
++  realtime busy_access_high = -1.0e9;
++  int busy_points = 0;
++  realtime busy_first = 1.0e9;
++  realtime busy_last = -1.0e9;
++  int busy_edge_first = 1000;
++  int busy_edge_last = -1;
++  realtime busy_low = 1.0e9;
++  realtime busy_high = -1.0e9;
++
++  // Acknowledge window after the sample clocks run again. The core is idle a
++  // few clk_core cycles after it has run the held write, because the host
++  // reset has withdrawn the request. The host side then passes a request at
++  // the third rising clk_cfg edge and acknowledges a held request that passed
++  // at the fourth, as at the fifth and sixth edges after rst_cfg_n rises, of
++  // which the third is the first out of reset. An undisturbed acknowledge
++  // rises at the third edge after the core has run the write. So a held
++  // request that passed before the reset is acknowledged 1 or 2 cycles after
++  // the undisturbed write would be, one passed after the reset at the same
++  // edge, and a new DWELL access 0 or 1 cycle plus its own time from the
++  // passing edge to cfg_ack after it.
++  task automatic busy_window(input int kind, input int variant, input int position, output realtime low,
++                             output realtime high);
++    low = busy_held_low[kind];
++    high = busy_held_high[kind];
++    if (variant != 0) begin
++      low += busy_access_low;
++      high += PORT_CYCLE + busy_access_high;
++    end else if (position >= 3) begin
++      low += PORT_CYCLE;
++      high += 2.0 * PORT_CYCLE;
++    end else if (position > 0) begin
++      high += 2.0 * PORT_CYCLE;
++    end
++  endtask
++
++  // One point: argument bit 0 the held write (STATE_CMD, VALID), bits 3:1
++  // the variant, bit 4 a DWELL write in place of a read, and bit 7 ends the
++  // sweep with its summary. Data bits 15:0 the written value, 20:16 position,
++  // 26:21 offset and 31:27 the reset length.
++  task automatic port_busy(input logic [7:0] argument, input logic [31:0] field);
++    int kind;
++    int variant;
++    bit new_write;
++    int position;
++    real offset;
++    int length;
++    logic [7:0] address;
++    logic [31:0] data;
++    logic [31:0] dwell;
++    logic [31:0] value;
++    logic [31:0] read_data;
++    logic [31:0] expected_data;
++    bit acknowledged;
++    int acks;
++    int cycles;
++    int guard;
++    int edge_count;
++    realtime request_time;
++    realtime ack_time;
++    realtime resume_time;
++    realtime after;
++    realtime low;
++    realtime high;
++    string access;
++    string point;
++    string outcome;
++    kind = argument[0];
++    variant = argument[3:1];
++    new_write = argument[4];
++    address = kind ? REG_VALID : REG_STATE_CMD;
++    data = {16'h0, field[15:0]};
++    position = field[20:16];
++    offset = field[26:21];
++    length = field[31:27];
++    access = "STATE_CMD write";
++    if (kind)
++      access = "VALID write";
++    if (stream_go) begin
++      fail("busy core: the sample clocks are running");
++      return;
++    end
++    reg_read(PORT_REGISTER, dwell);
++
++    // undisturbed DWELL accesses and held write
++    if (variant == 4) begin
++      point = $sformatf("undisturbed %s", access);
++      for (int write = 0; write < 2; write++) begin
++        port_access(write, PORT_REGISTER, dwell, 0, acknowledged, value, request_time, ack_time);
++        after = ack_time - (request_time - 1.0 + 2.0 * PORT_CYCLE);
++        if (after < busy_access_low)
++          busy_access_low = after;
++        if (after > busy_access_high)
++          busy_access_high = after;
++      end
++      acks = hold_acks;
++      fork
++        port_access(1'b1, address, data, 0, acknowledged, read_data, request_time, ack_time);
++        begin
++          @(posedge clk_cfg);
++          repeat (BUSY_RESUME) @(posedge clk_cfg);
++          #2.0;
++          resume_time = $realtime;
++          run_free();
++        end
++      join
++      after = ack_time - resume_time;
++      if (ack_time < resume_time) begin
++        fail($sformatf("%s: acknowledged while the sample clocks were stopped in the swap", point));
++      end else begin
++        if (after < busy_held_low[kind])
++          busy_held_low[kind] = after;
++        if (after > busy_held_high[kind])
++          busy_held_high[kind] = after;
++      end
++      edge_count = -1;
++    end else begin
++      point = $sformatf("%s, variant %0d: host reset of %0d cycles at %0.1f ns after edge %0d", access, variant,
++                        length, offset, position);
++      acks = hold_acks;
++      fork
++        begin
++          @(posedge clk_cfg);
++          #1;
++          cfg_req = 1'b1;
++          cfg_we = 1'b1;
++          cfg_addr = address;
++          cfg_wdata = data;
++          request_time = $realtime;
++          if (variant != 0) begin
++            wait (rst_cfg_n === 1'b0);
++            cfg_req = 1'b0;
++            if (variant == 2) begin
++              repeat (2) @(posedge clk_cfg);
++            end else begin
++              wait (rst_cfg_n === 1'b1);
++              @(posedge clk_cfg);
++            end
++            #1;
++            cfg_req = 1'b1;
++            cfg_we = new_write;
++            cfg_addr = PORT_REGISTER;
++            cfg_wdata = PORT_NEW_VALUE;
++            request_time = $realtime;
++          end
++          cycles = 0;
++          do begin
++            @(posedge clk_cfg);
++            cycles++;
++            if (cycles > CFG_TIMEOUT) begin
++              fail($sformatf("%s: no acknowledge", point));
++              finish_run();
++            end
++          end while (cfg_ack !== 1'b1);
++          read_data = cfg_rdata;
++          ack_time = $realtime - PORT_CYCLE;
++          #1;
++          cfg_req = 1'b0;
++          while (cfg_ack !== 1'b0) begin
++            @(posedge clk_cfg);
++            cycles++;
++            if (cycles > 2 * CFG_TIMEOUT) begin
++              fail($sformatf("%s: acknowledge stays high", point));
++              finish_run();
++            end
++          end
++        end
++        begin
++          @(posedge clk_cfg);
++          #(position * PORT_CYCLE + offset);
++          rst_cfg_n = 1'b0;
++          #(length * PORT_CYCLE);
++          rst_cfg_n = 1'b1;
++          if (variant == 1) begin
++            repeat (3) @(posedge clk_cfg);
++            #(offset);
++            rst_cfg_n = 1'b0;
++            #(length * PORT_CYCLE);
++            rst_cfg_n = 1'b1;
++          end
++          repeat (BUSY_RESUME) @(posedge clk_cfg);
++          #2.0;
++          resume_time = $realtime;
++          run_free();
++        end
++      join
++      edge_count = ack_edge;
++    end
++
++    // the blank after the swap, and any acknowledge after the one taken
++    guard = 0;
++    while (sw_settle !== 1'b0) begin
++      @(posedge clk_core);
++      guard++;
++      if (guard > 20000) begin
++        fail($sformatf("%s: the blank does not end", point));
++        break;
++      end
++    end
++    repeat (30) @(posedge clk_cfg);
++    acks = hold_acks - acks;
++    after = ack_time - resume_time;
++    if (variant != 4) begin
++      expected_data = variant != 0 && !new_write ? dwell : 32'h0;
++      if (acks != 1)
++        fail($sformatf("%s: %0d acknowledges, expected 1", point, acks));
++      if (ack_time < resume_time)
++        fail($sformatf("%s: acknowledged at rising clk_cfg edge %0d after rst_cfg_n rose, %0.1f ns before the sample clocks ran again, with the core still busy in the swap",
++                       point, edge_count, resume_time - ack_time));
++      if (read_data !== expected_data)
++        fail($sformatf("%s: acknowledged with cfg_rdata %08h, expected %08h", point, read_data, expected_data));
++      busy_window(kind, variant, position, low, high);
++      if (low < busy_low)
++        busy_low = low;
++      if (high > busy_high)
++        busy_high = high;
++      if (busy_held_high[kind] < busy_held_low[kind])
++        fail($sformatf("%s: no undisturbed %s to compare with", point, access));
++      else if (after < low)
++        fail($sformatf("%s: acknowledged %0.1f ns after the sample clocks ran again, before %0.1f ns, earlier than the core can be idle after the swap and the held write (undisturbed %0.1f to %0.1f ns)",
++                       point, after, low, busy_held_low[kind], busy_held_high[kind]));
++      else if (after > high)
++        fail($sformatf("%s: acknowledged %0.1f ns after the sample clocks ran again, after %0.1f ns, later than the core being idle allows (undisturbed %0.1f to %0.1f ns)",
++                       point, after, high, busy_held_low[kind], busy_held_high[kind]));
++      if (variant != 0 && new_write) begin
++        reg_read(PORT_REGISTER, value);
++        if (value !== PORT_NEW_VALUE)
++          fail($sformatf("%s: DWELL reads %05h after the write", point, value));
++      end
++    end
++
++    // summary of the sweep
++    busy_points++;
++    if (after < busy_first)
++      busy_first = after;
++    if (after > busy_last)
++      busy_last = after;
++    if (edge_count < busy_edge_first)
++      busy_edge_first = edge_count;
++    if (edge_count > busy_edge_last)
++      busy_edge_last = edge_count;
++    if (!argument[7])
++      return;
++    if (variant == 0)
++      outcome = "write kept";
++    else if (new_write)
++      outcome = "DWELL write";
++    else
++      outcome = "DWELL read";
++    if (variant == 4)
++      $display("undisturbed %s held in a stopped swap: acknowledged %0.1f to %0.1f ns after the sample clocks ran again in %0d points, DWELL accesses %0.1f to %0.1f ns after their passing edge",
++               access, busy_first, busy_last, busy_points, busy_access_low, busy_access_high);
++    else
++      $display("%s, variant %0d (%s), host reset of %0d cycles: %0d points, each acknowledged once, %0.1f to %0.1f ns after the sample clocks ran again at edge %0d (allowed %0.1f to %0.1f), at rising clk_cfg edges %0d to %0d after rst_cfg_n rose",
++               access, variant, outcome, length, busy_points, busy_first, busy_last, BUSY_RESUME, busy_low, busy_high,
++               busy_edge_first, busy_edge_last);
++    busy_points = 0;
++    busy_first = 1.0e9;
++    busy_last = -1.0e9;
++    busy_edge_first = 1000;
++    busy_edge_last = -1;
++    busy_low = 1.0e9;
++    busy_high = -1.0e9;
++  endtask
++
    // A core reset and a stream reset, each low over its own span of clk_core
    // cycles, with both sample clocks running
    task automatic stale_resets(input bit reference_side, input logic [31:0] field);
-@@ -1603,6 +2402,18 @@
+@@ -1603,6 +2684,21 @@
        CALL_STALE_RESETS: begin
          stale_resets(address[0], data);
        end
@@ -889,10 +1171,13 @@
 +      CALL_PORT_EARLIEST: begin
 +        port_earliest(address, data);
 +      end
++      CALL_PORT_BUSY: begin
++        port_busy(address, data);
++      end
        default: begin
          fail($sformatf("unknown action %0d", action));
        end
-@@ -2155,7 +2966,9 @@
+@@ -2155,7 +3251,9 @@
  
      // All resets together at their minimum length. reset_all starts from
      // whatever state the block powers up in, with the clocks running.

@@ -98,7 +98,7 @@
       "+test=reset_all,port_core_reset_write,port_repeat,port_bridge,port_held_acked +seed=2",
       "+test=reset_transfer,swap_restart_ref +seed=1",
       "+test=port_power_up_held,acquire_cold,acquire_short,acquire_idle +seed=1",
-      "+test=port_power_up,acquire_muted,acquire_switch,acquire_any_peak,port_earliest +seed=1"
+      "+test=port_power_up,acquire_muted,acquire_switch,acquire_any_peak,port_earliest,port_busy +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2490,6 +2490,72 @@ def case_port_earliest():
     return case
 
 
+# Requests that meet a busy core after the host reset. Each point stops the
+# sample clocks in the swap of port_swap, which holds a STATE_CMD or VALID
+# write past the fifth clk_cfg edge after rst_cfg_n rises. The variants as the
+# bench numbers them: the write kept high through the reset, a DWELL access
+# raised after the reset and held through a second one, raised in the reset,
+# raised after it, and undisturbed points that time the accesses.
+CALL_PORT_BUSY = 37
+BUSY_KEPT = 0
+BUSY_HELD = 1
+BUSY_IN_RESET = 2
+BUSY_AFTER = 3
+BUSY_UNDISTURBED = 4
+BUSY_WRITES = ((STATE_CMD, 1), (VALID, PORT_VALID))
+BUSY_OFFSETS = (2, 20, 38)
+# The write passes at edge 2, so a reset at position 0 comes before the pass
+# and one from position 3 on after it. A new access needs the core busy, so
+# its resets come after the pass.
+BUSY_KEPT_POSITIONS = (0, 1, 2, 3, 4, 6, 10)
+BUSY_NEW_POSITIONS = (3, 6, 10)
+BUSY_UNDISTURBED_POINTS = 4
+
+
+def busy_point(case, address, data, variant, position=0, offset=0, length=0, new_write=False, last=False):
+    port_swap(case)
+    # No switch while the streams run free after the access
+    case.write(DWELL, 60000)
+    argument = (last << 7) | (new_write << 4) | (variant << 1) | (address == VALID)
+    field = (length << 27) | (offset << 21) | (position << 16) | data
+    port_call(case, CALL_PORT_BUSY, field, argument)
+    case.block.write(address, data)
+    if variant in (BUSY_HELD, BUSY_IN_RESET, BUSY_AFTER) and new_write:
+        case.block.write(DWELL, 0xC3C3C)
+    case.sync(case.n + 3000)
+    case.write(CTRL, 0)
+    port_swap_words(case)
+    case.read(DWELL)
+
+
+def busy_sweep(case, address, data, variant, positions, length, new_write=False):
+    points = [(position, offset) for position in positions for offset in BUSY_OFFSETS]
+    for index, (position, offset) in enumerate(points):
+        busy_point(case, address, data, variant, position, offset, length, new_write, index == len(points) - 1)
+
+
+def case_port_busy():
+    """Review row E29: a request that meets the core still busy after
+    rst_cfg_n is passed or acknowledged only once the core is idle, later than
+    the fifth and sixth clk_cfg edges after the reset."""
+    case = Case("port_busy")
+    case.load_coefficients()
+    case.valid_from(1000)
+    for address, data in BUSY_WRITES:
+        for point in range(BUSY_UNDISTURBED_POINTS):
+            busy_point(case, address, data, BUSY_UNDISTURBED, last=point == BUSY_UNDISTURBED_POINTS - 1)
+    for length in (PORT_HOST_SHORTEST, PORT_HOST_LONGER):
+        for address, data in BUSY_WRITES:
+            busy_sweep(case, address, data, BUSY_KEPT, BUSY_KEPT_POSITIONS, length)
+    # A DWELL read after a held STATE_CMD and a DWELL write after a held VALID write
+    for variant in (BUSY_HELD, BUSY_IN_RESET, BUSY_AFTER):
+        for length in (PORT_HOST_SHORTEST, PORT_HOST_LONGER):
+            for address, data in BUSY_WRITES:
+                busy_sweep(case, address, data, variant, BUSY_NEW_POSITIONS, length, new_write=address == VALID)
+    case.finish()
+    return case
+
+
 def port_idle_check_after(case):
     """The registers that a held sweep leaves, and the reset values of the rest."""
     for address in (0x00, CTRL, DWELL, STATE_ADDR, STATE_LO, STATE_HI, VALID):
@@ -2568,7 +2634,7 @@ CASES = [case_workload, case_switch, case_swap, case_track, case_capture_stall, 
          case_port_swap_core_reset, case_port_swap_cfg_reset, case_stale_overlap,
          case_port_held_write, case_port_held_read, case_port_held_switch, case_port_repeat,
          case_port_bridge, case_port_held_core, case_port_power_up, case_port_power_up_held,
-         case_port_held_acked, case_port_earliest]
+         case_port_held_acked, case_port_earliest, case_port_busy]
 
 
 def main():
