@@ -18,9 +18,10 @@ holds:
   of the passed request, ``request_passed``, are outside the host side's
   reset, and a held request that was passed is acknowledged with
   ``cfg_rdata`` 0 once the core is idle and not passed again;
-- ten new bench cases from the model in the same twelve runs, five of
+- eleven new bench cases from the model in the same twelve runs, six of
   which fail on release 2.0, E17's ``port_held_switch`` among them (eight
-  in run 20, and two more for review rows E27 and E29 in run 21);
+  in run 20, two more for review rows E27 and E29 in run 21, and
+  ``port_busy`` for E29's busy core in run 23);
 - the metal-only ECO stage (``make eco3``): 23 edits written out by hand
   (``eco/eco3_edits.tcl``) that wire six cells of spare cluster 39 (a scan
   flop, two inverters, an o21ai, a mux2 and a buffer) into the port and
@@ -46,10 +47,11 @@ Status
     stand-in, ``make eco3-cones``, runs the data-pin logic of all 88 product
     registers of taps 0 and 1 in the final netlist and in the synthesis on
     every value of its 41 inputs and finds it equal (run 22). In the release
-    run of all five configurations (run 21, on a clean checkout of commit
-    108ab44) every other check of
-    2.1 passed with the figures of its record, and releases 1.0 to 2.0
-    passed unchanged.
+    runs of all five configurations (run 21, on a clean checkout of commit
+    108ab44, and run 23, on bc358c6 on another machine, where sign-off 1.6d
+    left the same 75 registers undecided) every other check of 2.1 passed
+    with the figures of its record, and releases 1.0 to 2.0 passed
+    unchanged.
 
 Known limits of release 2.1
     Those of release 2.0 below, but for the rule that the host must drop

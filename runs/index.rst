@@ -32,6 +32,7 @@ Run    Date        EQ_TAPS  Stage reached        WNS     TNS    Hold    Overflow
 20     2026-12-24  3        2.1, equiv open      +0.223  0.000  +0.090  0         0      922,840
 21     2026-12-24  3        release run, all 5   +0.223  0.000  +0.090  0         0      see 21
 22     2026-12-25  3        2.1, equiv stand-in  +0.223  0.000  +0.090  0         0      922,840
+23     2026-12-25  3        release run, all 5   +0.223  0.000  +0.090  0         0      see 23
 =====  ==========  =======  ===================  ======  =====  ======  ========  =====  ========
 
 From run 05 on, the figures are sign-off's, on extracted parasitics, and the
@@ -67,3 +68,4 @@ Records
    20_eco3
    21_release
    22_equiv_stand_in
+   23_release
