@@ -164,7 +164,7 @@ CI
 --
 
 ``.ci/run`` on a clean clone of c43af65, with an empty HOME, passed in 622 s,
-beside the release run.
+beside the release run, and on a clean clone of 63b5152, which adds this record, in 505 s alone.
 
 Not done
 --------
