@@ -1,5 +1,5 @@
 # ECO 3 on the routed database of release 2.0, metal-only: the sources patched from
-# rtl/ and tb/, their synthesis in a tree of its own, the hand edits that wire spare
+# release 2.0's rtl/ and tb/, their synthesis in a tree of its own, the hand edits that wire spare
 # cells, and the GDS, views and checks of the result
 
 ECO3 = build/eco3
@@ -8,7 +8,7 @@ ECO3_EDITS = eco/eco3_edits.tcl
 ECO3_MAP = eco/eco3_registers.txt
 ECO3_START = $(R2_BUILD)/eco
 ECO3_TREE = $(ECO3)/tree
-ECO3_RTL = $(addprefix $(ECO3)/src/rtl/,$(notdir $(wildcard rtl/*.sv)))
+ECO3_RTL = $(addprefix $(ECO3)/src/rtl/,$(notdir $(wildcard $(R2_SOURCES)/rtl/*.sv)))
 
 .PHONY: eco3-src eco3-synth eco3-edits eco3-edits-bad eco3 eco3-final eco3-tree
 ECO3_SIGNOFF_FLAGS ?= --release
@@ -25,13 +25,13 @@ $(ECO3_START)/lestes_orx.def: | r2-tree
 	$(R2_MAKE) eco
 
 # The patch applies to copies of release 2.0's RTL and bench.
-$(ECO3)/src/inputs.sha256: $(wildcard rtl/*.sv) tb/lestes_orx_tb.sv $(ECO3_PATCH) FORCE
+$(ECO3)/src/inputs.sha256: $(wildcard $(R2_SOURCES)/rtl/*.sv) $(R2_SOURCES)/tb/lestes_orx_tb.sv $(ECO3_PATCH) FORCE
 	$(call input_stamp,patch -p1)
 
 $(ECO3)/src/applied: $(ECO3)/src/inputs.sha256
 	rm -rf $(ECO3)/src/rtl $(ECO3)/src/tb
 	mkdir -p $(ECO3)/src
-	cp -r rtl tb $(ECO3)/src/
+	cp -r $(R2_SOURCES)/rtl $(R2_SOURCES)/tb $(ECO3)/src/
 	cd $(ECO3)/src && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(ECO3_PATCH) > patch.log \
 	  || { cat patch.log; exit 1; }
 	@grep -c "^patching file" $(ECO3)/src/patch.log | sed 's/^/eco3: patched files: /'

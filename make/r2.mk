@@ -1,12 +1,13 @@
 # Release 2.0, built by this Makefile's own targets in a tree of its own, build/r2. The
-# tree links the project's files, with rtl/ and tb/ the current sources, the scripts of
+# tree links the project's files, with rtl/ and tb/ those of releases/2.0, the scripts of
 # flow/r2 in place of those of flow/ that they replace, and the 2.0 synthesis script and
 # proof job of tools/ in place of release 1.0's. Its build folder, build/r2/build, holds
 # every stage, so that nothing of releases 1.0 to 1.2 is read or written there.
 
 R2 = build/r2
 R2_BUILD = $(R2)/build
-R2_LINKS = Makefile make scripts constraints tests model eco doc design.json signoff rtl tb
+R2_LINKS = Makefile make scripts constraints tests model eco doc signoff
+R2_SOURCES = releases/2.0
 R2_TOOL_REPLACED = synth.tcl:synth_r2.tcl
 R2_FLOW = $(sort $(notdir $(wildcard flow/*.tcl) $(wildcard flow/r2/*.tcl)))
 R2_SETTINGS = R10_SRC=. FEED_POINTS=signoff/lestes_orx_r2.feed.toml FLOW_CHECK_OPTIONS="$(R2_FLOW_CHECK_OPTIONS)" \
@@ -27,6 +28,8 @@ R2_FLOW_CHECK_OPTIONS = --spares 'spare_*' --facing tap=north
 r2-tree:
 	@mkdir -p $(R2_BUILD) $(R2)/tools $(R2)/flow
 	@for item in $(R2_LINKS); do ln -sfn $(CURDIR)/$$item $(R2)/$$item; done
+	@for item in rtl tb; do ln -sfn $(CURDIR)/$(R2_SOURCES)/$$item $(R2)/$$item; done
+	@rm -f $(R2)/design.json
 	@rm -f $(R2)/tools/* $(R2)/flow/*
 	@for file in $(notdir $(wildcard tools/*)); do ln -s $(CURDIR)/tools/$$file $(R2)/tools/$$file; done
 	@for pair in $(R2_TOOL_REPLACED); do ln -sfn $(CURDIR)/tools/$${pair#*:} $(R2)/tools/$${pair%%:*}; done

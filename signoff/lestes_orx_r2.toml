@@ -2,7 +2,7 @@
 # outline; the limits are the specification's
 name = "lestes_orx-r2"
 include = ["signoff/lestes_orx.limits.toml", "signoff/lestes_orx_r2.feed.toml"]
-design = "design.json"
+design = "releases/2.0/design.json"
 
 [files]
 synth = "build/r2/build/synth/lestes_orx.v"

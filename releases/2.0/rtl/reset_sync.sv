@@ -1,0 +1,24 @@
+// Reset synchronizer, asserted at once and released after two edges
+`default_nettype none
+
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n_async,
+  output logic rst
+);
+
+  logic [1:0] stages;
+
+  always_ff @(posedge clk or negedge rst_n_async) begin
+    if (!rst_n_async) begin
+      stages <= 2'b11;
+    end else begin
+      stages <= {stages[0], 1'b0};
+    end
+  end
+
+  assign rst = stages[1];
+
+endmodule
+
+`default_nettype wire
