@@ -18,6 +18,7 @@
   "rtl/ref_select.sv",
   "rtl/ref_window.sv",
   "rtl/reset_sync.sv",
+  "rtl/reset_tree.sv",
   "rtl/residual.sv",
   "rtl/restart_control.sv",
   "rtl/sample_encode.sv",
@@ -34,8 +35,8 @@
  "clocks": [
   {
    "port": "clk_core",
-   "period_ns": 7.272,
-   "target_ns": 7.272
+   "period_ns": 6.51,
+   "target_ns": 6.51
   },
   {
    "port": "clk_ref",
@@ -93,12 +94,12 @@
    "+test=track,swap_restart_obs +seed=1",
    "+test=capture_stall,meet,swap_reset_core,acquire_end_dwell,stale_overlap +seed=1",
    "+test=reset_core,acquire_lock_meet,acquire_end_swap,port_core_reset_read,port_swap_core_reset +seed=1",
-   "+test=reset_ref,reset_cfg,restart_words,stop_ref_fill,stop_ref_short,stop_obs,port_cfg_reset,port_swap_cfg_reset +seed=1",
-   "+test=reset_obs,acquire_reset_obs,hold_ref,hold_obs +seed=1",
-   "+test=reset_all,port_core_reset_write +seed=2",
+   "+test=reset_ref,reset_cfg,restart_words,stop_ref_fill,stop_ref_short,stop_obs,port_cfg_reset,port_swap_cfg_reset,port_held_write,port_held_read,port_held_switch +seed=1",
+   "+test=reset_obs,acquire_reset_obs,hold_ref,hold_obs,port_held_core +seed=1",
+   "+test=reset_all,port_core_reset_write,port_repeat,port_bridge,port_held_acked +seed=2",
    "+test=reset_transfer,swap_restart_ref +seed=1",
-   "+test=acquire_cold,acquire_short,acquire_idle +seed=1",
-   "+test=acquire_muted,acquire_switch,acquire_any_peak +seed=1"
+   "+test=port_power_up_held,acquire_cold,acquire_short,acquire_idle +seed=1",
+   "+test=port_power_up,acquire_muted,acquire_switch,acquire_any_peak,port_earliest,port_busy +seed=1"
   ]
  },
  "spec": "doc/specification.rst",

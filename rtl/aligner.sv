@@ -14,7 +14,7 @@ module aligner #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
-  input  logic                  test_mode,
+  input  logic                  gate_test_enable,
   input  logic                  obs_avail,
   output logic                  obs_pop,
   input  logic [31:0]           obs_rdata,
@@ -304,7 +304,7 @@ module aligner #(
   ref_window u_window (
     .clk(clk),
     .rst(rst),
-    .test_mode(test_mode),
+    .gate_test_enable(gate_test_enable),
     .stream_run(stream_run),
     .next_newest(next_newest),
     .reseek(load),
@@ -333,7 +333,7 @@ module aligner #(
   clock_gate u_land_gate (
     .clk(clk),
     .enable(f_valid[1] || rst),
-    .test_enable(test_mode),
+    .test_enable(gate_test_enable),
     .gated_clk(land_clk)
   );
 
@@ -425,7 +425,7 @@ module aligner #(
     clock_gate u_gate (
       .clk(clk),
       .enable(f_valid[stage - 1] || rst),
-      .test_enable(test_mode),
+      .test_enable(gate_test_enable),
       .gated_clk(stage_clk)
     );
 
@@ -443,7 +443,7 @@ module aligner #(
   fd_filter u_filter (
     .clk(clk),
     .rst(rst),
-    .test_mode(test_mode),
+    .gate_test_enable(gate_test_enable),
     .in_valid(f_valid[5]),
     .mid_valid(f_valid[6]),
     .word0(word0),
@@ -459,7 +459,7 @@ module aligner #(
   coef_store u_coef (
     .clk(clk),
     .rst(rst),
-    .test_mode(test_mode),
+    .gate_test_enable(gate_test_enable),
     .bank_set(bank_set),
     .bank_set_index(bank_set_index),
     .bank_set_phase(bank_set_phase),
@@ -494,7 +494,7 @@ module aligner #(
   equalizer #(.EQ_TAPS(EQ_TAPS)) u_equalizer (
     .clk(clk),
     .rst(rst),
-    .test_mode(test_mode),
+    .gate_test_enable(gate_test_enable),
     .advance(advance),
     .hold(sweep_taps_off),
     .x_in(x_front),
@@ -507,7 +507,7 @@ module aligner #(
   residual u_residual (
     .clk(clk),
     .rst(rst),
-    .test_mode(test_mode),
+    .gate_test_enable(gate_test_enable),
     .restart(restart),
     .advance(advance),
     .adapt_in(adapt),
@@ -529,7 +529,7 @@ module aligner #(
   lms_update #(.EQ_TAPS(EQ_TAPS)) u_lms (
     .clk(clk),
     .rst(rst),
-    .test_mode(test_mode),
+    .gate_test_enable(gate_test_enable),
     .restart(restart),
     .advance(advance),
     .adapt_in(adapt || sweep_accumulate),
@@ -559,7 +559,7 @@ module aligner #(
   delay_tracker u_tracker (
     .clk(clk),
     .rst(rst),
-    .test_mode(test_mode),
+    .gate_test_enable(gate_test_enable),
     .restart(restart),
     .advance(advance),
     .adapt_in(adapt),
@@ -599,7 +599,7 @@ module aligner #(
   delay_sweep #(.EQ_TAPS(EQ_TAPS)) u_sweep (
     .clk(clk),
     .rst(rst),
-    .test_mode(test_mode),
+    .gate_test_enable(gate_test_enable),
     .restart(restart),
     .acquire(acquire),
     .in_sequence((adapt_allow || blanking) && !swapping),

@@ -11,7 +11,7 @@ module capture #(
 ) (
   input  logic        clk,
   input  logic        rst,
-  input  logic        test_mode,
+  input  logic        gate_test_enable,
   input  logic        capture_enable,
   input  logic        stream_run,
   input  logic        load,
@@ -170,7 +170,7 @@ module capture #(
     clock_gate u_pin_gate (
       .clk(clk),
       .enable(pin_enable[bank]),
-      .test_enable(test_mode),
+      .test_enable(gate_test_enable),
       .gated_clk(pin_clk[bank])
     );
 

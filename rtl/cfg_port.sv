@@ -8,6 +8,9 @@
 // clear withdraws its request, and once the core is idle after its reset it
 // acknowledges the dropped access with read data 0, so the access never runs
 // after the reset and no acknowledge comes while the core is in reset.
+// The request pin and the record of a passed request are outside the host
+// side's reset, so that a request that the host holds through that reset is
+// acknowledged with read data 0 once the core is idle and not passed again.
 `default_nettype none
 
 module cfg_port (
@@ -47,16 +50,31 @@ module cfg_port (
   logic [1:0]  core_state_sync;
   logic        command_req_sync;
   logic [31:0] read_hold;
+  logic        request_passed;
+
+  // The request pin is sampled in the host side's reset too, so that the
+  // record below sees a request dropped during the reset.
+  always_ff @(posedge clk_cfg) begin
+    req_q <= cfg_req;
+  end
+
+  // Set while the request that the host holds has been passed, and cleared
+  // once the host drops it. It has no reset, because it must carry a passed
+  // request across rst_cfg_n. It follows command_req, which the core sees,
+  // since a reset that falls at the passing edge may reach command_req and
+  // waiting on different sides of that edge. At power-up with cfg_req high it
+  // starts random.
+  always_ff @(posedge clk_cfg) begin
+    request_passed <= req_q && (request_passed || command_req);
+  end
 
   // host pins
   always_ff @(posedge clk_cfg) begin
     if (rst_cfg) begin
-      req_q <= 1'b0;
       we_q <= 1'b0;
       addr_q <= '0;
       wdata_q <= '0;
     end else begin
-      req_q <= cfg_req;
       we_q <= cfg_we;
       addr_q <= cfg_addr;
       wdata_q <= cfg_wdata;
@@ -81,8 +99,12 @@ module cfg_port (
       cfg_ack <= 1'b0;
       cfg_rdata <= '0;
     end else begin
+      // A held request that was passed before a reset is not passed again. The
+      // host side only waits, and acknowledges it as a dropped access.
       if (req_q && !waiting && !cfg_ack && core_state_sync == CORE_IDLE) begin
-        command_req <= 1'b1;
+        if (!request_passed) begin
+          command_req <= 1'b1;
+        end
         command_we <= we_q;
         command_addr <= addr_q;
         command_wdata <= wdata_q;

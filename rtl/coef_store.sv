@@ -9,7 +9,7 @@
 module coef_store (
   input  logic        clk,
   input  logic        rst,
-  input  logic        test_mode,
+  input  logic        gate_test_enable,
   input  logic        bank_set,
   input  logic        bank_set_index,
   input  logic [5:0]  bank_set_phase,
@@ -122,7 +122,7 @@ module coef_store (
   clock_gate u_land_gate (
     .clk(clk),
     .enable(op_fetch[1] || op_host[1] || rst),
-    .test_enable(test_mode),
+    .test_enable(gate_test_enable),
     .gated_clk(land_clk)
   );
 

@@ -12,7 +12,7 @@ module delay_sweep #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
-  input  logic                  test_mode,
+  input  logic                  gate_test_enable,
   input  logic                  restart,
   input  logic                  acquire,
   input  logic                  in_sequence,
@@ -249,7 +249,7 @@ module delay_sweep #(
   clock_gate u_timeout_gate (
     .clk(clk),
     .enable((advance && running && dwell_pair) || start || rst),
-    .test_enable(test_mode),
+    .test_enable(gate_test_enable),
     .gated_clk(timeout_clk)
   );
 
@@ -328,7 +328,7 @@ module delay_sweep #(
   clock_gate u_magnitude_gate (
     .clk(clk),
     .enable(reading || rst),
-    .test_enable(test_mode),
+    .test_enable(gate_test_enable),
     .gated_clk(magnitude_clk)
   );
 
@@ -349,7 +349,7 @@ module delay_sweep #(
   clock_gate u_sum_gate (
     .clk(clk),
     .enable(stage2 || rst),
-    .test_enable(test_mode),
+    .test_enable(gate_test_enable),
     .gated_clk(sum_clk)
   );
 
@@ -367,7 +367,7 @@ module delay_sweep #(
   clock_gate u_best_gate (
     .clk(clk),
     .enable((stage3 && greater) || start || rst),
-    .test_enable(test_mode),
+    .test_enable(gate_test_enable),
     .gated_clk(best_clk)
   );
 
@@ -386,7 +386,7 @@ module delay_sweep #(
   clock_gate u_total_gate (
     .clk(clk),
     .enable(stage3 || start || rst),
-    .test_enable(test_mode),
+    .test_enable(gate_test_enable),
     .gated_clk(total_clk)
   );
 
@@ -432,7 +432,7 @@ module delay_sweep #(
   clock_gate u_center_gate (
     .clk(clk),
     .enable((copy && best_changed) || normalizing || rst),
-    .test_enable(test_mode),
+    .test_enable(gate_test_enable),
     .gated_clk(center_clk)
   );
 

@@ -11,7 +11,7 @@
 module delay_tracker (
   input  logic                      clk,
   input  logic                      rst,
-  input  logic                      test_mode,
+  input  logic                      gate_test_enable,
   input  logic                      restart,
   input  logic                      advance,
   input  logic                      adapt_in,
@@ -144,7 +144,7 @@ module delay_tracker (
   clock_gate u_gate (
     .clk(clk),
     .enable(advance || busy || rst),
-    .test_enable(test_mode),
+    .test_enable(gate_test_enable),
     .gated_clk(pipe_clk)
   );
 

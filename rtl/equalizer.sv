@@ -11,7 +11,7 @@ module equalizer #(
 ) (
   input  logic                        clk,
   input  logic                        rst,
-  input  logic                        test_mode,
+  input  logic                        gate_test_enable,
   input  logic                        advance,
   input  logic                        hold,
   input  logic [31:0]                 x_in,
@@ -47,7 +47,7 @@ module equalizer #(
   clock_gate u_gate (
     .clk(clk),
     .enable(advance || rst),
-    .test_enable(test_mode),
+    .test_enable(gate_test_enable),
     .gated_clk(step_clk)
   );
 

@@ -4,7 +4,7 @@
 module fd_filter (
   input  logic        clk,
   input  logic        rst,
-  input  logic        test_mode,
+  input  logic        gate_test_enable,
   input  logic        in_valid,
   input  logic        mid_valid,
   input  logic [31:0] word0,
@@ -66,7 +66,7 @@ module fd_filter (
   clock_gate u_first_gate (
     .clk(clk),
     .enable(in_valid || rst),
-    .test_enable(test_mode),
+    .test_enable(gate_test_enable),
     .gated_clk(first_clk)
   );
 
@@ -109,7 +109,7 @@ module fd_filter (
   clock_gate u_second_gate (
     .clk(clk),
     .enable(mid_valid || rst),
-    .test_enable(test_mode),
+    .test_enable(gate_test_enable),
     .gated_clk(second_clk)
   );
 

@@ -38,10 +38,11 @@ module lestes_orx #(
   localparam int FRONT_CYCLES = 7;
   localparam int CAPTURE_LAG = 3;
 
-  logic rst_core;
+  logic rst_core_sync;
   logic rst_ref;
   logic rst_obs;
   logic rst_cfg;
+  logic gate_test_enable;
 
   logic        hold;
   logic        stream_run;
@@ -141,11 +142,36 @@ module lestes_orx #(
   logic [31:0] cap_drops;
   logic        cap_drops_clear;
 
+  // Clock gates open in shift alone. In capture (test_mode high, scan_en low) they follow
+  // their enables as in functional operation.
+  assign gate_test_enable = scan_en & test_mode;
+
   // resets
   reset_sync u_rst_core (
     .clk(clk_core),
     .rst_n_async(rst_core_n),
-    .rst(rst_core)
+    .rst(rst_core_sync)
+  );
+
+  // The core reset reaches several thousand registers, so it is registered once more
+  // beside each unit. Every core register therefore enters and leaves reset one cycle later.
+  localparam int CORE_LEAVES = 9;
+  localparam int LEAF_RESTART = 0;
+  localparam int LEAF_OBS = 1;
+  localparam int LEAF_REF = 2;
+  localparam int LEAF_ALIGNER = 3;
+  localparam int LEAF_SEQUENCER = 4;
+  localparam int LEAF_STATE = 5;
+  localparam int LEAF_CAPTURE = 6;
+  localparam int LEAF_PORT = 7;
+  localparam int LEAF_REGS = 8;
+
+  logic [CORE_LEAVES-1:0] rst_core;
+
+  reset_tree #(.LEAVES(CORE_LEAVES)) u_rst_core_tree (
+    .clk(clk_core),
+    .rst(rst_core_sync),
+    .leaves(rst_core)
   );
 
   reset_sync u_rst_ref (
@@ -169,7 +195,7 @@ module lestes_orx #(
   // stream memories
   restart_control u_restart (
     .clk(clk_core),
-    .rst(rst_core),
+    .rst(rst_core[LEAF_RESTART]),
     .ref_request(ref_request),
     .ref_ack(ref_ack),
     .obs_request(obs_request),
@@ -191,7 +217,7 @@ module lestes_orx #(
     .obs_request(obs_request),
     .obs_ack(obs_ack),
     .clk_core(clk_core),
-    .rst_core(rst_core),
+    .rst_core(rst_core[LEAF_OBS]),
     .stream_run(stream_run),
     .obs_avail(obs_avail),
     .obs_wcount(obs_wcount),
@@ -212,7 +238,7 @@ module lestes_orx #(
     .select_req(select_req),
     .select_ack(select_ack),
     .clk_core(clk_core),
-    .rst_core(rst_core),
+    .rst_core(rst_core[LEAF_REF]),
     .stream_run(stream_run),
     .ref_ren(ref_ren),
     .ref_raddr(ref_raddr),
@@ -223,8 +249,8 @@ module lestes_orx #(
   // datapath
   aligner #(.EQ_TAPS(EQ_TAPS)) u_aligner (
     .clk(clk_core),
-    .rst(rst_core),
-    .test_mode(test_mode),
+    .rst(rst_core[LEAF_ALIGNER]),
+    .gate_test_enable(gate_test_enable),
     .obs_avail(obs_avail),
     .obs_pop(obs_pop),
     .obs_rdata(obs_rdata),
@@ -280,7 +306,7 @@ module lestes_orx #(
   // control
   sequencer u_sequencer (
     .clk(clk_core),
-    .rst(rst_core),
+    .rst(rst_core[LEAF_SEQUENCER]),
     .enable(enable),
     .chain_mask(chain_mask),
     .dwell(dwell),
@@ -305,8 +331,8 @@ module lestes_orx #(
 
   state_store #(.EQ_TAPS(EQ_TAPS)) u_state_store (
     .clk(clk_core),
-    .rst(rst_core),
-    .test_mode(test_mode),
+    .rst(rst_core[LEAF_STATE]),
+    .gate_test_enable(gate_test_enable),
     .swap_start(swap_start),
     .pair_strobe(pair_strobe),
     .writeback(writeback),
@@ -354,8 +380,8 @@ module lestes_orx #(
     .CAPTURE_LAG(CAPTURE_LAG)
   ) u_capture (
     .clk(clk_core),
-    .rst(rst_core),
-    .test_mode(test_mode),
+    .rst(rst_core[LEAF_CAPTURE]),
+    .gate_test_enable(gate_test_enable),
     .capture_enable(capture_enable),
     .stream_run(stream_run),
     .load(load),
@@ -382,7 +408,7 @@ module lestes_orx #(
     .cfg_ack(cfg_ack),
     .cfg_rdata(cfg_rdata),
     .clk_core(clk_core),
-    .rst_core(rst_core),
+    .rst_core(rst_core[LEAF_PORT]),
     .access_start(access_start),
     .access_we(access_we),
     .access_addr(access_addr),
@@ -393,7 +419,7 @@ module lestes_orx #(
 
   cfg_regs u_cfg_regs (
     .clk(clk_core),
-    .rst(rst_core),
+    .rst(rst_core[LEAF_REGS]),
     .access_start(access_start),
     .access_we(access_we),
     .access_addr(access_addr),

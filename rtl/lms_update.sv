@@ -11,7 +11,7 @@ module lms_update #(
 ) (
   input  logic                      clk,
   input  logic                      rst,
-  input  logic                      test_mode,
+  input  logic                      gate_test_enable,
   input  logic                      restart,
   input  logic                      advance,
   input  logic                      adapt_in,
@@ -93,7 +93,7 @@ module lms_update #(
   clock_gate u_gate (
     .clk(clk),
     .enable(advance || rst),
-    .test_enable(test_mode),
+    .test_enable(gate_test_enable),
     .gated_clk(step_clk)
   );
 
@@ -193,7 +193,7 @@ module lms_update #(
     clock_gate u_tap_gate (
       .clk(clk),
       .enable(tap_update || load || tap_clear || tap_seed || rst),
-      .test_enable(test_mode),
+      .test_enable(gate_test_enable),
       .gated_clk(tap_clk)
     );
 

@@ -11,7 +11,7 @@
 module ref_window (
   input  logic        clk,
   input  logic        rst,
-  input  logic        test_mode,
+  input  logic        gate_test_enable,
   input  logic        stream_run,
   input  logic [15:0] next_newest,
   input  logic        reseek,
@@ -125,7 +125,7 @@ module ref_window (
   clock_gate u_land_gate (
     .clk(clk),
     .enable(read_valid[1] || !stream_run || rst),
-    .test_enable(test_mode),
+    .test_enable(gate_test_enable),
     .gated_clk(land_clk)
   );
 
@@ -144,7 +144,7 @@ module ref_window (
     clock_gate u_gate (
       .clk(clk),
       .enable(ring_write[entry] || rst),
-      .test_enable(test_mode),
+      .test_enable(gate_test_enable),
       .gated_clk(entry_clk)
     );
 
@@ -186,7 +186,7 @@ module ref_window (
   clock_gate u_words_gate (
     .clk(clk),
     .enable(use_valid || rst),
-    .test_enable(test_mode),
+    .test_enable(gate_test_enable),
     .gated_clk(words_clk)
   );
 

@@ -8,7 +8,7 @@
 module residual (
   input  logic               clk,
   input  logic               rst,
-  input  logic               test_mode,
+  input  logic               gate_test_enable,
   input  logic               restart,
   input  logic               advance,
   input  logic               adapt_in,
@@ -59,7 +59,7 @@ module residual (
   clock_gate u_gate (
     .clk(clk),
     .enable(advance || rst),
-    .test_enable(test_mode),
+    .test_enable(gate_test_enable),
     .gated_clk(step_clk)
   );
 

@@ -13,7 +13,7 @@ module state_store #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
-  input  logic                 test_mode,
+  input  logic                 gate_test_enable,
   input  logic                 swap_start,
   input  logic                 pair_strobe,
   input  logic                 writeback,
@@ -150,14 +150,14 @@ module state_store #(
   clock_gate u_tap_land_gate (
     .clk(clk),
     .enable(tap_read_d1 || host_read_d1 || rst),
-    .test_enable(test_mode),
+    .test_enable(gate_test_enable),
     .gated_clk(tap_land_clk)
   );
 
   clock_gate u_loop_land_gate (
     .clk(clk),
     .enable(loop_read_d1 || host_read_d1 || rst),
-    .test_enable(test_mode),
+    .test_enable(gate_test_enable),
     .gated_clk(loop_land_clk)
   );
 
@@ -439,7 +439,7 @@ module state_store #(
   clock_gate u_taps_gate (
     .clk(clk),
     .enable(taps_enable),
-    .test_enable(test_mode),
+    .test_enable(gate_test_enable),
     .gated_clk(taps_clk)
   );
 
