@@ -190,3 +190,4 @@ include make/releases.mk
 include make/r2.mk
 include make/eco3.mk
 include make/masks.mk
+include make/r3.mk
