@@ -1,7 +1,7 @@
 # Worst setup path of each class of clk_core path, and of each crossing's bound, on a
 # layout database at the slow corner. Words in the environment: PATH_DB (the database),
 # PATH_SPEF (optional, the slow corner's extracted wires, with the clock trees propagated;
-# otherwise placement estimates and ideal clocks) and PATH_REPORT.
+# otherwise placement estimates from the extraction rules and ideal clocks) and PATH_REPORT.
 
 source flow/libraries.tcl
 read_db $::env(PATH_DB)
@@ -14,6 +14,7 @@ if {[info exists ::env(PATH_SPEF)] && $::env(PATH_SPEF) ne ""} {
   read_sdc constraints/func.sdc
   set_wire_rc -signal -layers {Metal2 Metal3}
   set_wire_rc -clock -layers {Metal4 Metal5}
+  source tools/wire_estimates.tcl
   estimate_parasitics -placement
 }
 
