@@ -134,7 +134,8 @@ feed-points: build/eco/lestes_orx.def
 # database, its sign-off in a folder of its own with ECO1_SIGNOFF_FLAGS, and the same own
 # checks and views on its database (eco1-handoff). ECO 2 follows on ECO 1's database in
 # the same way, with ECO2_SIGNOFF_FLAGS. Release 2.0 follows in its own tree (make/r2.mk),
-# with R2_SIGNOFF_FLAGS. Each part prints its start time.
+# with R2_SIGNOFF_FLAGS, then ECO 3 (release 2.1) on 2.0's database, and release 3.0 in its
+# own tree (make/r3.mk) with R3_SIGNOFF_FLAGS. Each part prints its start time.
 SIGNOFF_FLAGS ?= --release
 # Release 2.1's hand-off runs after its sign-off also when that fails, and make then
 # ends with an error.
@@ -160,6 +161,10 @@ signoff: final feed-points views
 	@rm -f build/signoff/eco3.failed
 	$(MAKE) eco3-signoff || touch build/signoff/eco3.failed
 	$(MAKE) eco3-handoff
+	@date -u +"signoff: release 3.0 from %H:%M:%S"
+	$(MAKE) r3-final r3-checks r3-scan-capture r3-scan-capture-bad
+	$(MAKE) r3-signoff
+	$(MAKE) r3-gated r3-gated-bad r3-handoff
 	@date -u +"signoff: done at %H:%M:%S"
 	@if [ -f build/signoff/eco3.failed ]; then echo "signoff: release 2.1's sign-off did not pass"; exit 1; fi
 
@@ -171,14 +176,12 @@ extra-drc: final
 	@grep -q '^extra_rules = true$$' build/extra_drc/lestes_orx.toml || { echo "extra-drc: the copy does not set extra_rules"; exit 1; }
 	signoff run build/extra_drc/lestes_orx.toml --only drc -j 4 --out build/signoff-extra-drc
 
-# Continuous integration: release 2.1's bench checks, then release 2.0's flow through
-# placement with the floorplan, scan and spare-cell checks, the proof of its placed
-# netlist and its early sign-off run. The checks of releases 1.0 to 2.0's bench left CI
-# to hold it near 20 minutes; make signoff runs them.
+# Continuous integration: release 3.0's bench checks, its flow through placement with the
+# floorplan, scan and spare-cell checks, the proof of its placed netlist and its early
+# sign-off run. The checks of the earlier releases left CI to hold it near 20 minutes;
+# make signoff runs them.
 ci:
-	$(MAKE) eco3-src
-	signoff run signoff/lestes_orx_eco3.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-eco3
-	$(MAKE) r2-ci-flow
+	$(MAKE) r3-ci
 
 # later stages and the project's own checks
 -include make/route.mk
@@ -191,3 +194,4 @@ include make/r2.mk
 include make/eco3.mk
 include make/masks.mk
 include make/r3.mk
+include make/r3_checks.mk

@@ -8,6 +8,8 @@ READBACK = sta -no_init -no_splash -threads $(TOOL_THREADS) -exit
 # sign-off's figures come from its run on the same build
 SIGNOFF_REPORT ?= build/signoff/lestes_orx/report.json
 SIGNOFF_SLACK = $(VIEW_CHECK)/signoff_slack.csv
+# clk_core's period in func, for the slack read-back
+VIEW_FUNC_PERIOD ?= 7.272
 WRAPPER_SDC = tests/cases/views/wrapper.sdc
 KIT_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -71,7 +73,7 @@ $(VIEW_PAIRS:%=$(VIEW_CHECK)/model_%.log): $(VIEW_CHECK)/model_%.log: $(VIEW_CHE
 
 $(SIGNOFF_SLACK): $(SIGNOFF_REPORT) scripts/signoff_slack.py
 	@mkdir -p $(@D)
-	python3 scripts/signoff_slack.py --report $(SIGNOFF_REPORT) --period func=7.272 --period shift=40.0 --out $@
+	python3 scripts/signoff_slack.py --report $(SIGNOFF_REPORT) --period func=$(VIEW_FUNC_PERIOD) --period shift=40.0 --out $@
 
 views-check: $(SIGNOFF_SLACK) $(VIEW_PAIRS:%=$(VIEW_CHECK)/slack_%.log) $(VIEW_PAIRS:%=$(VIEW_CHECK)/model_%.log) \
     build/views/lestes_orx.lef build/views/lestes_orx.def build/views/lestes_orx.gds $(TIMING_MODELS)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compares the synthesized netlists, final DEFs and GDS of releases 1.0 to 2.0 in two builds.
+"""Compares the synthesized netlists, final DEFs and GDS of releases 1.0 to 2.1 in two builds.
 
 Netlists and DEFs must be equal byte for byte. A GDS is compared by a SHA-256 of its
 records with the time stamps of BGNLIB and BGNSTR set to zero, since the GDS writer
@@ -25,6 +25,9 @@ FILES = [
     ("2.0", "synthesized netlist", "r2/build/synth/lestes_orx.v"),
     ("2.0", "final DEF", "r2/build/eco/lestes_orx.def"),
     ("2.0", "GDS", "r2/build/final/lestes_orx.gds"),
+    ("2.1", "synthesized netlist", "eco3/tree/build/synth/lestes_orx.v"),
+    ("2.1", "final DEF", "eco3/final/lestes_orx.def"),
+    ("2.1", "GDS", "eco3/final/lestes_orx.gds"),
 ]
 BGNLIB = 0x01
 BGNSTR = 0x05
