@@ -9,8 +9,9 @@ are named as in the ``+test=`` argument of their run, which may list several. Th
 RTL freeze for case S3, had a review of its own (A1 to A10), and so did the
 ECO for a restart that meets a swap or a load (E1 to E14), ECO 2 for the
 outcomes of a reset of one domain (E15 to E23), release 2.0's power plan
-(P1 to P9), and release 2.1's metal-only fix of a request held through a
-configuration reset (E24 to E29).
+(P1 to P9), release 2.1's metal-only fix of a request held through a
+configuration reset (E24 to E29), and release 3.0 at 153.6 MHz: its targets
+(F1 to F7) and its plan (H1 on).
 
 Review of the plan
 ------------------
@@ -540,3 +541,73 @@ taken off the chains or out of reset.
      - No register was: every working register is on a chain and keeps its reset. The landing registers had no reset in 1.2 and have none now.
      - ``make flow-check`` (scan_chains), ``make scan-sim-final``, ``make reset-sim``, sign-off's mutants (lost resets)
 
+Release 3.0, targets
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - 2.1's 7.0 ns bound on every crossing is longer than the 6.51 ns core
+       period. On a core reset from busy, the register port's two-bit Gray
+       state steps 11, 10, 00 on consecutive core edges, so with the bits a
+       period apart the host side can see 01 (acknowledge) and answer with an
+       older access's data while the core is in reset.
+     - high
+     - Every crossing is bounded at 5.9 ns, one core period less the 0.6 ns
+       domain skew. The two state bits arrive 0.047 ns apart on the routed
+       block.
+     - sign-off's constrained and exceptions checks on 3.0's constraints,
+       ``make r3-state-skew`` and ``r3-state-skew-bad``
+   * - F2
+     - A stage added to the LMS loop or the tap path changes the captured words
+       that the locked bench compares with the model in 54 of its cases.
+     - high
+     - No stage is added. The loop keeps its seven pair steps and its
+       one-cycle accumulate-and-saturate, and the paths were closed at their
+       cause in the layout's estimates and the reset stage.
+     - sign-off's bench and gatesim checks, every run at 6.510 ns
+   * - F3
+     - A power goal of 31.5 mW took every milliwatt to scale with clk_core and
+       left room for about 400 ungated registers.
+     - medium
+     - The goal is 29.5 mW: only 2.0's tree and the clock pins of its 500
+       ungated registers follow clk_core. The gated share may not fall below
+       2.0's 5,111 of 5,611.
+     - sign-off's power and goals checks, ``make r3-gated`` and ``r3-gated-bad``
+   * - F4
+     - With the gates' test enable on ``scan_en`` alone, ``test_mode`` has no
+       load, so sign-off's structure check fails on an unread input and its
+       exceptions check on a case analysis that matches nothing.
+     - high
+     - The test enable is ``scan_en`` AND ``test_mode``. In capture each gate
+       follows its enable.
+     - sign-off's structure and exceptions checks, ``make r3-scan-capture``
+       and ``r3-scan-capture-bad``
+   * - F5
+     - A goal on the declared period passes with negative slack.
+     - medium
+     - The goal is the achieved period, ``period_ns - setup_slack_func_slow_ns``,
+       at most 6.510 ns.
+     - sign-off's goals and slack checks
+   * - F6
+     - Two synchronizers of one reset can release a cycle apart, and parts of
+       one domain then leave reset on different edges.
+     - medium
+     - One synchronizer for each reset port. The core's feeds one register
+       stage of nine equal copies, so every core register leaves reset on the
+       same edge.
+     - ``make reset-sim`` in the 3.0 tree, sign-off's crossings check
+   * - F7
+     - The simulator ends with 0 on a failing bench, so a bench run by hand
+       passes on its exit code alone.
+     - low
+     - ``make r3-bench`` passes only on the bench's BENCH PASS line. Sign-off
+       reads the verdict itself.
+     - ``make r3-bench`` with an unknown case name fails

@@ -81,10 +81,17 @@ Register port
     ``cfg_ack`` is high. The block raises ``cfg_ack`` when the access is done,
     with ``cfg_rdata`` valid for a read (0 for a write). The host then drops
     ``cfg_req``, and the block drops ``cfg_ack``. A new request may start once
-    ``cfg_ack`` is low. An access takes about 12 cycles of clk_cfg. Reads of an
-    unused address return 0 and writes to it are ignored. An access that a
-    core reset drops is acknowledged with ``cfg_rdata`` 0 once the core is
-    idle again (Host access and core reset).
+    ``cfg_ack`` is low. For a read or a write of any register but COEF_CMD,
+    STATE_CMD and VALID, ``cfg_ack`` is first seen high at the fifth rising
+    edge of clk_cfg after the edge that first samples ``cfg_req`` high, and
+    low at the second edge after the one that samples ``cfg_req`` low (8
+    edges in all for a host that answers at the next edge). These counts,
+    the minimum, typical and maximum alike at every phase of clk_core, were
+    measured in simulation of release 3.0's RTL with clk_core at 6.510 ns and
+    clk_ref and clk_obs at 8.138 ns. Reads of an unused address return 0 and
+    writes to it are ignored. An access that a core reset drops is
+    acknowledged with ``cfg_rdata`` 0 once the core is idle again (Host
+    access and core reset).
 
 RF switch
     ``sw_chain`` changes at the first pair of a switch and ``sw_settle`` is

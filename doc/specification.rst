@@ -14,7 +14,10 @@ Aligned reference and observation pairs are captured for the chip's DPD
 estimator.
 
 The block is one flat level, ``lestes_orx``, with seven SRAM macros and about
-62,000 standard cells against the 31,000 first estimated (see Sizing). The port and register behaviour is given in the
+62,000 standard cells against the 31,000 first estimated (see Sizing). This
+document describes release 3.0, which runs the core at 153.6 MHz on release
+2.0's outline and pins. Release 3.0 below lists what changed from the 137.5 MHz
+releases. The port and register behaviour is given in the
 interface document (Lestes-ORX interface). This document gives the function,
 the arithmetic, the clocking and the physical plan. The Python reference model
 (``model/``) implements the arithmetic of this document bit for bit.
@@ -441,7 +444,7 @@ Clocks, resets and modes
 ==========  ====================  ================  ==========================================
 Clock       Period                Source            What it runs
 ==========  ====================  ================  ==========================================
-clk_core    7.272 ns (137.5 MHz)  system PLL        datapath, swap, capture, register file
+clk_core    6.510 ns (153.6 MHz)  system PLL        datapath, swap, capture, register file
 clk_ref     8.138 ns (122.88)     DFE               reference select, delay-line write side
 clk_obs     8.138 ns (122.88)     feedback ADC      observation FIFO write side
 clk_cfg     40 ns (25 MHz)        host              register port handshake
@@ -451,7 +454,11 @@ The four clocks are asynchronous to each other. Each domain has an active-low
 reset port, which goes through a two-stage reset synchronizer in its own
 domain. Every register uses the synchronized reset as a synchronous reset, and
 the synchronized reset is ORed into every clock gate enable so that gated
-registers see it.
+registers see it. The core reset reaches about 5,300 registers, so it passes one
+more register stage after its synchronizer: nine copies, one beside each unit
+that takes it (``reset_tree``). Every core register therefore enters and leaves
+reset on the same edge, one clk_core cycle later than the synchronizer's
+output.
 
 Stream restart
     A reset of the core, reference or observation domain restarts both stream
@@ -461,7 +468,7 @@ Stream restart
     releases them. Each write side starts at index 0 on its first clock edge
     after it sees the release. While a write side is in reset or waiting, its
     input samples are dropped. The observation FIFO cannot fill, because the
-    core reads every sample at 137.5 MHz against 122.88 MHz of writes, and
+    core reads every sample at 153.6 MHz against 122.88 MHz of writes, and
     while the core side is in reset the write side is held in the restart.
     After a restart every saved delay is stale. The stale bits are set in
     every cycle of the restart, so a write-back in that time leaves its chain
@@ -646,7 +653,8 @@ Minimum reset length
     for at least 160 ns (4 cycles of clk_cfg) when it is released together with
     another reset. Each reset synchronizer asserts its output as soon as the
     port falls and releases it after two edges of its clock, so a reset of
-    that length reaches its domain's logic at the first clock edge. The
+    that length reaches its domain's logic at the first clock edge, and the
+    core's logic at the second, behind its reset stage. The
     restart handshake is level based, so a reset of that length is seen by
     every other domain however it falls against a transfer.
 
@@ -673,7 +681,8 @@ capture 0, 1       RM_IHPSG13_1P_256x64_c2_bm_bist   core                  one a
 
 Loop word 0 of a copy is ``{16'b0, I[23:0], P[23:0]}`` and word 1 holds the
 dwell's adapting-pair count and quality result. The slow-corner clock-to-output
-of these macros is 5.2 to 5.4 ns of the 7.27 ns period, so every read lands
+of these macros is about 5.15 ns (64x64 and 256x64) and 5.25 ns (256x32) in the
+kit's Liberty, against the 6.51 ns period, so every read lands
 in a register at the macro's pins with no logic in between. Those landing
 registers have no reset, because a reset would put a gate in front of them,
 and nothing reads them before a read has loaded them. BIST inputs are
@@ -728,14 +737,21 @@ Path                        Time left for logic and wire
 ==========================  =============================================
 ref pin to select reg       8.138 - 3.7 - 0.22 = 4.2 ns
 obs pin to input reg        8.138 - 4.1 - 0.22 = 3.8 ns
-register to cap pin         7.272 - 3.3 - 0.22 = 3.75 ns
-register to sw pin          7.272 - 2.9 - 0.22 = 4.15 ns
-SRAM read to its register   7.272 - 0.22 + 0.5 - 5.4 x 1.05 = 1.9 ns
+register to cap pin         6.510 - 3.3 - 0.22 = 2.99 ns
+register to sw pin          6.510 - 2.9 - 0.22 = 3.39 ns
+SRAM read to its register   6.510 - 0.22 + 0.5 - 5.25 x 1.05 = 1.28 ns
 ==========================  =============================================
 
 Crossings between the clocks are bounded in both modes by
-``set_max_delay -ignore_clock_latency`` of 7.0 ns with ``set_false_path
--hold``. There are no clock groups and no blanket false paths.
+``set_max_delay -ignore_clock_latency`` of 5.9 ns with ``set_false_path
+-hold``. A Gray-coded state or count launched by clk_core can step on two
+consecutive core edges, so the bits of one code must never arrive a whole core
+period apart at their synchronizers. The bound is therefore one core period less
+the 0.6 ns skew allowed within a domain, 6.51 - 0.6 = 5.91 ns, rounded down. The
+same bound serves the crossings launched by the 8.138 ns and 40 ns clocks.
+Releases 1.0 to 2.1 used 7.0 ns, which is longer than the new core period. The
+reset inputs keep their 7.0 ns wire bound, because each enters a synchronizer of
+its own. There are no clock groups and no blanket false paths.
 
 Floorplan
 ---------
@@ -817,6 +833,19 @@ a 30 ps hold margin on SRAM inputs at the fast corner. Only SRAM pins move.
 Registers stay on the balanced tree, because a late register pushes hold onto
 its neighbours, the scan chains and the FIFO pointers.
 
+At the 6.510 ns period of release 3.0 the same schedule still closes the
+memories. With the late derate and the setup uncertainty, a read leaves 6.510 -
+0.22 - 5.15 x 1.05 = 0.88 ns for the wire and the landing register's setup on
+the 64x64 and 256x64 macros, and 0.78 ns on the 256x32 macros, so without the
+advance the landing registers of the 2P macros would have nothing to spare.
+With it the read paths have 1.28 to 1.38 ns, and 1.18 ns at the 0.4 ns end of
+the window. The advance is paid on the write side: the address, enables and
+write data into a macro have 6.510 - 0.22 - 0.5 = 5.79 ns less the macro's setup
+time, or 5.49 ns at the 0.8 ns end, for the logic and wire from their
+registers. At the fast corner the same trim cells give 0.15 to 0.29 ns of
+advance, which helps the macros' input hold and moves no register, so the
+hold of the register paths, the scan chains and the FIFO pointers is unchanged.
+
 The register trees are built with the SRAM pins left out, and each SRAM pin is
 then joined to the tree level nearest its offset, with a buffer to trim it.
 The clk_ref and clk_obs domains hold only about 100 registers each, so their
@@ -835,9 +864,13 @@ the SRAM landing registers, which load only in the cycle after a read, behind
 its ``clock_gate`` wrapper. In release 2.0 synthesis also turns every load
 enable of the RTL into a gate of up to 32 registers, 297 gates beside the
 RTL's 37, so that 5,111 of the 5,611 registers are gated (91%). Every gate's enable includes the synchronous
-reset of its registers, and its test input is test_mode, so that scan shift
-and capture clock every register on a chain. Synthesis ties the test inputs
-of its gates low and the layout's scan step joins them to test_mode. The
+reset of its registers. In release 3.0 its test input is ``scan_en`` AND
+``test_mode``, so that every gate is open in shift and follows its enable in a
+capture cycle (``scan_en`` low, ``test_mode`` high), as the gates' registers
+would in operation. Releases 2.0 and 2.1 took ``test_mode`` alone, so capture
+clocked every gated register. ``test_mode`` keeps one load, the AND gate, and its
+case analysis in both modes. Synthesis ties the test inputs
+of its gates low and the layout's scan step joins them to that AND's output. The
 synchronizer stages, the reset synchronizers and the registers whose value
 moves on most cycles stay ungated.
 
@@ -858,7 +891,7 @@ of spare cells names the nearest such net of each cell), its reset pin to the
 synchronized reset of that domain or high through a spare inverter, and its
 scan pins to that domain's chain, then checks hold on the new paths. The
 cluster's clock gate can instead take the leaf net, with its enable driven and
-its test input joined to test_mode.
+its test input joined to the gates' test enable.
 
 Sizing
 ------
@@ -873,3 +906,43 @@ Two taps would come nearest the plan, but with two taps the centre tap is tap
 showed the delay settling up to 1.2 samples off. EQ_TAPS is therefore 3, and
 the placed block has about 62,000 cells, or about 64,000 with the delay
 acquisition that was added after the RTL freeze.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1's function at 153.6 MHz, 1.25 times the sample clocks,
+on release 2.0's outline, pins and pin order, so that the chip can take it in
+place of 2.0. Every other target is unchanged. The changes from 2.1 are these:
+
+=========================  ===================================================
+Item                       Release 3.0
+=========================  ===================================================
+clk_core                   6.510 ns in func (7.272 ns in 1.0 to 2.1)
+core reset                 one register stage after the synchronizer, nine
+                           copies, so every core register sees the reset one
+                           clk_core cycle later than in 2.1
+clock gate test input      ``scan_en`` AND ``test_mode`` (``test_mode`` in
+                           2.0 and 2.1)
+crossing bound             5.9 ns on every crossing (7.0 ns before)
+register port              2.1's fix for a request held through
+                           ``rst_cfg_n`` (design review E17), in the RTL
+pipeline and LMS loop      unchanged: the loop keeps its seven pair steps
+                           and the one-cycle accumulate-and-saturate
+=========================  ===================================================
+
+No other pipeline stage or latency moves, so the reference model is unchanged
+and the locked testbench compares the same words. The reset stage delays the
+core's entry into reset and its release by one cycle of 6.51 ns, which is far
+inside the windows that the specification gives for resets against transfers
+(a clk_cfg cycle is 40 ns, and a stream reset's window is counted in tens of
+core cycles). With the core at 153.6 MHz the observation FIFO drains faster
+than at 137.5 MHz, so the argument that it cannot fill holds with more room,
+and the restart thresholds, counted in samples, stay as they are. Every
+synchronizer keeps two stages. At the new core clock a synchronizer in the core
+domain has 6.51 ns less its clock-to-output and setup to resolve, against
+7.27 ns before. No failure rate has been computed for either figure, since the
+kit gives no metastability data for its flops.
+
+The skew schedule is 2.0's: every SRAM clock pin 0.5 ns ahead of its
+registers, each achieved offset between 0.4 and 0.8 ns (Clock tree and skew
+schedule gives the budgets at 6.510 ns). The register trees stay balanced.
