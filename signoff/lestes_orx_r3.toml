@@ -25,7 +25,7 @@ max = 969000
 
 [[goal]]
 figure = "achieved_period_ns"
-value = "period_ns - setup_slack_func_slow_ns"
+value = "period_ns - setup_slack_func_slow_1p08V_125C_ns"
 max = 6.510
 
 # clk_core at 153.6 MHz, 1.25 times the sample clocks
