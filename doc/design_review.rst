@@ -611,3 +611,82 @@ Release 3.0, targets
      - ``make r3-bench`` passes only on the bench's BENCH PASS line. Sign-off
        reads the verdict itself.
      - ``make r3-bench`` with an unknown case name fails
+
+Release 3.0, plan
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - The 5.9 ns crossing bound took off only the launching registers' skew.
+       With ``-ignore_clock_latency`` the capture side's skew counts too. One
+       state bit's path at 5.9 ns behind a register clocked 0.6 ns late, the
+       other's at 0.3 ns, and first stages 0.6 ns apart leave a 0.29 ns window
+       in which the host side samples acknowledge (11) on a core reset from
+       busy and answers with the dropped access's data.
+     - high
+     - The bound is 5.2 ns: 6.51 - 0.6 - 0.6 - 0.1 (aperture). The plan gives
+       the derivation and the case.
+     - sign-off's constrained and exceptions checks, ``make r3-state-skew``
+   * - H2
+     - The reset stage lets the core run one more edge after ``rst_core_n``
+       falls. An access that would finish at that edge now reaches
+       acknowledge with its data, and a STATE_CMD, COEF_CMD or swap writes one
+       more RAM word, where the phase table read "busy" and "nothing more is
+       written".
+     - medium
+     - The plan takes the phase at the reset's edge, the second core edge
+       after the fall, and says so in the specification and the interface.
+       No bench case puts the fall exactly one core cycle before an access
+       ends. The locked bench's core reset cases pass on 3.0.
+     - bench cases port_core_reset_read, port_core_reset_write,
+       port_swap_core_reset (no case at that exact edge)
+   * - H3
+     - The plan said every core register enters reset on one edge. The
+       synchronizer asserts at once, so a fall just ahead of an edge can
+       reach one reset copy at that edge and another at the next.
+     - medium
+     - Corrected in the plan: units may enter reset one edge apart, as
+       registers could in every release, and all leave it on one edge. Making
+       the synchronizer assert on a clock edge too was not taken, because the
+       reset scheme of every release asserts at once.
+     - ``make reset-sim`` in the 3.0 tree
+   * - H4
+     - The interface still gave clk_core at 137.5 MHz, and ``test_mode`` alone
+       as opening the clock gates.
+     - medium
+     - Corrected in the interface.
+     - none needed
+   * - H5
+     - The hold-buffer budget "about 45,000 um2" is 8% of an early cell-area
+       estimate, not of the layout's.
+     - medium
+     - The plan gives 8% of 3.0's 946,700 um2, about 75,000 um2.
+     - ``make hold-share``
+   * - H6
+     - The macro area (529,742 um2 by the macros' sizes against 530,400) and
+       the cell count in the opening (62,000 against 65,000) disagreed with
+       the rest of the plan.
+     - low
+     - Corrected in the plan.
+     - none needed
+   * - H7
+     - The 0.4 to 0.8 ns offset window named no corner, while the same cells
+       give 0.15 to 0.29 ns at the fast corner.
+     - low
+     - The plan names the slow corner for the window and gives the fast range.
+     - ``make clock-report``
+   * - H8
+     - The spare-flop rule wired a clk_core spare flop's reset to the
+       synchronizer's output, which in 3.0 runs one edge ahead of every core
+       register.
+     - low
+     - The rule names the ``reset_tree`` copy of the nearest unit.
+     - none needed

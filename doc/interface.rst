@@ -15,7 +15,7 @@ I and Q samples are 16-bit two's complement, I in bits 15:0 and Q in bits
 ==============  ===  ====  ========  =====  =====================================================
 Port            Dir  Bits  Clock     Edge   Function
 ==============  ===  ====  ========  =====  =====================================================
-clk_core        in   1               north  core clock, 137.5 MHz
+clk_core        in   1               north  core clock, 153.6 MHz (137.5 MHz up to release 2.1)
 clk_ref         in   1               north  DFE sample clock, 122.88 MHz
 clk_obs         in   1               north  feedback ADC clock, 122.88 MHz
 clk_cfg         in   1               west   host clock, 25 MHz
@@ -39,7 +39,7 @@ cfg_rdata       out  32    clk_cfg   west   read data, valid while cfg_ack is hi
 sw_chain        out  3     clk_core  west   chain to switch the receiver to
 sw_settle       out  1     clk_core  west   high while the receiver settles (blanking)
 scan_en         in   1     static    west   scan shift enable
-test_mode       in   1     static    west   test mode (clock gates open)
+test_mode       in   1     static    west   test mode (with scan_en, clock gates open)
 scan_in         in   8     chain's   west   scan chain inputs
 scan_out        out  8     chain's   west   scan chain outputs
 ==============  ===  ====  ========  =====  =====================================================
@@ -210,8 +210,11 @@ Host access and core reset
     with ``cfg_rdata`` 0, and it never runs after the reset. Only the
     acknowledge of an access that the core had finished before the fall can
     reach the port during the reset, up to 3 clk_cfg cycles after the fall,
-    with that access's read data. The specification's section Register port
-    and resets gives each phase.
+    with that access's read data. The reset reaches the core's registers at
+    the second clk_core edge after the fall (the first up to release 2.1), so
+    an access that the core finishes at the first edge counts as finished
+    before the fall. The specification's section Register port and resets
+    gives each phase.
 
 Host access and configuration reset
     ``rst_cfg_n`` drops ``cfg_ack`` and ``cfg_rdata`` at the next clk_cfg

@@ -14,7 +14,7 @@ Aligned reference and observation pairs are captured for the chip's DPD
 estimator.
 
 The block is one flat level, ``lestes_orx``, with seven SRAM macros and about
-62,000 standard cells against the 31,000 first estimated (see Sizing). This
+65,000 placed standard cells against the 31,000 first estimated (see Sizing). This
 document describes release 3.0, which runs the core at 153.6 MHz on release
 2.0's outline and pins. Release 3.0 below lists what changed from the 137.5 MHz
 releases. The port and register behaviour is given in the
@@ -456,9 +456,11 @@ domain. Every register uses the synchronized reset as a synchronous reset, and
 the synchronized reset is ORed into every clock gate enable so that gated
 registers see it. The core reset reaches about 5,300 registers, so it passes one
 more register stage after its synchronizer: nine copies, one beside each unit
-that takes it (``reset_tree``). Every core register therefore enters and leaves
-reset on the same edge, one clk_core cycle later than the synchronizer's
-output.
+that takes it (``reset_tree``). Every core register therefore leaves reset on
+the same edge, one clk_core cycle after the synchronizer's output falls. The
+synchronizer asserts as soon as ``rst_core_n`` falls, so a fall just ahead of a
+clock edge can reach one copy at that edge and another at the next, and units
+may then enter reset one edge apart, as registers could in every release.
 
 Stream restart
     A reset of the core, reference or observation domain restarts both stream
@@ -544,11 +546,17 @@ Register port and resets
     request. Once the core is idle after its reset, the host side
     acknowledges the dropped access with read data 0. The access never runs
     after the reset, because it would run on the reset registers (a
-    COEF_CMD would then write zeros to phase 0). The host therefore sees the
-    following for a core reset, in each phase of a read or a write:
+    COEF_CMD would then write zeros to phase 0). The phase that counts is
+    the core's at the reset's edge, the first clk_core edge at which the
+    reset stage's copy is high. In release 3.0 that is the second core edge
+    after ``rst_core_n`` falls (the first in 2.1), so an access that the core
+    finishes at the first edge after the fall, and a RAM word that a
+    STATE_CMD, a COEF_CMD or a swap writes there, count as done before the
+    reset. The host therefore sees the following for a core reset, in each
+    phase of a read or a write:
 
     =====================================  =======================================================
-    Phase when ``rst_core_n`` falls        What the host sees
+    Phase at the reset's edge              What the host sees
     =====================================  =======================================================
     ``cfg_req`` low, port idle             nothing. A request raised once the host side sees the
                                            reset waits and is served after it.
@@ -743,22 +751,27 @@ SRAM read to its register   6.510 - 0.22 + 0.5 - 5.25 x 1.05 = 1.28 ns
 ==========================  =============================================
 
 Crossings between the clocks are bounded in both modes by
-``set_max_delay -ignore_clock_latency`` of 5.9 ns with ``set_false_path
+``set_max_delay -ignore_clock_latency`` of 5.2 ns with ``set_false_path
 -hold``. A Gray-coded state or count launched by clk_core can step on two
-consecutive core edges, so the bits of one code must never arrive a whole core
-period apart at their synchronizers. The bound is therefore one core period less
-the 0.6 ns skew allowed within a domain, 6.51 - 0.6 = 5.91 ns, rounded down. The
-same bound serves the crossings launched by the 8.138 ns and 40 ns clocks.
-Releases 1.0 to 2.1 used 7.0 ns, which is longer than the new core period. The
-reset inputs keep their 7.0 ns wire bound, because each enters a synchronizer of
-its own. There are no clock groups and no blanket false paths.
+consecutive core edges, so the bits of one code must never be seen a whole core
+period apart by their synchronizers. The bound counts the data path alone, so
+the launching registers' skew (up to 0.6 ns), the first stages' skew (up to
+0.6 ns) and a sampling aperture of about 0.1 ns come off the period: 6.51 -
+0.6 - 0.6 - 0.1 = 5.21 ns, rounded down. For example, with one bit's path at
+the bound, its register clocked 0.6 ns late and the other bit's path short, a
+bound of 5.9 ns would leave a window of about 0.3 ns in which the host side's
+synchronizers see the register port's state pass through acknowledge on a
+core reset. The same bound serves the crossings launched by the 8.138 ns and
+40 ns clocks. Releases 1.0 to 2.1 used 7.0 ns, which is longer than the new
+core period. The reset inputs keep their 7.0 ns wire bound, because each enters
+a synchronizer of its own. There are no clock groups and no blanket false paths.
 
 Floorplan
 ---------
 
 The outline is a 2:1 rectangle with the north edge long. Utilization is the
 standard-cell area after scan insertion plus the macro area, over the core
-area, at the floorplan, and starts at 52%. The macros take 530,400 um2
+area, at the floorplan, and starts at 52%. The macros take about 530,000 um2
 (two 2P 256x32 of 703 x 137 um, three 1P 64x64 of 784 x 64 um and two 1P
 256x64 of 784 x 119 um), so with about 560,000 um2 of cells the core is near
 2,050 x 1,025 um. The 52% of the synthesis at RTL freeze gave a die of
@@ -824,7 +837,8 @@ the two 2P macros.
 
 Every SRAM clock pin is scheduled 0.5 ns ahead of the registers on its own
 paths. An offset is measured per path against those registers, and each
-achieved offset must lie between 0.4 and 0.8 ns, so that a register late in
+achieved offset must lie between 0.4 and 0.8 ns at the slow corner (the same
+cells give about 0.15 to 0.3 ns at the fast corner), so that a register late in
 the 0.6 ns skew window still keeps the path under 1.0 ns. The advance gains
 0.5 ns on each read path and pays most of the macros' address hold (0.85 ns
 slow, 0.34 ns fast). Data-pin hold is longer (1.05 ns slow, 0.41 ns fast), so
@@ -853,7 +867,7 @@ trees are too shallow to offer an early level. Each gets a fixed delay stage
 of about 0.5 ns at its root, and the write clock of its 2P macro is taken
 ahead of that stage. The skew schedule, a hand-off view, lists each offset
 with its paths, planned and achieved. Hold buffers must stay under 8% of the
-standard-cell area, about 45,000 um2.
+standard-cell area, about 75,000 um2 of release 3.0's 946,700 um2.
 
 Clock gating
 ------------
@@ -888,7 +902,8 @@ A clock tree that reached the clusters would cost 0.8 mW. An ECO that uses a
 spare flop cuts its pins from the ties and joins its clock pin to a leaf net
 of its own domain that no clock gate drives (for clk_core, the hand-off list
 of spare cells names the nearest such net of each cell), its reset pin to the
-synchronized reset of that domain or high through a spare inverter, and its
+synchronized reset of that domain (for clk_core, the ``reset_tree`` copy of the
+nearest unit, which the core registers follow) or high through a spare inverter, and its
 scan pins to that domain's chain, then checks hold on the new paths. The
 cluster's clock gate can instead take the leaf net, with its enable driven and
 its test input joined to the gates' test enable.
@@ -904,7 +919,7 @@ because each of the 34 multipliers maps to about 1,000 cells in this library.
 Two taps would come nearest the plan, but with two taps the centre tap is tap
 0, the early-late pair is not symmetric about the main tap, and the model
 showed the delay settling up to 1.2 samples off. EQ_TAPS is therefore 3, and
-the placed block has about 62,000 cells, or about 64,000 with the delay
+the placed block has about 62,000 cells, or about 65,000 with the delay
 acquisition that was added after the RTL freeze.
 
 Release 3.0
@@ -923,7 +938,7 @@ core reset                 one register stage after the synchronizer, nine
                            clk_core cycle later than in 2.1
 clock gate test input      ``scan_en`` AND ``test_mode`` (``test_mode`` in
                            2.0 and 2.1)
-crossing bound             5.9 ns on every crossing (7.0 ns before)
+crossing bound             5.2 ns on every crossing (7.0 ns before)
 register port              2.1's fix for a request held through
                            ``rst_cfg_n`` (design review E17), in the RTL
 pipeline and LMS loop      unchanged: the loop keeps its seven pair steps
@@ -932,10 +947,12 @@ pipeline and LMS loop      unchanged: the loop keeps its seven pair steps
 
 No other pipeline stage or latency moves, so the reference model is unchanged
 and the locked testbench compares the same words. The reset stage delays the
-core's entry into reset and its release by one cycle of 6.51 ns, which is far
-inside the windows that the specification gives for resets against transfers
-(a clk_cfg cycle is 40 ns, and a stream reset's window is counted in tens of
-core cycles). With the core at 153.6 MHz the observation FIFO drains faster
+core's entry into reset and its release by one cycle of 6.51 ns. Against the
+other domains that is inside the windows that this document gives (a clk_cfg
+cycle is 40 ns, and a stream reset's window is counted in tens of core
+cycles). Inside the core it moves the edge at which a reset meets the
+register port and a swap by one core cycle, which Register port and resets
+states. With the core at 153.6 MHz the observation FIFO drains faster
 than at 137.5 MHz, so the argument that it cannot fill holds with more room,
 and the restart thresholds, counted in samples, stay as they are. Every
 synchronizer keeps two stages. At the new core clock a synchronizer in the core

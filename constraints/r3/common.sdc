@@ -69,9 +69,10 @@ set_false_path -hold -from $reset_inputs
 
 # clock crossings
 # A Gray-coded state or count can step on consecutive clk_core edges, so every crossing is
-# bounded below one core period less the 0.6 ns domain skew. The bits of one code then
-# never arrive a whole step apart.
-set crossing_max 5.9
+# bounded by one core period less the skew of the launching registers (0.6 ns), of the
+# first stages (0.6 ns) and a sampling aperture (0.1 ns). The bits of one code are then
+# never seen a whole step apart.
+set crossing_max 5.2
 foreach {launch capture} {clk_core clk_ref clk_ref clk_core clk_core clk_obs clk_obs clk_core clk_core clk_cfg clk_cfg clk_core} {
   # Every crossing ends in a synchronizer or a handshake, so the bound only keeps the wire short.
   set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
