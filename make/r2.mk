@@ -49,10 +49,10 @@ r2-final: r2-tree
 r2-views: r2-tree
 	$(R2_MAKE) views
 
-# floorplan picture of the final layout, committed as doc/floorplan.png
+# floorplan picture of the final layout, committed as doc/floorplan_r2.png
 r2-picture: r2-tree
 	$(R2_MAKE) picture-floorplan
-	cp $(R2_BUILD)/picture/lestes_orx_floorplan.png doc/floorplan.png
+	cp $(R2_BUILD)/picture/lestes_orx_floorplan.png doc/floorplan_r2.png
 
 # Breakdowns of sign-off's power runs of releases 1.2 and 2.0 by kind of cell and unit
 POWER_BREAKDOWN = python3 scripts/power_breakdown.py --liberty $(ECO2_LIBERTY)

@@ -8,7 +8,7 @@ R3 = build/r3
 R3_BUILD = $(R3)/build
 R3_LINKS = Makefile make scripts tests model eco doc signoff rtl tb
 R3_CONSTRAINTS = func.sdc shift.sdc common.sdc
-R3_TOOL_REPLACED = synth.tcl:synth_r2.tcl
+R3_TOOL_REPLACED = synth.tcl:synth_r3.tcl
 R3_FLOW = $(sort $(notdir $(wildcard flow/*.tcl) $(wildcard flow/r2/*.tcl) $(wildcard flow/r3/*.tcl)))
 R3_SETTINGS = R10_SRC=. FEED_POINTS=signoff/lestes_orx_r3.feed.toml FLOW_CHECK_OPTIONS="$(R2_FLOW_CHECK_OPTIONS)" \
   EQUIV_GATES=yes \
@@ -18,7 +18,7 @@ R3_MAKE = $(MAKE) -C $(R3) $(R3_SETTINGS)
 R3_CONFIG = signoff/lestes_orx_r3.toml
 R3_SIGNOFF_FLAGS ?= --release
 
-.PHONY: r3-tree r3-synth r3-place r3-final r3-early r3-checks r3-signoff r3-handoff r3-ci r3-ci-flow \
+.PHONY: r3-tree r3-synth r3-place r3-final r3-views r3-early r3-checks r3-signoff r3-handoff r3-ci r3-ci-flow \
   r3-spares-check r3-spares-check-bad r3-flow-check-spares-bad r3-gated r3-gated-bad r3-paths
 
 # The tree's constraints/ holds 3.0's mode files under the names that the flow reads, and
@@ -44,6 +44,9 @@ r3-place: r3-tree
 
 r3-final: r3-tree
 	$(R3_MAKE) final
+
+r3-views: r3-tree
+	$(R3_MAKE) views
 
 # sign-off's early checks on the placed DEF, from the project's root
 r3-early: r3-place
@@ -169,3 +172,9 @@ r3-state-skew-bad:
 	@grep -q "^FAIL state skew: bits arrive" $(R3_BUILD)/checks/state_skew_bad.txt \
 	  || { echo "r3-state-skew-bad: the check failed for another reason"; cat $(R3_BUILD)/checks/state_skew_bad.txt; exit 1; }
 	@echo "r3-state-skew-bad: failed as expected"
+
+# floorplan picture of the final layout, committed as doc/floorplan.png
+.PHONY: r3-picture
+r3-picture: r3-tree
+	$(R3_MAKE) picture-floorplan
+	cp $(R3_BUILD)/picture/lestes_orx_floorplan.png doc/floorplan.png
