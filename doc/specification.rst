@@ -877,8 +877,15 @@ Every register that holds its value in a cycle sits behind a clock gate
 the SRAM landing registers, which load only in the cycle after a read, behind
 its ``clock_gate`` wrapper. In release 2.0 synthesis also turns every load
 enable of the RTL into a gate of up to 32 registers, 297 gates beside the
-RTL's 37, so that 5,111 of the 5,611 registers are gated (91%). Every gate's enable includes the synchronous
-reset of its registers. In release 3.0 its test input is ``scan_en`` AND
+RTL's 37, so that 5,111 of the 5,611 registers are gated (91%). At 6.51 ns
+synthesis leaves an enable that arrives late in the cycle as a multiplexer,
+which took the gates off the capture port's output and skid words, whose
+enables come from ``cap_ready``. Release 3.0 therefore gates those two words
+in the RTL, and also the state store's valid, good, stale and lock-failed
+bits, which change only at swaps, loads, restarts and sweeps, so that the
+gated share stays at least 2.0's beside the nine reset copies and the
+register port's record, which load in every cycle. Every gate's enable
+includes the synchronous reset of its registers. In release 3.0 its test input is ``scan_en`` AND
 ``test_mode``, so that every gate is open in shift and follows its enable in a
 capture cycle (``scan_en`` low, ``test_mode`` high), as the gates' registers
 would in operation. Releases 2.0 and 2.1 took ``test_mode`` alone, so capture

@@ -265,18 +265,37 @@ module capture #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The two data words sit behind clock gates of their own. Their enables come from
+  // cap_ready late in the cycle, which synthesis leaves as multiplexers at 6.51 ns.
+  logic output_clk;
+  logic skid_clk;
+
+  clock_gate u_output_gate (
+    .clk(clk),
+    .enable(rst || output_load),
+    .test_enable(gate_test_enable),
+    .gated_clk(output_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(rst || skid_load),
+    .test_enable(gate_test_enable),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (rst) begin
       cap_data <= '0;
-    end else if (output_load) begin
+    end else begin
       cap_data <= skid_valid ? skid_data : in_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge skid_clk) begin
     if (rst) begin
       skid_data <= '0;
-    end else if (skid_load) begin
+    end else begin
       skid_data <= in_data;
     end
   end

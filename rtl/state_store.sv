@@ -120,6 +120,10 @@ module state_store #(
   logic        override;
   logic        taps_enable;
   logic        taps_clk;
+  logic        flags_enable;
+  logic        flags_clk;
+  logic        lock_enable;
+  logic        lock_clk;
   logic [63:0] tap_out_word;
   logic [5:0]  swap_age;
   logic [1:0]  pairless;
@@ -384,8 +388,18 @@ module state_store #(
   assign host_done = host_read_d2 || host_write_done;
   assign host_rdata = host_loop_q ? loop_pin : tap_pin;
 
-  // valid, good and stale bits
-  always_ff @(posedge clk) begin
+  // valid, good and stale bits, clocked only in the cycles that can write one
+  assign flags_enable = rst || (host_accept && valid_req) || (state == WRITE && word == 2'd0) || valid_set || good_set
+    || restarted;
+
+  clock_gate u_flags_gate (
+    .clk(clk),
+    .enable(flags_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk(flags_clk)
+  );
+
+  always_ff @(posedge flags_clk) begin
     if (rst) begin
       valid <= '0;
       good <= '0;
@@ -423,7 +437,16 @@ module state_store #(
   end
 
   // lock-failed bits of the chain whose dwell the sweep ran in
-  always_ff @(posedge clk) begin
+  assign lock_enable = rst || sweep_fail || sweep_lock;
+
+  clock_gate u_lock_gate (
+    .clk(clk),
+    .enable(lock_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk(lock_clk)
+  );
+
+  always_ff @(posedge lock_clk) begin
     if (rst) begin
       lock_failed <= '0;
     end else if (sweep_fail) begin
