@@ -9,7 +9,9 @@ again. The runs are 24a (2.1's RTL), 24b (3.0's RTL), 24c (3.0's RTL with
 estimates from the extraction rules), 24d (24c with the crossing bound
 lowered from 5.9 to 5.2 ns after the plan's review, design review H1) and 24e
 (24d synthesized with the hardest-to-prove rewrites left out, so that the
-project's equivalence proof closes), each built by ``make r3-final`` in
+project's equivalence proof closes), 24f (24e with RTL clock gates on the
+capture port's words) and 24g (24f with RTL gates on the state store's flag
+bits), each built by ``make r3-final`` in
 ``build/r3`` and read by ``make r3-paths`` (``scripts/path_classes.tcl``),
 which times the routed database on its extracted slow-corner wires and gives
 the worst setup path of each class of clk_core path.
@@ -82,34 +84,63 @@ clock the two builds made those products in different forms. Guiding the
 ungated build by the gated one's operator choices left 31 undecided, and hints
 from both builds' stages left 31 too. With the rewrites that are hardest to
 prove left out of both builds, the step was proved in under a minute, so 24e
-synthesizes that way. The netlist grew from 55,816 to 56,488 cells and the
+and the runs after it synthesize that way. The netlist grew from 55,816 to 56,488 cells and the
 repair after the tree started from -1.226 ns in place of -0.734 ns, but the
 routed block closed with more margin than 24d's. 24d had been signed off
-(SIGNOFF PASS, 28.77 mW, setup +0.225 ns, period 6.285 ns); its record was not
-kept, because its synthesis is not the released one.
+(SIGNOFF PASS, 28.77 mW, setup +0.225 ns, period 6.285 ns) without keeping
+its record, because its synthesis is not the released one. 24e was signed off
+with its record (run 25a, commit ff18e68: SIGNOFF PASS, 28.84 mW, period
+6.142 ns), which run 25 replaced once 24g changed the RTL.
+
+The gated share. 24e's power breakdown (from its sign-off run) counted
+4,982 of 5,621 registers gated (88.6%), against 2.0's 5,111 of 5,611
+(91.1%), which is a goal of 3.0. The units compare equal but for the capture
+unit, where 144 registers were ungated against 15 in 2.0, and the nine new
+reset copies. Synthesis leaves an enable that arrives late in the cycle as a
+multiplexer, and the capture port's output and skid words load on
+``cap_ready``, which arrives 3.3 ns into the 6.51 ns cycle. 24f gates those
+128 registers in the RTL (``u_output_gate``, ``u_skid_gate``), which gave
+5,110 of 5,621 (90.9%): the nine reset copies and the register port's record
+load in every cycle and cannot be gated. 24g also gates the state store's
+valid, good, stale and lock-failed bits (40 registers), which change only at
+swaps, loads, restarts and sweeps and had drawn 0.25 mW on their ungated
+clocks in 24e's breakdown.
+
+=========================  ========  ========
+clk_core setup, slow (ns)  24f       24g
+=========================  ========  ========
+placement, ideal clocks    --        -0.289
+after the tree and repair  +0.186    +0.250
+global route               -0.310    +0.180
+routed, extracted          -0.107    +0.055
+after the routed ECO       +0.105    +0.105
+=========================  ========  ========
+
+24f's global route missed on one loop RAM read (-0.310 ns), which the routed
+ECO's SRAM clock trim mended.
 
 After
 -----
 
-24e's layout was signed off and wrote its record in run 25. The flow's own
+24g's layout was signed off and wrote its record in run 25. The flow's own
 figures:
 
 =================================  ==============================
-Item                               Run 24e
+Item                               Run 24g
 =================================  ==============================
-setup, slow, func                  +0.108 ns after the ECO
-hold, slow and fast                +0.205 ns and +0.085 ns
-standard-cell area                 956,630 um2
-global route overflow              30 gcells at the end, 0 DRC
-hold buffers                       527, 0.57% of the cell area
-clk_core insertion, slow           1.754 / 1.885 / 2.061 ns
-clk_core skew, slow and fast       0.307 ns and 0.105 ns
-SRAM clock offsets, slow           0.421 to 0.750 ns
+setup, slow, func                  +0.105 ns after the ECO
+hold, slow and fast                +0.249 ns and +0.090 ns
+standard-cell area                 949,534 um2
+global route overflow              53 gcells at the end, 0 DRC
+hold buffers                       643, 0.70% of the cell area
+clk_core insertion, slow           1.760 / 1.862 / 2.044 ns
+clk_core skew, slow and fast       0.284 ns and 0.157 ns
+SRAM clock offsets, slow           0.449 to 0.720 ns
 =================================  ==============================
 
 Lowering the crossing bound to 5.2 ns cost nothing that the paths show: the
-worst crossing keeps 2.70 ns, and the core's paths came out within 0.1 ns of
-24c's, as one run of the flow differs from another.
+worst crossing kept 2.70 ns in 24e, and the core's paths came out within
+0.1 ns of 24c's, as one run of the flow differs from another.
 
 What was not tried. We made no RTL change to the datapath, so the landing
 registers, the operation splits outside the LMS loop and the register copies
