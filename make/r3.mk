@@ -13,7 +13,7 @@ R3_FLOW = $(sort $(notdir $(wildcard flow/*.tcl) $(wildcard flow/r2/*.tcl) $(wil
 R3_SETTINGS = R10_SRC=. FEED_POINTS=signoff/lestes_orx_r3.feed.toml FLOW_CHECK_OPTIONS="$(R2_FLOW_CHECK_OPTIONS)" \
   EQUIV_GATES=yes \
   CLOCK_REPORT_SPARES='spare_*' PLACE_EXTRA=flow/spares.tcl FLOW_COMMON='$(FLOW_COMMON) tools/wire_estimates.tcl' \
-  VIEW_FUNC_PERIOD=6.510
+  VIEW_FUNC_PERIOD=6.510 WRAPPER_SDC=tests/cases/views/wrapper_r3.sdc
 R3_MAKE = $(MAKE) -C $(R3) $(R3_SETTINGS)
 R3_CONFIG = signoff/lestes_orx_r3.toml
 R3_SIGNOFF_FLAGS ?= --release

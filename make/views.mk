@@ -10,7 +10,7 @@ SIGNOFF_REPORT ?= build/signoff/lestes_orx/report.json
 SIGNOFF_SLACK = $(VIEW_CHECK)/signoff_slack.csv
 # clk_core's period in func, for the slack read-back
 VIEW_FUNC_PERIOD ?= 7.272
-WRAPPER_SDC = tests/cases/views/wrapper.sdc
+WRAPPER_SDC ?= tests/cases/views/wrapper.sdc
 KIT_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 CELL_CORNER_slow = slow_1p08V_125C
