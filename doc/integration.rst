@@ -9,6 +9,63 @@ Lestes-ORX interface document and the function in the Lestes-ORX
 specification. Figures below come from run 09, the sign-off of the released
 layout, unless another run is named.
 
+Release 3.0
+-----------
+
+Release 3.0 runs clk_core at 153.6 MHz (6.510 ns) in place of 137.5 MHz, with
+release 2.1's function. Its views are built by ``make r3-handoff`` into
+``build/r3/build/views/`` with the same names as below, plus
+``spare_cells.csv`` and the skew schedule.
+
+Boundary. Outline, ports, pin shapes and pin order are release 2.0's, which
+sign-off's [frozen] check holds against 2.0's routed DEF, and the abstract's
+pins were compared with 2.0's pin by pin (``make r3-handoff``): outline, every
+pin's direction, use, layer and rectangles, and the 90 TopMetal1 rectangles of
+VDD and VSS are equal. The supply feed points of the IR-drop check are 2.0's.
+The block drops into 2.0's place.
+
+Clock. The chip's clk_core must run at 6.510 ns or slower, with the same
+220 ps setup and 50 ps hold uncertainty. The other clocks are unchanged. The
+mean insertion at the registers moved as follows (run 24g's clock report,
+against 2.0's of run 18):
+
+=========  ==========  ==========  ==========  ==========
+Clock      2.0 slow    3.0 slow    2.0 fast    3.0 fast
+=========  ==========  ==========  ==========  ==========
+clk_core   1.740       1.862       0.691       0.725
+clk_ref    1.697       1.603       0.618       0.585
+clk_obs    1.159       1.320       0.456       0.532
+clk_cfg    1.031       0.997       0.395       0.417
+=========  ==========  ==========  ==========  ==========
+
+Timing models. The models of 3.0 replace 2.0's; the arcs per port group,
+largest at zero slew and load, are compared in ``runs/25_timing_models.txt``
+(``scripts/compare_timing_models.py``). At the slow corner in func mode the
+model's minimum period of clk_core is 6.405 ns (7.231 ns in 2.0). Outputs
+come later on the capture port (cap_data 3.400 ns from 3.195) and the
+register port (cfg_rdata and cfg_ack 3.068 from 2.945), and earlier on the
+switch port (sw_chain 4.016 from 4.975). ``cap_ready`` needs 0.420 ns of
+setup (1.035 in 2.0), and the reference bus 1.288 ns (1.140). The core
+reset's arcs move by up to 0.7 ns (setup -0.628 ns from -0.079, hold 0.916
+from 1.595), because the reset stage sits behind the synchronizer. In the
+shift models ``scan_en``, which now reaches every clock gate through the test
+enable, needs up to 8.6 ns of setup against the 40 ns shift clocks (4.4 ns
+in 2.0), and ``test_mode`` 4.026 ns against clk_core (3.378).
+
+Test program. Every clock gate's test enable is ``scan_en`` AND
+``test_mode`` (2.0 and 2.1 took ``test_mode`` alone). In shift, with both
+high, every gate is open as before. In a capture cycle, with ``scan_en`` low
+and ``test_mode`` high, each gate follows its functional enable, so a gated
+register whose enable is low holds its shifted value and one whose enable is
+high loads. ATPG patterns of 2.0 that assumed every register loads in capture
+must be generated again. ``test_mode`` keeps its case analysis in both mode
+files.
+
+Resets. The core reset reaches the core's registers at the second clk_core
+edge after ``rst_core_n`` falls, one edge later than in 2.1, and every core
+register leaves reset on the same edge, one edge later too. The minimum reset
+lengths are unchanged.
+
 Release 2.1
 -----------
 

@@ -1,6 +1,60 @@
 Lestes-ORX release notes
 ========================
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1's function laid out again for a core clock of
+153.6 MHz (6.510 ns), 1.25 times the sample clocks, on release 2.0's
+outline, pins and pin order. It holds:
+
+- 3.0's RTL in ``rtl/``: 2.1's register-port fix, the core reset registered
+  once more beside each of its nine units (``reset_tree``), every clock
+  gate's test enable taken as ``scan_en`` AND ``test_mode``, and RTL clock
+  gates on the capture port's output and skid words and on the state store's
+  flag bits;
+- no datapath stage added: the LMS loop keeps its seven pair steps and its
+  one-cycle accumulate-and-saturate, and the reference model is unchanged;
+- its mode constraints (``constraints/r3``), with clk_core at 6.510 ns and
+  every crossing bounded at 5.2 ns;
+- a layout of its own on 2.0's outline (``make r3-final``), whose estimates
+  follow the kit's extraction rules (run record 24), with 2.0's macro
+  placement, grid and skew schedule, and 66 clusters of spare cells;
+- its own checks: the scan capture cycle, the core state's arrival at its
+  synchronizers and the gated-register share beside those of 2.0;
+- its own sign-off configuration, ``signoff/lestes_orx_r3.toml``, with goals
+  of at most 29.5 mW, 969,000 um2 of cells and an achieved period of at most
+  6.510 ns, set before its first sign-off run.
+
+What the host and the DFE see at the ports is 2.1's, but for the clock and
+two timings inside the core: a core reset reaches the core's registers one
+clk_core edge later, at the second edge after ``rst_core_n`` falls, and the
+register port acknowledges an access five clk_cfg edges after it first
+samples ``cfg_req`` high (interface, Register port).
+
+Status
+    Release 3.0's record was written by run 25 (run record 25) on run 24g's
+    layout: SIGNOFF PASS with an achieved period of 6.168 ns (setup +0.342 ns
+    at 6.510 ns), hold +0.079 ns, 28.10 mW and 949,534 um2 of cells, every goal
+    met, and every own check of 3.0 passing on the same build.
+
+Known limits of release 3.0
+    Those of release 2.1 below, but for the register port's held request
+    and the test enable, and:
+
+    - No bench case puts a core reset's fall exactly one core cycle before
+      an access or a swap write ends, the case that the reset stage moved
+      (design review H2). The locked bench's core reset cases pass.
+    - A fall of ``rst_core_n`` just ahead of a clock edge can reach the nine
+      reset copies on two edges, so units may enter reset one edge apart, as
+      registers could in every release (H3). They all leave it on one edge.
+    - The synthesis leaves out its hardest-to-prove rewrites, which cost 1.2%
+      of cells, so that the project's two-step equivalence proof closes
+      (tools, ``synth_r3.tcl``).
+    - The scan capture check loads random patterns and one capture edge, so
+      only the gates whose enables those patterns open and close are seen in
+      both states.
+
 Release 2.1
 -----------
 

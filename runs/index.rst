@@ -33,13 +33,19 @@ Run    Date        EQ_TAPS  Stage reached        WNS     TNS    Hold    Overflow
 21     2026-12-24  3        release run, all 5   +0.223  0.000  +0.090  0         0      see 21
 22     2026-12-25  3        2.1, equiv stand-in  +0.223  0.000  +0.090  0         0      922,840
 23     2026-12-25  3        release run, all 5   +0.223  0.000  +0.090  0         0      see 23
+24a    2026-12-25  3        3.0 before, 2.1 RTL  -0.533  -104   +0.247  --        0      --
+24e    2026-12-25  3        3.0, routed ECO      +0.108  0.000  +0.085  30        0      956,630
+24g    2026-12-25  3        3.0, routed ECO      +0.105  0.000  +0.090  53        0      949,534
+25     2026-12-25  3        3.0, sign-off        +0.342  0.000  +0.079  53        0      949,534
 =====  ==========  =======  ===================  ======  =====  ======  ========  =====  ========
 
 From run 05 on, the figures are sign-off's, on extracted parasitics, and the
 overflow is global route's count of tracks beyond real capacity. Hold before
 the clock tree is not meaningful (ideal clocks into SRAM pins), and
 is listed only to show it is repaired later. Run 18a's figures are the flow's
-own, in the kit's Liberty, since its clock report failed before sign-off.
+own, in the kit's Liberty, since its clock report failed before sign-off, and
+so are runs 24a to 24g's (release 3.0's layouts at 6.510 ns, run record 24),
+whose slack is clk_core's after the routed ECO.
 
 Records
 -------
@@ -69,3 +75,5 @@ Records
    21_release
    22_equiv_stand_in
    23_release
+   24_r3_closure
+   25_r3_signoff
