@@ -37,6 +37,7 @@ Run    Date        EQ_TAPS  Stage reached        WNS     TNS    Hold    Overflow
 24e    2026-12-25  3        3.0, routed ECO      +0.108  0.000  +0.085  30        0      956,630
 24g    2026-12-25  3        3.0, routed ECO      +0.105  0.000  +0.090  53        0      949,534
 25     2026-12-25  3        3.0, sign-off        +0.342  0.000  +0.079  53        0      949,534
+26     2026-12-25  3        release run, 1.0-3.0 +0.342  0.000  +0.079  53        0      see 26
 =====  ==========  =======  ===================  ======  =====  ======  ========  =====  ========
 
 From run 05 on, the figures are sign-off's, on extracted parasitics, and the
@@ -77,3 +78,4 @@ Records
    23_release
    24_r3_closure
    25_r3_signoff
+   26_release
