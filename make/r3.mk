@@ -136,6 +136,7 @@ r3-handoff: r3-final r2-views
 # floorplan, scan and spare-cell checks, the proof of the placed netlist, and the early run
 r3-ci: r3-tree
 	signoff run $(R3_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-r3
+	$(MAKE) r3-cases
 	$(MAKE) r3-ci-flow
 
 r3-ci-flow: r3-tree
@@ -155,6 +156,12 @@ r3-bench:
 	@grep -E "^BENCH (PASS|FAIL)" $(R3_BUILD)/bench/bench.log || true
 	@test $$(cat $(R3_BUILD)/bench/status) -eq 0 && grep -q "^BENCH PASS" $(R3_BUILD)/bench/bench.log \
 	  || { echo "r3-bench: the bench did not print BENCH PASS"; tail -5 $(R3_BUILD)/bench/bench.log; exit 1; }
+
+# Cases that the locked bench's runs leave out, on 3.0's RTL: loop shifts of 21 to 31, and
+# dwells that run 32,768 pairs past the last delay change
+.PHONY: r3-cases
+r3-cases:
+	$(MAKE) r3-bench BENCH_ARGS="+test=tracker_wide_shift,capture_long_dwell +seed=1"
 
 # The two bits of the register port's core state reach their synchronizers less than one
 # core period apart on the routed block at the slow corner. The bad case delays bit 1 by
@@ -178,3 +185,4 @@ r3-state-skew-bad:
 r3-picture: r3-tree
 	$(R3_MAKE) picture-floorplan
 	cp $(R3_BUILD)/picture/lestes_orx_floorplan.png doc/floorplan.png
+

@@ -153,6 +153,7 @@ class Aligner:
         self.lms_count = 0
         self.track_sum = 0
         self.track_count = 0
+        self.loop_updates = []
         self.dwell_adapted = 0
         self.dwell_error = 0
         self.dwell_obs = 0
@@ -364,6 +365,7 @@ class Aligner:
                 step = clamp(-4096, 4096, loop_shift(u, self.kp) + self.integrator)
                 self.delay = clamp(2 << 16, (246 << 16) + 65535, self.delay - step)
                 self.pending_delay.append((n, self.delay))
+                self.loop_updates.append((n, u, self.delay))
             self.track_sum = 0
             self.track_count = 0
 

@@ -2621,6 +2621,108 @@ def case_stale_overlap():
     return case
 
 
+def pause_between_updates(case, after):
+    """Pause past the given pair, halfway between two loop updates, so that a write meets none."""
+    aligner = case.block.aligner
+    last = case.run_until(lambda: case.block.pair_next > after and aligner.track_count == 8)
+    case.run(last + 2)
+
+
+def wide_shift_step(kp, ki):
+    return (6 << 28) | (4 << 24) | (ki << 16) | (kp << 8) | 31
+
+
+# KP 24 with KI 31 first, then every KP and KI of 21 to 31 once. A 20-bit u
+# rounds to 0 at every such shift, so P must fall by exactly I at every update.
+WIDE_SHIFTS = [(24, 31)] + [(kp, 52 - kp) for kp in range(21, 32)]
+WIDE_SHIFT_PAIRS = 320
+WIDE_INTEGRATOR = 1000
+
+
+def case_tracker_wide_shift():
+    case = Case("tracker_wide_shift")
+    kp, ki = WIDE_SHIFTS[0]
+    case.configure(mask=0x01, dwell=4200, step=wide_shift_step(kp, ki))
+    case.load_coefficients()
+    case.preload(0, 0, delay_code(100.5), integrator=WIDE_INTEGRATOR)
+    case.write(VALID, 0x0001)
+    case.valid_from(1000)
+    case.ready(2)
+    case.write(CTRL, 0x0D)
+    aligner = case.block.aligner
+
+    # One setting per stretch of 20 updates
+    for index, (kp, ki) in enumerate(WIDE_SHIFTS):
+        if index:
+            case.write(STEP, wide_shift_step(kp, ki))
+        first = len(aligner.loop_updates)
+        pause_between_updates(case, case.n + WIDE_SHIFT_PAIRS)
+        inputs = [u for _, u, _ in aligner.loop_updates[first:]]
+        # A floored shift goes wrong for u < 0 and the broken shift of 21 for u >= 0
+        assert min(inputs) < 0 <= max(inputs), (case.name, kp, ki, inputs)
+        case.status()
+
+    delays = [delay_code(100.5)] + [delay for _, _, delay in aligner.loop_updates]
+    assert all(older - newer == WIDE_INTEGRATOR for older, newer in zip(delays, delays[1:]))
+    assert aligner.integrator == WIDE_INTEGRATOR
+
+    # Write-back at the end of the dwell
+    case.run(case.block.dwell_end + 100)
+    case.read(DELAY)
+    case.check_saved([0])
+    case.finish()
+    return case
+
+
+# The header delay is chosen by a mod-2^16 pair difference, so each dwell runs
+# well past 32,768 pairs after its last delay change. COLD_DELAY 0x352 is 13.28
+# samples.
+LONG_DWELL = 34000
+LONG_TRACK_PAIRS = 2000
+LONG_REACH = 32768 + 1300
+
+
+def long_blocks(case, chain, change):
+    """Blocks of a chain whose first pair comes more than 32,768 pairs after change."""
+    return [bank for bank in case.block.delivered
+            if bank["chain"] == chain and bank["first"] - change > 32768 + 256]
+
+
+def case_capture_long_dwell():
+    case = Case("capture_long_dwell")
+    case.configure(mask=0x03, dwell=LONG_DWELL, cold=0x352)
+    case.load_coefficients()
+    case.write(VALID, 0)
+    case.valid_from(1000)
+    case.ready(2)
+    case.write(CTRL, 0x09)
+    block = case.block
+    aligner = block.aligner
+
+    # Chain 0 at its cold delay, tracker off
+    case.run(case.n + 2000)
+    case.read(DELAY)
+    case.write(DWELL, LONG_TRACK_PAIRS + LONG_REACH + 1000)
+    load = block.switches[-1]["pair"]
+    case.run(block.dwell_end + 100)
+    assert block.switches[-1]["to"] == 1 and block.switches[-1]["source"] == "cold"
+    assert len(long_blocks(case, 0, load)) >= 3
+
+    # Chain 1 tracks for a while, then holds its last delay
+    case.write(CTRL, 0x0D)
+    pause_between_updates(case, case.n + LONG_TRACK_PAIRS)
+    case.write(CTRL, 0x09)
+    delays = [0x352 << 10] + [delay for _, _, delay in aligner.loop_updates]
+    changes = [update for update, older in zip(aligner.loop_updates, delays) if update[2] != older]
+    assert changes, case.name
+    change = changes[-1][0] + aligner.LOOP_LATENCY
+    case.run(change + LONG_REACH)
+    case.read(DELAY)
+    assert len(long_blocks(case, 1, change)) >= 3
+    case.finish()
+    return case
+
+
 CASES = [case_workload, case_switch, case_swap, case_track, case_capture_stall, case_meet,
          case_reset_core, case_reset_ref, case_reset_obs, case_reset_cfg, case_reset_all,
          case_reset_transfer, case_acquire_cold, case_acquire_reset_obs, case_acquire_muted,
@@ -2634,7 +2736,8 @@ CASES = [case_workload, case_switch, case_swap, case_track, case_capture_stall, 
          case_port_swap_core_reset, case_port_swap_cfg_reset, case_stale_overlap,
          case_port_held_write, case_port_held_read, case_port_held_switch, case_port_repeat,
          case_port_bridge, case_port_held_core, case_port_power_up, case_port_power_up_held,
-         case_port_held_acked, case_port_earliest, case_port_busy]
+         case_port_held_acked, case_port_earliest, case_port_busy,
+         case_tracker_wide_shift, case_capture_long_dwell]
 
 
 def main():

@@ -102,6 +102,8 @@ module aligner #(
 
   logic [23:0] delay_prev;
   logic [15:0] change_pair;
+  logic        change_open;
+  logic        before_change;
   logic [15:0] back_count;
 
   logic [31:0] obs_land;
@@ -294,6 +296,18 @@ module aligner #(
     end else if (delay_x_next != delay_x) begin
       delay_prev <= delay_x;
       change_pair <= pair_count + {15'd0, formed};
+    end
+  end
+
+  // The pair count wraps, so the old delay is chosen only until the first pair of the
+  // change reaches step 4. Up to then the pairs in flight keep the difference small.
+  assign before_change = change_open && ($signed(back_count - 16'd3 - change_pair) < 0);
+
+  always_ff @(posedge clk) begin
+    if (rst || restart || (delay_x_next != delay_x)) begin
+      change_open <= 1'b1;
+    end else if (advance && !before_change) begin
+      change_open <= 1'b0;
     end
   end
 
@@ -639,7 +653,7 @@ module aligner #(
     if (rst) begin
       cap_delay <= '0;
     end else if (advance) begin
-      cap_delay <= ($signed(back_count - 16'd3 - change_pair) < 0) ? delay_prev : delay_x;
+      cap_delay <= before_change ? delay_prev : delay_x;
     end
   end
 

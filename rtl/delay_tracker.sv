@@ -251,8 +251,12 @@ module delay_tracker (
   // The loop shifts round half up. A floored shift gives -1 for every small negative
   // error and walks the integrator, and with it the delay, to one end of the range.
   assign sum_round = 41'(sum_next) + 41'sd524288;
-  assign u_round_ki = (ki == 5'd0) ? 21'(u) : ((21'(u) + (21'sd1 <<< (ki - 5'd1))) >>> ki);
-  assign u_round_kp = (kp == 5'd0) ? 21'(u) : ((21'(u) + (21'sd1 <<< (kp - 5'd1))) >>> kp);
+  // A shift of 21 or more rounds every 20-bit u to 0, and half of it no longer fits
+  // the 21 bits that the smaller shifts are summed in.
+  assign u_round_ki = (ki == 5'd0) ? 21'(u) :
+                      (ki > 5'd20) ? 21'sd0 : ((21'(u) + (21'sd1 <<< (ki - 5'd1))) >>> ki);
+  assign u_round_kp = (kp == 5'd0) ? 21'(u) :
+                      (kp > 5'd20) ? 21'sd0 : ((21'(u) + (21'sd1 <<< (kp - 5'd1))) >>> kp);
 
   always_ff @(posedge clk) begin
     if (rst || load || sweep_lock) begin
