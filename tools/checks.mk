@@ -43,3 +43,8 @@ simulate_rtl = $(SIMULATE) --top $(1) -G EQ_TAPS=$(EQ_TAPS) -nospecify $(2)
 # $(call simulate_netlist,TOP,FILES)
 simulate_netlist = $(SIMULATE) --top $(1) +define+NETLIST -sdf $(1).dut=tests/netlist/flop_delay.sdf \
   +notimingchecks $(2)
+
+# Random start state of every register of the block, drawn from seed $(1). The block's
+# assertions are left out, because at the first core edge the reset stage still holds its
+# random value, and they fire there on state that the reset clears one edge later.
+random_start = --two-state=random:$(1) --two-state-module lestes_orx --two-state-no-assert
