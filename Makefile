@@ -195,3 +195,4 @@ include make/eco3.mk
 include make/masks.mk
 include make/r3.mk
 include make/r3_checks.mk
+include make/restart_bench.mk

@@ -136,7 +136,7 @@ r3-handoff: r3-final r2-views
 # floorplan, scan and spare-cell checks, the proof of the placed netlist, and the early run
 r3-ci: r3-tree
 	signoff run $(R3_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-r3
-	$(MAKE) r3-cases
+	$(MAKE) r3-cases restart-bench
 	$(MAKE) r3-ci-flow
 
 r3-ci-flow: r3-tree

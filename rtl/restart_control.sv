@@ -4,7 +4,9 @@
 // runs once both acknowledges have fallen. Write counts that come apart, when
 // one sample clock stops, also start a restart. The read pointers and the pair count
 // stay clear while stream_run is low. restarted is high for the whole of a restart
-// that the core reset did not cause.
+// that the core reset did not cause. A write side's reset, seen through its own
+// synchronizer, keeps the core from releasing, because a side whose clock has stopped
+// still shows the levels that it had before that reset.
 `default_nettype none
 
 module restart_control (
@@ -12,8 +14,10 @@ module restart_control (
   input  logic rst,
   input  logic ref_request,
   input  logic ref_ack,
+  input  logic ref_reset,
   input  logic obs_request,
   input  logic obs_ack,
+  input  logic obs_reset,
   input  logic [4:0] obs_count,
   input  logic [4:0] ref_count,
   input  logic load_next,
@@ -22,26 +26,30 @@ module restart_control (
   output logic restarted
 );
 
-  logic [3:0] side_sync;
+  logic [5:0] side_sync;
   logic       ref_request_sync;
   logic       ref_ack_sync;
   logic       obs_request_sync;
   logic       obs_ack_sync;
+  logic       ref_reset_sync;
+  logic       obs_reset_sync;
   logic       releasing;
   logic [4:0] count_gap;
   logic       streams_apart;
 
-  sync_2ff #(.WIDTH(4)) u_side_sync (
+  sync_2ff #(.WIDTH(6)) u_side_sync (
     .clk(clk),
     .rst(rst),
-    .d({ref_request, ref_ack, obs_request, obs_ack}),
+    .d({ref_request, ref_ack, obs_request, obs_ack, ref_reset, obs_reset}),
     .q(side_sync)
   );
 
-  assign ref_request_sync = side_sync[3];
-  assign ref_ack_sync = side_sync[2];
-  assign obs_request_sync = side_sync[1];
-  assign obs_ack_sync = side_sync[0];
+  assign ref_request_sync = side_sync[5];
+  assign ref_ack_sync = side_sync[4];
+  assign obs_request_sync = side_sync[3];
+  assign obs_ack_sync = side_sync[2];
+  assign ref_reset_sync = side_sync[1];
+  assign obs_reset_sync = side_sync[0];
 
   // The two write counts stay within a few samples of each other while both
   // sample clocks run. One clock that stops while the other runs pulls them
@@ -58,7 +66,7 @@ module restart_control (
       restarted <= 1'b0;
     end else begin
       // both sides held
-      if (hold && ref_ack_sync && obs_ack_sync) begin
+      if (hold && ref_ack_sync && obs_ack_sync && !ref_reset_sync && !obs_reset_sync) begin
         hold <= 1'b0;
         releasing <= 1'b1;
       end

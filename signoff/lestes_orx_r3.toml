@@ -151,5 +151,5 @@ reason = "the four-phase register port holds command and read data stable while 
 # Gray-coded counts and level handshakes, each bit into its own two-stage synchronizer.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_port.command_req", "u_cfg_port.core_state", "u_obs_fifo.u_restart.ack", "u_obs_fifo.u_restart.request", "u_obs_fifo.u_restart.write_count_gray", "u_ref_delay.u_restart.ack", "u_ref_delay.u_restart.request", "u_ref_delay.u_restart.write_count_gray", "u_ref_delay.u_select.select_ack", "u_restart.hold", "u_sequencer.select_req", "u_sequencer.sw_chain"]
-reason = "write counts are Gray-coded so one bit moves at a time; requests, acknowledges and the restart hold are levels of a four-phase handshake; the chain level is read only while the reference side waits in a restart, when it does not change"
+from = ["u_cfg_port.command_req", "u_cfg_port.core_state", "u_obs_fifo.u_restart.ack", "u_obs_fifo.u_restart.request", "u_obs_fifo.u_restart.write_count_gray", "u_ref_delay.u_restart.ack", "u_ref_delay.u_restart.request", "u_ref_delay.u_restart.write_count_gray", "u_ref_delay.u_select.select_ack", "u_restart.hold", "u_rst_obs.stages", "u_rst_ref.stages", "u_sequencer.select_req", "u_sequencer.sw_chain"]
+reason = "write counts are Gray-coded so one bit moves at a time; requests, acknowledges and the restart hold are levels of a four-phase handshake; a write side's reset is a level that the core reads beside its acknowledge; the chain level is read only while the reference side waits in a restart, when it does not change"
