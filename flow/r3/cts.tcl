@@ -161,10 +161,20 @@ foreach entry $sram_pins {
     set candidates [lrange [lsort -real -index 0 $candidates] 0 9]
   }
 
+  # A trim wire loads its tree net, and a long one slowed a 4x tree buffer and every
+  # register behind it by up to 0.2 ns, so each candidate also pays for the delay that
+  # it adds to the net's other loads beyond 20 ps.
   set best ""
   set buffer ""
   foreach candidate $candidates {
     set net [lindex $candidate 1]
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      }
+    }
+    set before [lmap load $loads { latency $load slow }]
     if {$buffer eq ""} {
       $iterm connect $net
       set buffer [insert_buffer -load_pins [list $pin_name] -buffer_cell sg13g2_buf_2 \
@@ -175,12 +185,18 @@ foreach entry $sram_pins {
       $input connect $net
     }
     lassign [sweep_trim $pin_name $aim [list $buffer] $refresh $window] miss cells
-    if {$best eq "" || abs($miss) < abs([lindex $best 0])} {
-      set best [list $miss $net]
+    set added 0.0
+    foreach load $loads time $before {
+      set added [expr {max($added, [latency $load slow] - $time)}]
     }
-    if {abs($miss) < 0.03} break
+    set score [expr {abs($miss) + 4.0 * max(0.0, $added - 0.02)}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $net $added]
+    }
+    if {abs($miss) < 0.03 && $added <= 0.02} break
   }
   set net [lindex $best 1]
+  puts [format "cts: %s adds %.3f ns to the other loads of %s" $pin_name [lindex $best 2] [$net getName]]
   set input [[sta::sta_to_db_inst $buffer] findITerm A]
   $input disconnect
   $input connect $net
