@@ -113,7 +113,8 @@
  "flow": {
   "config": null,
   "sdc": [
-   "constraints/func.sdc"
+   "constraints/r3/func.sdc",
+   "constraints/r3/shift.sdc"
   ]
  },
  "goal": {
