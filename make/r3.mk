@@ -186,3 +186,11 @@ r3-picture: r3-tree
 	$(R3_MAKE) picture-floorplan
 	cp $(R3_BUILD)/picture/lestes_orx_floorplan.png doc/floorplan.png
 
+# The kit's extra DRC rules on 3.0's GDS, as extra-drc runs them for 1.0: a copy of the
+# configuration that turns them on, sign-off's DRC check alone, on four cores
+.PHONY: r3-extra-drc
+r3-extra-drc: r3-final
+	@mkdir -p build/extra_drc
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(R3_CONFIG) > build/extra_drc/lestes_orx_r3.toml
+	@grep -q '^extra_rules = true$$' build/extra_drc/lestes_orx_r3.toml || { echo "r3-extra-drc: the copy does not set extra_rules"; exit 1; }
+	signoff run build/extra_drc/lestes_orx_r3.toml --only drc -j 4 --out build/signoff-extra-drc-r3
