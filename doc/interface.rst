@@ -88,8 +88,13 @@ Register port
     edges in all for a host that answers at the next edge). These counts,
     the minimum, typical and maximum alike at every phase of clk_core, were
     measured in simulation of release 3.0's RTL with clk_core at 6.510 ns and
-    clk_ref and clk_obs at 8.138 ns. Reads of an unused address return 0 and
-    writes to it are ignored. An access that a core reset drops is
+    clk_ref and clk_obs at 8.138 ns. They hold for a request raised from the
+    second clk_cfg edge after ``rst_core_n`` rises. The port's core side
+    leaves the core reset 19.5 to 26.0 ns after the rise, so a request raised
+    in the first clk_cfg cycle after it is acknowledged at the sixth edge
+    when that cycle ends before then, and at the fifth otherwise. One raised
+    before the first clk_cfg edge after the rise can wait one edge more.
+    Reads of an unused address return 0 and writes to it are ignored. An access that a core reset drops is
     acknowledged with ``cfg_rdata`` 0 once the core is idle again (Host
     access and core reset).
 
@@ -105,7 +110,8 @@ Registers
 ---------
 
 Word addresses. RW registers read back what was written. All reset to the
-value shown on ``rst_core_n``.
+value shown on ``rst_core_n``. Bits outside the fields, and reads of SWITCH,
+COEF_CMD and STATE_CMD, return 0.
 
 =======  ============  ====  ========  ===========================================================
 Address  Name          Type  Reset     Fields
@@ -147,13 +153,31 @@ and its count of adapting pairs. Words 2 and 3 are unused.
 
 The aligner starts on the lowest chain in CHAIN_MASK when CTRL.enable rises,
 and CHAIN_MASK of 0 keeps the current chain. Clearing CTRL.enable ends the
-dwell without a write-back, once a running swap has finished. A SWITCH write
+dwell without a write-back, once a running swap has finished, and ends a
+blank, so ``sw_settle`` falls then. A SWITCH write
 while the aligner is disabled is ignored. A VALID write waits for a running
 swap, as STATE_CMD does. A stream restart that the core reset did not cause
 sets every stale bit in each of its cycles, and a chain's bit clears when its
 state is next written back after the restart. A chain's lock-failed bit is set when its sweep ends without a lock and
 cleared when a sweep locks. Clearing a chain's VALID bits makes its next load
 cold, so with CTRL bit 4 set the host can ask for a new sweep of any chain. Clearing CTRL bit 3, or a restart, discards a partly filled bank.
+
+A CTRL or STEP write takes effect at the pipeline step that uses each field,
+so it can reach pairs formed before the core sees it (the first core cycle in
+which the register holds the new value), and the fields of one write can take
+effect at different pairs. The table gives the most pairs that a field can
+reach back, from the RTL's pipeline.
+
+=============================  ==========================================
+Field                          Pairs formed before the core sees the write
+=============================  ==========================================
+CTRL bits 0, 1, 2 and 4        0
+CTRL bit 3, capture enable     11
+MU                             12
+KP, KI                         13 (the 16th pair of the loop update)
+GOOD_SHIFT                     14, after the dwell's last adapting pair
+LOCK_SHIFT                     6 (the decision pair ``m_f``)
+=============================  ==========================================
 
 Where requests meet
 -------------------

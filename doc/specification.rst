@@ -62,12 +62,15 @@ everything below.
 
 The reference word that enters the fractional filter as tap ``j`` of pair ``n``
 is reference sample ``n - D(n) - j``, where ``D(n)`` is the integer part of the
-delay used for that pair. ``D`` lies in 2 to 246. When pair ``n`` is formed the
-synchronized write count of the delay line is ``n + 1`` or ``n + 2``, so the
+delay used for that pair. ``D`` lies in 2 to 246. While both clocks run, the
+synchronized write count of the delay line is ``n + 1`` or ``n + 2`` when pair
+``n`` is formed, so the
 deepest word (``n - 249`` at the largest delay) stays at most 251 entries
 behind it, which keeps it clear of the entry that the write side is
 overwriting. A window word more than 253 entries behind the synchronized count
-is not valid.
+is not valid. A pair needs only the words of its window, so with ``clk_ref``
+stopped and ``clk_obs`` running, pairs go on forming ahead of the reference
+count until the restart, and their data stay right.
 
 Both clocks run at 122.88 MHz, so the two counts stay in step while the clocks
 run. A restart clears both counts together, but the two write sides leave the
@@ -127,7 +130,8 @@ LMS update
     file.
 
 Delay tracker
-    For each adapting pair, with the 12-bit centre tap ``w_c``::
+    For each adapting pair, with the 12-bit centre tap ``w_c`` that forms
+    ``y(n)``::
 
         z(n) = sat_18((w_c * (x(n - c) - x(n - c - 2))) >>> 10)    complex
         t(n) = d(n - 1)I * z(n)I + d(n - 1)Q * z(n)Q               real, 35 bits
@@ -195,7 +199,9 @@ Write-back
     good, also clears the copy-1 valid bit, because copy 1 then holds a
     delay from before the sweep. Each valid bit is set only after the last word of
     its copy is written, so a reset in the middle of a write-back leaves the
-    copy invalid.
+    copy invalid. From the first word of a copy's write-back until its last,
+    that copy's valid bit reads 0, and the chain's good bit reads 0 from the
+    first word of copy 0 until it is set again.
 
 Reload
     The incoming chain loads copy 0 when it is valid and either the chain's
@@ -218,14 +224,17 @@ Switch sequence
     3. The LMS and tracker pipelines drain, the outgoing state is written back
        and the incoming state is read. The whole swap takes at most 32 core
        cycles from ``n_s``, inside the blank, while the sample clocks run.
-       The drain moves one step per pair, so a swap whose sample clocks stop
-       waits for them, and a host state access waits with it.
+       The drain moves one step per pair, so a swap that drains a dwell
+       waits for its sample clocks when they stop, and a host state access
+       waits with it. The first swap after the enable has nothing to drain
+       and does not wait.
     4. Blanking ends at pair ``n_s + BLANK``, where BLANK is 64 to 512.
        ``sw_settle`` falls. Pairs adapt again from the first one whose windows
        hold only new-chain words, which is ``S + D + 3 + max(K - 1, c + 2)``
        when that is later than the blank.
 
-    A request applies to the first pair formed after the core sees it. Each
+    A switch request applies to the first pair formed after the core sees
+    it. Each
     write side holds an accepted sample in its input register for one clock
     before writing it, so when the sample clocks stop, the last sample taken
     at the port forms its pair only after they run again, and a request made
@@ -252,10 +261,12 @@ Restart during a swap
     - The outgoing chain is written back by the usual rules (Write-back), so
       nothing is written after a sweep that was dropped or did not lock. The
       state written is the one that it holds when the restart begins. The
-      restart drops the dwell's updates that are still in the pipelines then,
-      so the written taps can lack up to the last 8 LMS updates, the loop state
-      the last loop update, and the count of adapting pairs up to the last 8
-      pairs. A delay that the tracker or a sweep's lock has already made is
+      restart drops the dwell's updates that are still in the pipelines then.
+      The written taps can lack the LMS updates of up to the last 12 pairs
+      formed before the restart, the count of adapting pairs up to the last
+      12 pairs, and the loop state a loop update whose 16th pair was among
+      them. Each is taken at its own pipeline step, so the three amounts can
+      differ. A delay that the tracker or a sweep's lock has already made is
       kept. The restart clears the pipelines, so the drain ends a few cycles
       after it begins and the write-back's first word always falls inside the
       restart. The stale bits are set in every cycle of the restart, so the
@@ -278,6 +289,16 @@ Restart during a swap
     A restart in the blank after the swap leaves the swap's result as it is.
     With acquisition on, the active chain sweeps again when the restart ends
     (see Delay acquisition, Start).
+
+    A restart in a dwell or a blank drops the same pairs from the active
+    chain's taps and count of adapting pairs, and up to the last 11 pairs
+    from the tracker's partial sum S. The tracker's own count of the 16 pairs
+    of a loop update, and the LMS tap index ``p``, are not cleared by a
+    restart and include some of the dropped pairs. The next loop update
+    therefore comes at the adapting pair that takes the tracker's count to
+    16, the 1st to 16th after the restart, and its sum holds the pairs of its
+    group from before the restart as well. A group whose 16th pair was
+    dropped makes no update, and the next update then sums up to 31 pairs.
 
     A reset of a write side whose sample clock is stopped acts only when that
     clock runs again, so a restart can begin in a swap whose clocks are
@@ -367,7 +388,7 @@ Statistic
 
 Decision
     The decision is made at pair ``m_f = m_(S-1) + 16``, or at the 32,768th
-    pair formed in a dwell since the sweep started, if that comes first. A
+    pair formed after the blank since the sweep started, if that comes first. A
     decision of the second kind is without a lock, so a chain whose pairs
     do not adapt (an idle transmitter, say) cannot hold the rotation. The
     chain locks when ``M* * 2^LOCK_SHIFT > S_M``, with LOCK_SHIFT (0 to 15)
@@ -386,7 +407,8 @@ Decision
     ``|CQ|`` lies in 2^29 to 2^30 - 1 (a gain of 0.5 to 1.41 at the path's
     phase). ``|A_k|`` stays below 64 x 2^23, so the shift is never to the
     right. The other taps are loaded with 0, and
-    ``p``, the tracker sum and the dwell quality sums are cleared. The
+    ``p``, the count of adapting pairs in loop word 1, the tracker sum and
+    the dwell quality sums are cleared. The
     chain's lock-failed bit is cleared. The centre tap is seeded with the
     path's phase because the tracker's error takes its sign from it.
 
@@ -420,7 +442,8 @@ Meanwhile
     While a sweep runs no pair adapts, so nothing is captured and no bank is
     started, the tracker neither sums nor updates, the LMS enable has no
     effect, and the equalizer output is 0. STATUS bit 7 is set from the start
-    to the decision, or until the sweep is dropped. Host state and
+    to the decision, or until the sweep is dropped. For a sweep that a
+    restart starts, it is set from the restart's cycles with CTRL bit 4 set. Host state and
     coefficient accesses run as usual, since the sweep uses only the tap
     accumulators and the delay. A write of
     LOCK_SHIFT takes effect at the next decision (one that meets the
