@@ -563,7 +563,7 @@ Release 3.0, targets
      - Every crossing is bounded at 5.2 ns, one core period less the skew of
        the launching registers and of the first stages and an aperture (5.9 ns
        at first, which took off the launching side alone, row H1). The two
-       state bits arrive 0.021 ns apart on the routed block of run 24g.
+       state bits arrive 0.001 ns apart on the routed block of run 28b.
      - sign-off's constrained and exceptions checks on 3.0's constraints,
        ``make r3-state-skew`` and ``r3-state-skew-bad``
    * - F2

@@ -24,7 +24,15 @@ outline, pins and pin order. It holds:
   synchronizers and the gated-register share beside those of 2.0;
 - its own sign-off configuration, ``signoff/lestes_orx_r3.toml``, with goals
   of at most 29.5 mW, 969,000 um2 of cells and an achieved period of at most
-  6.510 ns, set before its first sign-off run.
+  6.510 ns, set before its first sign-off run;
+- three RTL faults mended, each with a test that fails without the mend: the
+  loop filter's rounding for KP or KI of 21 to 31 (``tracker_wide_shift``),
+  the capture header's delay 32,768 pairs after the last delay change
+  (``capture_long_dwell``), and the stream restart's release on levels that
+  a write side with its clock stopped held from before its reset (``make
+  restart-bench``), and with them a layout made again, whose tree step
+  charges an SRAM trim for the delay that it adds to its tree net (run record
+  28).
 
 What the host and the DFE see at the ports is 2.1's, but for the clock and
 two timings inside the core: a core reset reaches the core's registers one
@@ -33,10 +41,13 @@ register port acknowledges an access five clk_cfg edges after it first
 samples ``cfg_req`` high (interface, Register port).
 
 Status
-    Release 3.0's record was written by run 25 (run record 25) on run 24g's
-    layout: SIGNOFF PASS with an achieved period of 6.168 ns (setup +0.342 ns
-    at 6.510 ns), hold +0.079 ns, 28.10 mW and 949,534 um2 of cells, every goal
-    met, and every own check of 3.0 passing on the same build.
+    Release 3.0's record was written by run 28 (run record 28) on run 28b's
+    layout, commit 80094f3: SIGNOFF PASS with an achieved period of 6.217 ns
+    (setup +0.293 ns at 6.510 ns), hold +0.093 ns, 28.29 mW and 954,803 um2
+    of cells, every goal met. Sign-off's release run on a clean checkout of
+    80094f3 passed with the figures of that record, every own check of 3.0
+    passing on the same build, and the kit's extra DRC rules found no marker
+    on its GDS (``make r3-extra-drc``).
 
 Known limits of release 3.0
     Those of release 2.1 below, but for the register port's held request
@@ -54,6 +65,17 @@ Known limits of release 3.0
     - The scan capture check loads random patterns and one capture edge, so
       only the gates whose enables those patterns open and close are seen in
       both states.
+    - When clk_cfg stops across a core reset, an access that the core had
+      finished before the reset is acknowledged with its data at the first
+      to third clk_cfg edge after the clock runs again, once the reset has
+      ended (the restart bench's register-port probe). The specification's
+      register-port table counts that case in clk_cfg edges and says nothing
+      of the time between.
+    - The cases ``tracker_wide_shift`` and ``capture_long_dwell`` and the
+      restart bench run in CI and in ``make r3-cases`` and ``make
+      restart-bench``, not in sign-off's twelve bench runs, so sign-off's
+      gate simulation and mutants do not use them. The restart bench's
+      power-up runs leave the block's assertions out.
 
 Release 2.1
 -----------

@@ -38,6 +38,9 @@ Run    Date        EQ_TAPS  Stage reached        WNS     TNS    Hold    Overflow
 24g    2026-12-25  3        3.0, routed ECO      +0.105  0.000  +0.090  53        0      949,534
 25     2026-12-25  3        3.0, sign-off        +0.342  0.000  +0.079  53        0      949,534
 26     2026-12-25  3        release run, 1.0-3.0 +0.342  0.000  +0.079  53        0      see 26
+28a    2026-12-26  3        3.0 mended, skew     +0.115  0.000  +0.085  --        0      957,902
+28b    2026-12-26  3        3.0 mended, routed   +0.087  0.000  +0.087  654       0      954,803
+28     2026-12-26  3        3.0, release run     +0.293  0.000  +0.093  654       0      954,803
 =====  ==========  =======  ===================  ======  =====  ======  ========  =====  ========
 
 From run 05 on, the figures are sign-off's, on extracted parasitics, and the
@@ -45,8 +48,9 @@ overflow is global route's count of tracks beyond real capacity. Hold before
 the clock tree is not meaningful (ideal clocks into SRAM pins), and
 is listed only to show it is repaired later. Run 18a's figures are the flow's
 own, in the kit's Liberty, since its clock report failed before sign-off, and
-so are runs 24a to 24g's (release 3.0's layouts at 6.510 ns, run record 24),
-whose slack is clk_core's after the routed ECO.
+so are runs 24a to 24g's (release 3.0's layouts at 6.510 ns, run record 24)
+and runs 28a and 28b's (run record 28), whose slack is clk_core's after the
+routed ECO.
 
 Records
 -------
@@ -79,3 +83,4 @@ Records
    24_r3_closure
    25_r3_signoff
    26_release
+   28_r3_relaid
