@@ -489,8 +489,11 @@ Stream restart
     A reset of the core, reference or observation domain restarts both stream
     memories together. A write side that leaves reset raises a restart request
     and writes nothing. The core then holds both write sides clear, waits until
-    both have acknowledged, clears its read pointers and the pair count, and
-    releases them. Each write side starts at index 0 on its first clock edge
+    both have acknowledged and neither is in reset, clears its read pointers
+    and the pair count, and releases them. Each write side's reset reaches
+    the core through its own synchronizer, because a side whose sample clock
+    has stopped still shows the handshake levels that it had before its
+    reset. Each write side starts at index 0 on its first clock edge
     after it sees the release. While a write side is in reset or waiting, its
     input samples are dropped. The observation FIFO cannot fill, because the
     core reads every sample at 153.6 MHz against 122.88 MHz of writes, and
