@@ -64,7 +64,7 @@ behind them. The tree step now charges each candidate net four times the
 delay beyond 20 ps that the trim adds to its other loads (run 28b).
 
 =====================================  ==================  ==================
-Figure (flow's view, slow unless said)  28a                 28b
+Figure (flow, slow unless said)        28a                 28b
 =====================================  ==================  ==================
 global route setup, clk_core           -1.478 ns           -1.277 ns
 routed setup / after the routed ECO    -0.434 / +0.115 ns  -0.009 / +0.087 ns

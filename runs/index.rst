@@ -37,7 +37,8 @@ Run    Date        EQ_TAPS  Stage reached        WNS     TNS    Hold    Overflow
 24e    2026-12-25  3        3.0, routed ECO      +0.108  0.000  +0.085  30        0      956,630
 24g    2026-12-25  3        3.0, routed ECO      +0.105  0.000  +0.090  53        0      949,534
 25     2026-12-25  3        3.0, sign-off        +0.342  0.000  +0.079  53        0      949,534
-26     2026-12-25  3        release run, 1.0-3.0 +0.342  0.000  +0.079  53        0      see 26
+26     2026-12-25  3        release run 1.0-3.0  +0.342  0.000  +0.079  53        0      see 26
+27     2026-12-26  3        release run, all 6   +0.342  0.000  +0.079  53        0      see 27
 28a    2026-12-26  3        3.0 mended, skew     +0.115  0.000  +0.085  --        0      957,902
 28b    2026-12-26  3        3.0 mended, routed   +0.087  0.000  +0.087  654       0      954,803
 28     2026-12-26  3        3.0, release run     +0.293  0.000  +0.093  654       0      954,803
@@ -83,4 +84,5 @@ Records
    24_r3_closure
    25_r3_signoff
    26_release
+   27_release
    28_r3_relaid
