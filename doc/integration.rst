@@ -24,7 +24,7 @@ pin's direction, use, layer and rectangles, and the 90 TopMetal1 rectangles of
 VDD and VSS are equal. The supply feed points of the IR-drop check are 2.0's.
 The block drops into 2.0's place.
 
-Clock. The chip's clk_core must run at 6.510 ns or slower, with the same
+Clock. The chip's clk_core must run at 6.510 to 7.272 ns, with the same
 220 ps setup and 50 ps hold uncertainty. The other clocks are unchanged. The
 mean insertion at the registers moved as follows (run 28b's clock report,
 against 2.0's of run 18):

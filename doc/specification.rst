@@ -290,9 +290,10 @@ Restart during a swap
     With acquisition on, the active chain sweeps again when the restart ends
     (see Delay acquisition, Start).
 
-    A restart in a dwell or a blank drops the same pairs from the active
-    chain's taps and count of adapting pairs, and up to the last 11 pairs
-    from the tracker's partial sum S. The tracker's own count of the 16 pairs
+    A restart in a dwell or a blank drops up to the same numbers of pairs
+    from the active chain's taps and count of adapting pairs, each its own,
+    and up to the last 11 pairs from the tracker's partial sum S. The
+    tracker's own count of the 16 pairs
     of a loop update, and the LMS tap index ``p``, are not cleared by a
     restart and include some of the dropped pairs. The next loop update
     therefore comes at the adapting pair that takes the tracker's count to
