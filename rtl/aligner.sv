@@ -320,6 +320,7 @@ module aligner #(
     .rst(rst),
     .gate_test_enable(gate_test_enable),
     .stream_run(stream_run),
+    .fresh(!mature),
     .next_newest(next_newest),
     .reseek(load),
     .ref_wcount(ref_wcount),

@@ -6,6 +6,8 @@
 // tag, so a word that is missing after a delay jump makes the pair invalid and
 // never gives it a wrong word. A sweep's delay update prefetches the window of
 // the first pair that uses it, from the update until that pair's delay applies.
+// After a restart the reads start no earlier than index 0, because a read of an
+// older word costs a cycle that the window needs to keep up with the pairs.
 `default_nettype none
 
 module ref_window (
@@ -13,6 +15,7 @@ module ref_window (
   input  logic        rst,
   input  logic        gate_test_enable,
   input  logic        stream_run,
+  input  logic        fresh,
   input  logic [15:0] next_newest,
   input  logic        reseek,
   input  logic [15:0] ref_wcount,
@@ -37,6 +40,7 @@ module ref_window (
   logic [15:0] read_next;
   logic        reseek_hold;
   logic [15:0] oldest_next;
+  logic [15:0] start_index;
   logic        prefetching;
   logic [15:0] target_newest;
   logic [15:0] window_newest;
@@ -60,7 +64,10 @@ module ref_window (
   // read decision
   assign window_newest = prefetching ? target_newest : next_newest;
   assign oldest_next = window_newest - 16'd3;
-  assign candidate = (reseek_hold || ($signed(read_next - oldest_next) < 0)) ? oldest_next : read_next;
+
+  // While fresh, the pair count is under 256, so bit 15 is the sign.
+  assign start_index = (fresh && oldest_next[15]) ? 16'd0 : oldest_next;
+  assign candidate = (reseek_hold || ($signed(read_next - start_index) < 0)) ? start_index : read_next;
   assign issue = stream_run
                  && ($signed(candidate - ref_wcount) < 0)
                  && ($signed(candidate - window_newest - LOOKAHEAD) <= 0);
