@@ -12,3 +12,8 @@ check_run -allow STA-1556
 # rules but holds no step to them (DRT-9890). Density and current density are judged at
 # sign-off, and the preferred enclosures are preferences only.
 check_run -allow DRT-9890
+
+# A routed ECO that hangs an SRAM clock trim on another tree net times that net on an
+# estimate until the next extraction (STA-3192). The ECO extracts again before it reads a
+# delay there.
+check_run -allow {STA-3192:sram_clock_trim_}
