@@ -140,40 +140,111 @@ detailed_route -output_drc build/eco/reports/drc.rpt -bottom_routing_layer Metal
 # On the detailed routes a trim can still leave its pin outside the window (the obs FIFO
 # write clock once came out at 0.39 ns), so every SRAM clock pin is measured on the
 # extracted wires, and a pin within 20 ps of an edge is trimmed again and routed once more.
+proc routed_offsets {pin_name} {
+  lassign [split [file tail $pin_name] _] side
+  set inst_name [file dirname $pin_name]
+  set clock [clock_of_net [[[[ord::get_db_block] findInst $inst_name] findITerm ${side}_CLK] getNet]]
+  set sram_time [latency $pin_name slow]
+  set offsets [lmap register [concat {*}[dict values [port_registers $inst_name $side $clock]]] {
+    expr {[latency $register slow] - $sram_time}
+  }]
+  list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]
+}
+
+proc reroute_touched {pins_before label} {
+  global_route -start_incremental
+  set touched 0
+  dict for {name entries} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries} continue
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+  puts "eco: $touched nets routed $label"
+  global_route -end_incremental
+  detailed_route -output_drc build/eco/reports/drc.rpt -bottom_routing_layer Metal1 \
+    -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+}
+
 extract_corners build/eco/parasitics_routed
 set pins_routed [net_pins]
 set again {}
 foreach entry [sram_clock_pins] {
   lassign $entry inst_name side clock
   set pin_name $inst_name/${side}_CLK
-  set sram_time [latency $pin_name slow]
-  set offsets [lmap register [concat {*}[dict values [port_registers $inst_name $side $clock]]] {
-    expr {[latency $register slow] - $sram_time}
-  }]
-  set least [tcl::mathfunc::min {*}$offsets]
-  set most [tcl::mathfunc::max {*}$offsets]
+  lassign [routed_offsets $pin_name] least most
   puts [format "eco: %s routed offset %.3f to %.3f ns" $pin_name $least $most]
   if {$least < 0.42 || $most > 0.78} {
     lappend again $pin_name
   }
 }
+
+# A trim that stays late at every size hangs on a tree net that is itself late. The tap
+# RAM's trim once sat on a 1.6 mm leaf net and stayed 0.13 ns late at every size, also
+# beside the net's driver. Such a trim moves up one level of the tree, beside the driver
+# of the net above, and is sized again on the new routes.
+set moved {}
 if {[llength $again]} {
   trim_again $again
-  detailed_placement
-  global_route -start_incremental
-  set retouched 0
-  dict for {name entries} [net_pins] {
-    if {[dict exists $pins_routed $name] && [dict get $pins_routed $name] eq $entries} continue
-    set net [[ord::get_db_block] findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  set block [ord::get_db_block]
+  set moves {}
+  foreach pin_name $again {
+    lassign [routed_offsets $pin_name] least most
+    if {$least >= 0.42} continue
+    set net [[[$block findInst [file dirname $pin_name]] findITerm [file tail $pin_name]] getNet]
+    set first ""
+    while 1 {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match sram_clock_trim_* [$driver getName]]} break
+      set first $driver
+      set net [[$driver findITerm A] getNet]
     }
-    incr retouched
+    if {$driver eq "" || $first eq ""} continue
+    set upper [[$driver findITerm A] getNet]
+    foreach iterm [$upper getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend moves [list $pin_name $first $net $upper [$iterm getInst]]
+      }
+    }
   }
-  puts "eco: [llength $again] SRAM clock pins trimmed again, $retouched nets routed once more"
-  global_route -end_incremental
-  detailed_route -output_drc build/eco/reports/drc.rpt -bottom_routing_layer Metal1 \
-    -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+
+  # The timer sees a moved trim's new input net only on the next extraction, so the
+  # trims are placed before they are connected, and the edits are made in the database.
+  foreach move $moves {
+    lassign $move pin_name first net upper upper_driver
+    $first setLocation {*}[$upper_driver getLocation]
+    $first swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+  }
+  detailed_placement
+  foreach move $moves {
+    lassign $move pin_name first net upper upper_driver
+    set input [$first findITerm A]
+    $input disconnect
+    $input connect $upper
+    puts "eco: $pin_name trim [$first getName] moved from [$net getName] to [$upper getName]"
+    lappend moved $pin_name
+  }
+  reroute_touched $pins_routed "once more"
+  puts "eco: [llength $again] SRAM clock pins trimmed again, [llength $moved] trims moved"
+}
+
+if {[llength $moved]} {
+  extract_corners build/eco/parasitics_moved
+  set pins_moved [net_pins]
+  trim_again $moved
+  detailed_placement
+  reroute_touched $pins_moved "after the moved trims were sized"
+  foreach pin_name $moved {
+    lassign [routed_offsets $pin_name] least most
+    puts [format "eco: %s offset %.3f to %.3f ns before the last routes" $pin_name $least $most]
+  }
 }
 
 # fill and supplies
