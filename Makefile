@@ -196,3 +196,4 @@ include make/masks.mk
 include make/r3.mk
 include make/r3_checks.mk
 include make/restart_bench.mk
+include make/window_bench.mk

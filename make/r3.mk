@@ -137,6 +137,7 @@ r3-handoff: r3-final r2-views
 r3-ci: r3-tree
 	signoff run $(R3_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-r3
 	$(MAKE) r3-cases restart-bench
+	$(MAKE) -j 4 window-bench
 	$(MAKE) r3-ci-flow
 
 r3-ci-flow: r3-tree
