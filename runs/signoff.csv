@@ -69,18 +69,18 @@ lestes_orx-r2,setup_slack_ns,0.222851
 lestes_orx-r2,synth_cells,55651
 lestes_orx-r2,timed_endpoints,24238
 lestes_orx-r2,wire_length_um,3.66058e+06
-lestes_orx-r3,achieved_period_ns,6.21709
+lestes_orx-r3,achieved_period_ns,6.15778
 lestes_orx-r3,bench_aligned_per_valid_cycle,1
-lestes_orx-r3,cell_area_um2,954803
+lestes_orx-r3,cell_area_um2,946264
 lestes_orx-r3,core_area_um2,2.49807e+06
 lestes_orx-r3,die_area_um2,2.57191e+06
 lestes_orx-r3,excepted_endpoints,592
 lestes_orx-r3,exceptions,8
-lestes_orx-r3,hold_slack_ns,0.092602
+lestes_orx-r3,hold_slack_ns,0.081949
 lestes_orx-r3,max_delays_ns,12.2
 lestes_orx-r3,period_ns,6.51
-lestes_orx-r3,power_mw,28.2912
-lestes_orx-r3,setup_slack_ns,0.292909
-lestes_orx-r3,synth_cells,56193
+lestes_orx-r3,power_mw,28.0558
+lestes_orx-r3,setup_slack_ns,0.352216
+lestes_orx-r3,synth_cells,56430
 lestes_orx-r3,timed_endpoints,24272
-lestes_orx-r3,wire_length_um,3.74975e+06
+lestes_orx-r3,wire_length_um,3.78415e+06
