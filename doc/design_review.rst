@@ -312,7 +312,7 @@ requirements and the specification alone, before its RTL.
      - After the switch index is dropped, the first adapting pair was undefined, and words written before the restart could be read as valid.
      - serious
      - Words written before a restart are not valid, so pairs adapt again from D + 3 + max(K - 1, c + 2) pairs after it at the earliest.
-     - ``restart_words``, ``restart_blank``
+     - ``restart_words``, ``restart_blank``, and in 3.0 ``make window-bench`` (the exact first pair at 7.272 and 6.510 ns)
    * - E5
      - A lock's delay update made just before a switch, with a restart in the drain, could be read as dropped, leaving a locked write-back at the last step's delay.
      - serious
@@ -563,7 +563,7 @@ Release 3.0, targets
      - Every crossing is bounded at 5.2 ns, one core period less the skew of
        the launching registers and of the first stages and an aperture (5.9 ns
        at first, which took off the launching side alone, row H1). The two
-       state bits arrive 0.001 ns apart on the routed block of run 28b.
+       state bits arrive 0.003 ns apart on the routed block of run 29b.
      - sign-off's constrained and exceptions checks on 3.0's constraints,
        ``make r3-state-skew`` and ``r3-state-skew-bad``
    * - F2

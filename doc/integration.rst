@@ -26,31 +26,31 @@ The block drops into 2.0's place.
 
 Clock. The chip's clk_core must run at 6.510 to 7.272 ns, with the same
 220 ps setup and 50 ps hold uncertainty. The other clocks are unchanged. The
-mean insertion at the registers moved as follows (run 28b's clock report,
+mean insertion at the registers moved as follows (run 29b's clock report,
 against 2.0's of run 18):
 
 =========  ==========  ==========  ==========  ==========
 Clock      2.0 slow    3.0 slow    2.0 fast    3.0 fast
 =========  ==========  ==========  ==========  ==========
-clk_core   1.740       1.838       0.691       0.712
-clk_ref    1.697       1.732       0.618       0.628
-clk_obs    1.159       1.090       0.456       0.423
-clk_cfg    1.031       0.941       0.395       0.398
+clk_core   1.740       1.823       0.691       0.705
+clk_ref    1.697       1.625       0.618       0.593
+clk_obs    1.159       1.302       0.456       0.524
+clk_cfg    1.031       0.983       0.395       0.410
 =========  ==========  ==========  ==========  ==========
 
 Timing models. The models of 3.0 replace 2.0's; the arcs per port group,
-largest at zero slew and load, are compared in ``runs/28_timing_models.txt``
+largest at zero slew and load, are compared in ``runs/29_timing_models.txt``
 (``scripts/compare_timing_models.py``). At the slow corner in func mode the
-model's minimum period of clk_core is 6.425 ns (7.231 ns in 2.0). Outputs
-come later on the capture port (cap_data 3.406 ns from 3.195) and the
-register port (cfg_rdata and cfg_ack 3.015 from 2.945), and earlier on the
-switch port (sw_chain 4.533 from 4.975). ``cap_ready`` needs 0.321 ns of
-setup (1.035 in 2.0), and the reference bus 1.104 ns (1.140). The core
-reset's arcs move by up to 0.7 ns (setup -0.776 ns from -0.079, hold 1.064
+model's minimum period of clk_core is 6.413 ns (7.231 ns in 2.0). Outputs
+come later on the capture port (cap_data 3.378 ns from 3.195) and the
+register port (cfg_rdata and cfg_ack 3.350 from 2.945), and earlier on the
+switch port (sw_chain 3.884 from 4.975). ``cap_ready`` needs 0.474 ns of
+setup (1.035 in 2.0), and the reference bus 0.716 ns (1.140). The core
+reset's arcs move by up to 0.65 ns (setup -0.640 ns from -0.079, hold 0.947
 from 1.595), because the reset stage sits behind the synchronizer. In the
 shift models ``scan_en``, which now reaches every clock gate through the test
-enable, needs up to 6.4 ns of setup against the 40 ns shift clocks (4.4 ns
-in 2.0), and ``test_mode`` 4.198 ns against clk_core (3.378).
+enable, needs up to 7.7 ns of setup against the 40 ns shift clocks (at most
+5.0 ns in 2.0), and ``test_mode`` 3.472 ns against clk_core (3.378).
 
 Test program. Every clock gate's test enable is ``scan_en`` AND
 ``test_mode`` (2.0 and 2.1 took ``test_mode`` alone). In shift, with both
@@ -66,14 +66,16 @@ edge after ``rst_core_n`` falls, one edge later than in 2.1, and every core
 register leaves reset on the same edge, one edge later too. The minimum reset
 lengths are unchanged.
 
-Layout. The views are those of run 28 (commit 80094f3), whose RTL mends three
+Layout. The views are those of run 29 (commit 2761571), whose RTL mends four
 faults of 3.0's first layout: loop shifts of 21 to 31, the capture header's
-delay 32,768 pairs after a delay change, and a stream restart that set every
-stale bit when a write side's reset came with its sample clock stopped
-(release notes, Release 3.0). A chip that held the views of run 24g takes
-these in their place. Ports and boundary are unchanged. The kit's extra DRC
-rules, which sign-off leaves out at this size, were run on this GDS with
-``make r3-extra-drc``: 862 rules and no marker (run record 28).
+delay 32,768 pairs after a delay change, a stream restart that set every
+stale bit when a write side's reset came with its sample clock stopped, and
+the read window's start after a restart, which left pairs with a short delay
+adapting late at 137.5 MHz (release notes, Release 3.0). A chip that held the
+views of run 24g or run 28 takes these in their place. Ports and boundary are
+unchanged. The kit's extra DRC rules, which sign-off leaves out at this size,
+were run on this GDS with ``make r3-extra-drc``: 862 rules and no marker (run
+record 29).
 
 Release 2.1
 -----------

@@ -32,7 +32,13 @@ outline, pins and pin order. It holds:
   a write side with its clock stopped held from before its reset (``make
   restart-bench``), and with them a layout made again, whose tree step
   charges an SRAM trim for the delay that it adds to its tree net (run record
-  28).
+  28);
+- a fourth RTL fault mended: after a stream restart the read window no
+  longer reads the words before index 0, so at 137.5 MHz pairs with a short
+  delay adapt from ``D + 3 + max(K - 1, c + 2)`` as at 153.6 MHz (``make
+  window-bench``), and with it a layout made again, whose routed ECO moves
+  an SRAM trim that stays late at every size one level up the tree (run
+  record 29).
 
 What the host and the DFE see at the ports is 2.1's, but for the clock and
 two timings inside the core: a core reset reaches the core's registers one
@@ -41,11 +47,11 @@ register port acknowledges an access five clk_cfg edges after it first
 samples ``cfg_req`` high (interface, Register port).
 
 Status
-    Release 3.0's record was written by run 28 (run record 28) on run 28b's
-    layout, commit 80094f3: SIGNOFF PASS with an achieved period of 6.217 ns
-    (setup +0.293 ns at 6.510 ns), hold +0.093 ns, 28.29 mW and 954,803 um2
+    Release 3.0's record was written by run 29 (run record 29) on run 29b's
+    layout, commit 2761571: SIGNOFF PASS with an achieved period of 6.158 ns
+    (setup +0.352 ns at 6.510 ns), hold +0.082 ns, 28.06 mW and 946,264 um2
     of cells, every goal met. Sign-off's release run on a clean checkout of
-    80094f3 passed with the figures of that record, every own check of 3.0
+    2761571 passed with the figures of that record, every own check of 3.0
     passing on the same build, and the kit's extra DRC rules found no marker
     on its GDS (``make r3-extra-drc``).
 
@@ -71,11 +77,18 @@ Known limits of release 3.0
       ended (the restart bench's register-port probe). The specification's
       register-port table counts that case in clk_cfg edges and says nothing
       of the time between.
-    - The cases ``tracker_wide_shift`` and ``capture_long_dwell`` and the
-      restart bench run in CI and in ``make r3-cases`` and ``make
-      restart-bench``, not in sign-off's twelve bench runs, so sign-off's
-      gate simulation and mutants do not use them. The restart bench's
-      power-up runs leave the block's assertions out.
+    - The cases ``tracker_wide_shift`` and ``capture_long_dwell``, the
+      restart bench and the read window bench run in CI and in ``make
+      r3-cases``, ``make restart-bench`` and ``make window-bench``, not in
+      sign-off's twelve bench runs, so sign-off's gate simulation and
+      mutants do not use them. The power-up runs of the restart bench and
+      every run of the read window bench leave the block's assertions out.
+    - clk_core must run at 6.510 to 7.272 ns. At 7.8 ns a cold load that
+      moves the delay far leaves the read window short of words past a blank
+      of 64 pairs (integration notes, Release 3.0).
+    - The read window bench checks d(n) and the block headers, not y(n), and
+      takes the switch pair of its loads from the blocks, so a fault that
+      moved every load's first pair alike would pass it.
 
 Release 2.1
 -----------

@@ -42,6 +42,9 @@ Run    Date        EQ_TAPS  Stage reached        WNS     TNS    Hold    Overflow
 28a    2026-12-26  3        3.0 mended, skew     +0.115  0.000  +0.085  --        0      957,902
 28b    2026-12-26  3        3.0 mended, routed   +0.087  0.000  +0.087  654       0      954,803
 28     2026-12-26  3        3.0, release run     +0.293  0.000  +0.093  654       0      954,803
+29a    2026-12-26  3        3.0 window, offset   +0.097  0.000  +0.087  343       0      946,257
+29b    2026-12-26  3        3.0 window, routed   +0.097  0.000  +0.087  343       0      946,264
+29     2026-12-26  3        3.0, release run     +0.352  0.000  +0.082  343       0      946,264
 =====  ==========  =======  ===================  ======  =====  ======  ========  =====  ========
 
 From run 05 on, the figures are sign-off's, on extracted parasitics, and the
@@ -50,8 +53,8 @@ the clock tree is not meaningful (ideal clocks into SRAM pins), and
 is listed only to show it is repaired later. Run 18a's figures are the flow's
 own, in the kit's Liberty, since its clock report failed before sign-off, and
 so are runs 24a to 24g's (release 3.0's layouts at 6.510 ns, run record 24)
-and runs 28a and 28b's (run record 28), whose slack is clk_core's after the
-routed ECO.
+and runs 28a, 28b, 29a and 29b's (run records 28 and 29), whose slack is
+clk_core's after the routed ECO.
 
 Records
 -------
@@ -86,3 +89,4 @@ Records
    26_release
    27_release
    28_r3_relaid
+   29_r3_window
