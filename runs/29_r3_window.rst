@@ -210,6 +210,16 @@ The timing models of this layout against 2.0's are in
 minimum period of clk_core is 6.413 ns. Each model was written in a session
 of its own, one corner loaded.
 
+Release 2.1's 'tool:' row was tried again in the working build on this
+machine: ``make eco3-final`` and sign-off's equivalence check alone
+(``--only equiv``, sign-off 1.6d) left the same 75 registers undecided, so the
+row stays.
+
+.. code-block:: text
+
+   OPEN  equiv        5 of 6 items passed, 646 s
+           error registers: 75 of 5612 registers' next states are undecided: u_aligner.u_equalizer.im_low_q1[0][10], ...
+
 Not done: the window bench, the two cases and the restart bench are not
 among sign-off's twelve bench runs, so its gate simulation and mutants do not
 use them. The window bench starts every run from a random register state and
